@@ -1,0 +1,430 @@
+Interface of the XPB slice
+==========================
+
+The XPB slice (``xpb_slice``) has four ingress ports, two egress ports, a
+register port, two clocks with their resets, and scan. This document states
+what is seen at these ports and in the registers, fully enough to verify the
+slice from it. Timing figures are in cycles of ``clk`` unless they name
+``cfg_clk``.
+
+The build parameter ``CLASSES`` is the number of queued classes in each
+crosspoint. It is 8, so priority and class are the same number. Rules that
+only apply when ``CLASSES`` is below 8 are marked as such.
+
+Ports
+-----
+
+Every input is sampled at the rising edge of its clock and every output
+changes only after a rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     - Core clock, 1.0625 GHz (941 ps)
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``cfg_clk``
+     - in
+     -
+     - Register port clock, 125 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - Register port reset, active low
+   * - ``in<i>_valid``
+     - in
+     - ``clk``
+     - A flit is on ingress port i (i = 0 to 3)
+   * - ``in<i>_sop``, ``in<i>_eop``
+     - in
+     - ``clk``
+     - First and last flit of a packet; both set for a one-flit packet
+   * - ``in<i>_prio[2:0]``
+     - in
+     - ``clk``
+     - Priority of the packet, 7 highest
+   * - ``in<i>_dest``
+     - in
+     - ``clk``
+     - Egress port of the packet (0 or 1)
+   * - ``in<i>_data[127:0]``
+     - in
+     - ``clk``
+     - Flit payload
+   * - ``in<i>_credit[7:0]``
+     - out
+     - ``clk``
+     - One-cycle pulse on bit p returns one cell credit of priority p
+   * - ``in<i>_ready``
+     - out
+     - ``clk``
+     - The slice's ingress port i is out of reset and counting credits
+   * - ``in<i>_peer_ready``
+     - in
+     - ``clk``
+     - The sender on port i is out of reset and counting credits
+   * - ``out<o>_valid``
+     - out
+     - ``clk``
+     - A flit is on egress port o (o = 0 or 1)
+   * - ``out<o>_sop``, ``out<o>_eop``
+     - out
+     - ``clk``
+     - First and last flit of a packet
+   * - ``out<o>_prio[2:0]``
+     - out
+     - ``clk``
+     - Priority of the packet
+   * - ``out<o>_src[1:0]``
+     - out
+     - ``clk``
+     - Ingress port that the flit came from
+   * - ``out<o>_data[127:0]``
+     - out
+     - ``clk``
+     - Flit payload
+   * - ``out<o>_credit[CLASSES-1:0]``
+     - in
+     - ``clk``
+     - One-cycle pulse on bit c returns one cell credit of class c
+   * - ``out<o>_ready``
+     - out
+     - ``clk``
+     - The slice's egress port o is out of reset and counting credits
+   * - ``out<o>_peer_ready``
+     - in
+     - ``clk``
+     - The downstream column on port o is out of reset and counting credits
+   * - ``cfg_req``
+     - in
+     - ``cfg_clk``
+     - Register request, four-phase handshake
+   * - ``cfg_we``
+     - in
+     - ``cfg_clk``
+     - Write when 1, read when 0
+   * - ``cfg_addr[7:0]``
+     - in
+     - ``cfg_clk``
+     - Register index (one index for each 32-bit register)
+   * - ``cfg_wdata[31:0]``
+     - in
+     - ``cfg_clk``
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - ``cfg_clk``
+     - Register acknowledge
+   * - ``cfg_rdata[31:0]``
+     - out
+     - ``cfg_clk``
+     - Read data, valid while ``cfg_ack`` is 1 after a read
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     -
+     - Scan chains, 0 to 7 on ``clk`` and 8 on ``cfg_clk``
+
+Flits, cells and packets
+------------------------
+
+A packet is one or more flits of 128 bits that share a priority, a
+destination and an ingress port. Its first flit has ``sop`` set and its last
+has ``eop`` set. The priority and destination of the first flit hold for the
+whole packet, and those fields of later flits are ignored.
+
+A cell is the unit of storage and of credit. The flits of a packet are taken
+two at a time from the first: flits 1 and 2 form the first cell, flits 3 and
+4 the second, and so on. The last cell of an odd-length packet holds one
+flit. A packet of n flits therefore takes ceil(n/2) cells and ceil(n/2)
+credits of its priority.
+
+Ingress port
+------------
+
+A sender may start a cell of priority p only while it holds a credit of
+priority p, and spends one credit on the first flit of each cell. It may send
+one flit in each cycle. Flits of different priorities may interleave on a
+port in any pattern, but the packets of one priority follow each other whole:
+after the ``sop`` flit of a priority, the next flit of that priority with
+``sop`` set comes only after its ``eop`` flit.
+
+Credits
+~~~~~~~
+
+The slice holds twelve cell slots for each ingress port. Eight are private,
+one for each priority, and four are shared. For each priority p the slice
+counts the outstanding credits, which are the credits that it has issued to
+the sender and whose cells have not yet left the slots for a crosspoint.
+In each cycle it pulses ``in<i>_credit[p]`` when the port is up (below) and
+either of these holds:
+
+* outstanding[p] is 0 (the private slot), or
+* outstanding[p] is below 1 + ``SHARED_LIMIT[p]`` and the shared credits in
+  use, the sum over all priorities of max(0, outstanding[p] - 1), are below 4.
+
+At most one credit of each priority is issued in a cycle, and several
+priorities may get one in the same cycle. When shared credits are scarce the
+order in which priorities receive them is not specified.
+
+A cell leaves its slot when the input arbiter grants it to its crosspoint,
+which lowers outstanding[p] in the next cycle. From the credit pulse to the
+cell's grant the loop is 8 cycles with a sender that answers in one cycle, so
+a single priority with five credits can fill the port at one flit each cycle.
+Because every priority keeps its private slot, a change of ``SHARED_LIMIT``
+never leaves a priority without credits. A lower limit withholds credits of
+that priority until its count falls below the new limit.
+
+Credit violations
+~~~~~~~~~~~~~~~~~
+
+A flit that starts a cell of priority p while the sender holds no credit of
+priority p, or that breaks the packet order above, is a violation. The slice
+drops it and every later flit of that packet, and sets the port's bit in
+``STATUS.violation``. If cells of the packet were already complete, the slice
+closes the packet with a terminator cell (below). A second flit of a cell is
+never a violation.
+
+Terminator cell
+~~~~~~~~~~~~~~~
+
+When a packet is cut short at ingress, and at least one of its cells is
+complete, the slice stores a terminator cell after those cells: one flit with
+``eop`` set, ``sop`` clear and all data bits 0, of the packet's priority and
+destination. The downstream column sees a packet that ends early with a
+zero flit, which fails the packet's own check sequence, and drops it. A
+partly received cell of a cut packet is discarded. The terminator takes a
+slot when one is free, without a credit, and counts as an outstanding credit
+of its priority until it leaves. While it waits for a slot, the slice issues
+no credit of that priority and drops its flits.
+
+Port up and down
+~~~~~~~~~~~~~~~~
+
+``in<i>_ready`` is 1 while the slice's core is out of reset. The sender must
+hold no credits and send no flits while it is 0. ``in<i>_peer_ready`` is 1
+while the sender is out of reset and holds its credit count. The port is up
+while both are 1, and the slice issues credits only then. A flit that arrives
+while the port is down is ignored.
+
+When ``in<i>_peer_ready`` falls, the sender's unspent credits are gone. The
+slice sets each outstanding[p] to the number of cells of priority p in its
+slots, discards partly received cells, and closes each packet that was in
+progress with a terminator cell. Complete cells stay and are delivered. When
+the port comes up again, credits are issued from these counts.
+
+Egress port
+-----------
+
+Every odd cycle each egress port may read one cell from one of its four
+crosspoints. A cell leaves as one flit or two flits on consecutive cycles,
+so a port sends one flit each cycle when packets have even length. Each flit
+carries its priority and the number of the ingress port that it came from on
+``out<o>_src``. ``out<o>_valid`` is 0 in every cycle with no flit, and the
+other egress outputs are then 0.
+
+Scheduling
+~~~~~~~~~~
+
+A class c of output o is eligible when the slice holds at least one
+downstream credit of class c for output o and a crosspoint of output o holds
+a cell of class c. Among eligible classes the slice serves classes 7 and 6
+by strict priority, 7 first, and the others by weighted round robin. A class
+of the round robin keeps its turn for ``WEIGHT[c]`` + 1 cells, or until it
+is no longer eligible, and the turn then passes to the next eligible class
+below it, wrapping from 0 to 5.
+
+Within a class the four inputs are served round robin, cell by cell, except
+that a packet once started holds its class on that output. After the first
+cell of a packet that does not end in that cell, class c of output o serves
+only that packet's input until the packet's last cell has been read. The
+downstream column therefore receives the packets of each class whole, one at
+a time, and other classes may interleave with them. A slowly arriving packet
+limits only its own class on that output.
+
+When ``CLASSES`` is below 8, priorities share classes. A crosspoint then
+admits the first cell of a packet into a class only while no packet of
+another priority is open in that class of that crosspoint, so the packets of
+a class stay whole in its queue.
+
+Order
+~~~~~
+
+Cells of one ingress port and one priority leave in the order in which they
+arrived. Nothing is promised about the order of cells of different ingress
+ports or different priorities.
+
+Downstream credits
+~~~~~~~~~~~~~~~~~~
+
+The slice counts the credits of each class of each output, up to 255, and
+spends one when it schedules a cell of that class. The count is 0 after the
+core reset. ``out<o>_ready`` is 1 while the slice's core is out of reset, and
+the column must send no credits while it is 0. While ``out<o>_peer_ready``
+is 0 the slice clears the counts of output o, ignores its credit inputs and
+sends no flits on it, and a packet in progress on it resumes when the port
+comes up. A credit that would take a count above 255 is dropped and sets
+``STATUS.credit_overflow``.
+
+Crosspoint buffers and admission
+--------------------------------
+
+Crosspoint X(i,o) holds up to 64 cells from ingress port i for egress port o.
+Its free count starts at 64 after the core reset. A cell of class c is
+admitted while both of these hold:
+
+* ``(occupancy[c] << THRESHOLD[c]) < free``, compared at full width, and
+* occupancy[c] is 0, or free is larger than the number of empty classes of
+  that crosspoint.
+
+The second rule keeps one free cell for each empty class, so an empty class
+is always admitted whenever it has a cell waiting. In particular an empty
+class with threshold 6 or 7 is admitted, and a class that was paused
+downstream cannot lock the others out at threshold 0.
+
+The input arbiter of port i grants one cell in each odd cycle, among the
+oldest complete cell of each priority whose crosspoint admits its class. It
+serves priorities 7 and 6 first, and the others round robin. The grant
+charges the crosspoint's occupancy and free count at once, so the admission
+of the next grant includes it. A read releases its cell in the same odd
+cycle.
+
+Latency
+-------
+
+With no contention a flit that is in the ingress register in cycle 0 is on
+the egress pins in cycle 9, or 10 when it missed a write slot by parity. The
+limit is 11 cycles.
+
+Registers
+---------
+
+The registers lie in the core domain and are reached through the register
+port. An index that is not listed reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 16 46
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5850_0C08
+     - 0x5850 in bits 31:16, slots per port (12) in bits 15:8, ``CLASSES`` in bits 7:0
+   * - 0x01
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Bits 3:0 ``violation`` per ingress port, bits 7:4 ``terminated`` per ingress port (a terminator cell was stored), bits 9:8 ``credit_overflow`` per egress port
+   * - 0x02
+     - ``THRESHOLD``
+     - RW
+     - 0x1111_1111
+     - Bits 4c+2:4c threshold of class c (0 to 7); bits 4c+3 read 0
+   * - 0x03
+     - ``WEIGHT``
+     - RW
+     - 0
+     - Bits 4c+3:4c weight of class c; a round-robin class keeps its turn for weight + 1 cells; fields of classes 7 and 6 are stored and unused
+   * - 0x04
+     - ``SHARED_LIMIT``
+     - RW
+     - 0x4444_4444
+     - Bits 4p+2:4p shared credits that priority p may hold beyond its private one (0 to 4; 5 to 7 act as 4); bits 4p+3 read 0
+   * - 0x08 + 2i + o
+     - ``FREE``
+     - RO
+     - 64
+     - Bits 6:0 free cells of crosspoint X(i,o)
+
+A field of a class that does not exist (``CLASSES`` below 8) is stored and
+unused.
+
+A write to ``THRESHOLD``, ``WEIGHT`` or ``SHARED_LIMIT`` takes effect within
+two cycles after it is acknowledged, at the next decision that reads it, and
+needs no reset. When a hardware event sets a ``STATUS`` bit in the cycle in
+which a write clears it, the bit stays set, so no event is lost.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The requester drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, then raises
+``cfg_req``, and holds them all stable until ``cfg_ack`` is 1. The slice
+performs the access once, then raises ``cfg_ack`` with ``cfg_rdata`` valid
+after a read. The requester then drops ``cfg_req``, and the slice drops
+``cfg_ack``. A new request may start once ``cfg_ack`` is 0. An access takes
+about 4 cycles of ``cfg_clk`` and 4 of ``clk``. ``cfg_rdata`` is 0 whenever
+``cfg_ack`` is 0.
+
+Only one request is ever outstanding, so register accesses never meet each
+other. A register access and the hardware meet only on ``STATUS``, which is
+settled above, and on the settings, where the decision in the cycle of the
+write uses the old value or the new one.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and are
+synchronized inside the slice. Each may be asserted alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 5 cycles of ``cfg_clk`` (40 ns)
+     - Clears the slots, crosspoints, schedulers, egress, downstream credit
+       counts, registers and the core side of the register bridge.
+       ``in<i>_ready`` and ``out<o>_ready`` fall within three ``clk`` cycles
+       after ``rst_n`` falls and stay 0 until the reset ends, no credits are issued,
+       egress is idle, and a register request stays unanswered until the
+       reset ends and is then performed.
+   * - ``cfg_rst_n``
+     - 5 cycles of ``cfg_clk`` (40 ns)
+     - Clears the register port side of the bridge. ``cfg_ack`` falls within
+       three ``cfg_clk`` cycles after ``cfg_rst_n`` falls. The requester must
+       hold ``cfg_req`` at 0 during the reset. An access that the core had
+       already performed is not repeated, and a write that the core had not
+       yet seen is lost. Traffic is not affected.
+
+Both minimum lengths cover the synchronizers of both clocks, so the two
+resets may be asserted together or overlap in any way. After either reset
+ends, a request may start in the first ``cfg_clk`` cycle, and after
+``rst_n`` ends the ports come up in the first cycle in which the peer's
+ready is 1.
+
+Note that the sender and the downstream column keep credits across a reset
+of the slice only by the ready signals. When ``in<i>_ready`` falls the
+sender drops its credits, and when ``out<o>_ready`` falls the column treats
+the slice as holding no credits and discards any packet that the slice had
+not finished.
+
+Scan
+----
+
+In functional operation ``scan_en`` is 0. With ``scan_en`` at 1 every flop of
+the slice shifts along one of nine chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
+``cfg_clk``. The scan flops have an inverted output, so a chain may invert the
+data that it shifts.

@@ -1,0 +1,273 @@
+XPB slice specification
+=======================
+
+The XPB slice is one crosspoint of the crossbar of a 64-port lossless
+data-center switch, whose crossbar is a 16 x 32 array of these slices. The
+slice takes 128-bit flits from four ingress ports, stores them as two-flit
+cells in eight crosspoint buffers, one for each pair of ingress and egress
+port, and sends them on two egress ports. Flow control is by credits on both
+sides. The slice is built flat as one level, ``xpb_slice``, on ASAP7 with M8,
+M9, V7 and V8 removed, at 1.0625 GHz.
+
+The ports, registers, credit rules and resets are specified in the interface
+document (Interface of the XPB slice). This document gives the structure,
+the pipeline, the clocking and the physical plan, with the sizes and margins
+that follow from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 8 42
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Ingress
+     - ``xpb_ingress``
+     - 4
+     - Ingress register, twelve cell slots, credit counts, terminator cells
+   * - Input arbiter
+     - ``xpb_input_arbiter``
+     - 4
+     - One grant each odd cycle among the oldest complete cell of each
+       priority whose crosspoint admits its class
+   * - Crosspoint manager
+     - ``xpb_crosspoint``
+     - 8
+     - Free list and per-class lists in flops, admission, write and read
+       sequencing of its macro
+   * - Cell memory
+     - ``xpb_cell_ram``
+     - 8
+     - Wrapper of ``fakeram7_64x256``
+   * - Output scheduler
+     - ``xpb_output_scheduler``
+     - 2
+     - Strict priority for classes 7 and 6, weighted round robin below,
+       round robin over inputs, packet hold per class, downstream credits
+   * - Egress
+     - ``xpb_egress``
+     - 2
+     - 4:1 read multiplexer, second-flit register, egress register
+   * - Register file
+     - ``xpb_regs``
+     - 1
+     - Settings and status in the core domain
+   * - Register bridge
+     - ``xpb_cfg_bridge``
+     - 1
+     - Four-phase handshake between ``cfg_clk`` and ``clk``
+   * - Library wrappers
+     - ``xpb_sync``, ``xpb_reset_sync``, ``xpb_clock_gate``
+     -
+     - Synchronizers, reset synchronizers, integrated clock gates
+
+Crosspoint X(i,o) buffers cells from ingress port i for egress port o, so
+each ingress port writes two crosspoints and each egress port reads four.
+``CLASSES`` is 8, so each priority has its own queue in every crosspoint.
+
+Data path
+---------
+
+A cell is one 256-bit word of a buffer macro, with its first flit in bits
+127 to 0. The macro is written in even cycles and read in odd cycles, by one
+phase register for the whole slice. Each ingress port writes at most one cell
+per write slot, on its own 256-bit write bus to either of its two
+crosspoints, so an ingress port can take one flit each cycle. Each egress
+port reads at most one cell per read slot and sends it as two flits.
+
+Latency with no contention:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - First flit in the ingress register
+   * - 1
+     - First flit in its slot, second flit in the ingress register
+   * - 2
+     - Second flit in its slot, cell complete
+   * - 3
+     - Input arbiter grants (odd cycle), free list popped, write command
+       and write data registered
+   * - 4
+     - Macro write (even cycle), class list and head information updated
+   * - 5
+     - Output scheduler picks (odd cycle), read command registered
+   * - 7
+     - Macro read (odd cycle)
+   * - 8
+     - ``rd_out`` through the 4:1 multiplexer into the egress register
+   * - 9
+     - First flit on the egress pins
+
+A cell that completes in an odd cycle waits one cycle for the grant, which
+gives 10 cycles against the limit of 11. No stage can be added between
+``rd_out`` and the egress register, so the read buses must be short, which
+the floorplan arranges.
+
+Credits and slots
+-----------------
+
+The credit loop sets the number of slots. A credit that leaves the slice in
+cycle k reaches a sender that answers in one cycle, whose flit is in the
+ingress register in cycle k+2. The cell completes in cycle k+4, is granted
+by k+6 and frees its count in k+7, and the next credit of its slot leaves in
+cycle k+8. One priority therefore needs four credits to send one flit each
+cycle, and five with one cycle of row-bus margin.
+
+A pool of eight slots with limits that sum to eight gives each priority one
+credit after reset, or 0.25 flit per cycle for traffic of one priority.
+Moving credits between priorities by register writes can also leave a
+priority with none. The slice therefore keeps one private slot for each
+priority, which no setting can take away, and four shared slots that any
+priority may use up to its ``SHARED_LIMIT``. After reset every limit is 4, so
+traffic of one priority gets five credits and the full rate, while every
+other priority keeps its private credit.
+
+A packet that is cut short at ingress, by a credit violation or by the
+sender's reset, would leave cells in a crosspoint without a last cell, and
+the packet hold at the egress port would then wait for ever. The slice
+closes such a packet with a terminator cell of one zero flit with ``eop``
+set, which the downstream column discards through the packet's check
+sequence.
+
+Admission
+---------
+
+A crosspoint admits a cell of class c while
+``(occupancy[c] << threshold[c]) < free``, compared at full width, and while
+the class is empty or the free count exceeds the number of empty classes.
+The first rule gives each class a power-of-two share of the free space. The
+second keeps one cell for each empty class. Without it, seven classes paused
+one after another at threshold 0 take 32, 16, 8, 4, 2, 1 and 1 cells, which
+is all 64, and the eighth class is locked out although it has credits
+downstream. With it, an empty class is always admitted, which is also what
+lets a packet that holds its class at an egress port always complete.
+
+The input arbiters grant only in odd cycles, the cycle before a write slot.
+The grant pops the free list and charges the class's occupancy and the free
+count at once, and reads release cells in odd cycles. The admission flags are
+computed in the even cycle from the counters as they stand after the last
+grant and release, and registered, so the loop from the counters through the
+compare to the flag closes in one cycle and the next grant sees every earlier
+grant and release.
+
+Output scheduling
+-----------------
+
+Each egress port reads one cell in every odd cycle that has an eligible
+class. Classes 7 and 6 are served by strict priority and the others by
+weighted round robin. Within a class the inputs are served round robin, but
+once a packet has started it holds its class on that port until its last
+cell. The downstream column must send each packet whole on its own port, and
+its credits do not tell inputs apart. If cells of several inputs interleaved
+in one class, a column with 128 cells for the class could fill with parts of
+three packets while the fourth still lacks cells, and no credit would ever
+return. Holding the class per packet avoids that. The cost is that a slowly
+arriving packet limits its own class on that port to its arrival rate, while
+other classes still use the port.
+
+With ``CLASSES`` below 8, two priorities can share a class. A crosspoint
+then admits a new packet into a class only while no packet of another
+priority is open there, so the packets in each class queue stay whole and
+the packet hold cannot wait on a packet stuck behind another.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - The data path and the register file
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 8 ns, asynchronous
+     - Register port and the bridge's port side
+
+941 ps is the nearest picosecond below the 941.18 ps of 1.0625 GHz. The
+uncertainty is 28 ps for setup and 8 ps for hold in every mode, and the
+on-chip variation derates are 5%, with 10% on the macros, whose timing model
+is typical only.
+
+Both resets are asynchronous at the pins and synchronized by two flops into
+their own domains. The ASAP7 scan flops have no asynchronous reset, so every
+reset inside the slice is synchronous. The register bridge is the only path
+between the domains: the request is synchronized into ``clk``, the address
+and data are taken once the synchronized request is seen, and the
+acknowledge level is synchronized back into ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+   * - ``func``
+     - ``clk`` at 941 ps, ``cfg_clk`` at 8 ns
+     - 0
+   * - ``shift``
+     - both at 10 ns
+     - 1
+
+Every flop is a scan flop. Eight chains run on ``clk`` and one on
+``cfg_clk``. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
+``xpb_clock_gate`` with their test enable on ``scan_en``. In ``func`` the scan
+ports are timed like the ingress and egress ports (470 ps in, 425 ps out)
+with ``scan_en`` held at 0.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Ports
+     - Edge
+     - Budget in ``func``
+     - Left inside the block
+   * - ``in<i>_*`` flits, ``in<i>_peer_ready``
+     - West
+     - 470 ps in
+     - 443 ps to the ingress register
+   * - ``in<i>_credit``, ``in<i>_ready``
+     - West
+     - 375 ps out
+     - 538 ps from the credit register
+   * - ``out<o>_*`` flits
+     - South
+     - 425 ps out
+     - 488 ps from the egress register
+   * - ``out<o>_credit``, ``out<o>_peer_ready``
+     - South
+     - 375 ps in
+     - 538 ps to the first register
+   * - ``cfg_*``
+     - North
+     - 3.2 ns on ``cfg_clk``
+     - 4.8 ns
+   * - ``scan_*``
+     - North
+     - 470 ps in, 425 ps out
+     - as the flits
+
+The figure left inside is the period less the budget and the 28 ps setup
+uncertainty, before derates. Every port is driven by ``BUFx4_ASAP7_75t_R``
+and loaded with 4 fF. Budgets count from the mean clock arrival at the
+registers, so every port register must sit near the mean of the tree.
