@@ -143,8 +143,9 @@ Flits, cells and packets
 
 A packet is one or more flits of 128 bits that share a priority, a
 destination and an ingress port. Its first flit has ``sop`` set and its last
-has ``eop`` set. The priority and destination of the first flit hold for the
-whole packet, and those fields of later flits are ignored.
+has ``eop`` set. Every flit carries its packet's priority, which is how
+interleaved packets are told apart. The destination of the first flit holds
+for the whole packet, and that field of later flits is ignored.
 
 A cell is the unit of storage and of credit. The flits of a packet are taken
 two at a time from the first: flits 1 and 2 form the first cell, flits 3 and
@@ -177,8 +178,12 @@ either of these holds:
   use, the sum over all priorities of max(0, outstanding[p] - 1), are below 4.
 
 At most one credit of each priority is issued in a cycle, and several
-priorities may get one in the same cycle. When shared credits are scarce the
-order in which priorities receive them is not specified.
+priorities may get a private credit in the same cycle. At most one shared
+credit is issued in a cycle, to the highest priority that may take one, so
+after reset priority 7 holds all four shared credits until it spends them.
+A sender that sits on unused shared credits therefore keeps them from the
+other priorities, and software that expects such traffic lowers
+``SHARED_LIMIT`` for it.
 
 A cell leaves its slot when the input arbiter grants it to its crosspoint,
 which lowers outstanding[p] in the next cycle. From the credit pulse to the
@@ -195,8 +200,11 @@ A flit that starts a cell of priority p while the sender holds no credit of
 priority p, or that breaks the packet order above, is a violation. The slice
 drops it and every later flit of that packet, and sets the port's bit in
 ``STATUS.violation``. If cells of the packet were already complete, the slice
-closes the packet with a terminator cell (below). A second flit of a cell is
-never a violation.
+closes the packet with a terminator cell (below). A flit with ``sop`` set
+that arrives while a cell of its priority is partly received also breaks the
+packet order. A second flit without ``sop`` is never a violation. Every flit
+that starts a cell, dropped or not, spends one of the sender's credits of its
+priority when it holds one.
 
 Terminator cell
 ~~~~~~~~~~~~~~~
@@ -208,8 +216,10 @@ destination. The downstream column sees a packet that ends early with a
 zero flit, which fails the packet's own check sequence, and drops it. A
 partly received cell of a cut packet is discarded. The terminator takes a
 slot when one is free, without a credit, and counts as an outstanding credit
-of its priority until it leaves. While it waits for a slot, the slice issues
-no credit of that priority and drops its flits.
+of its priority until it leaves. It waits until the credit rule would issue
+a credit of its priority and takes that credit's slot instead, ahead of any
+shared credit in that cycle. While it waits, the slice issues no credit of
+that priority and drops its flits.
 
 Port up and down
 ~~~~~~~~~~~~~~~~
@@ -225,6 +235,8 @@ slice sets each outstanding[p] to the number of cells of priority p in its
 slots, discards partly received cells, and closes each packet that was in
 progress with a terminator cell. Complete cells stay and are delivered. When
 the port comes up again, credits are issued from these counts.
+``in<i>_peer_ready`` is registered, so a credit can still pulse in the cycle
+after it falls, and the sender ignores it.
 
 Egress port
 -----------
@@ -275,8 +287,10 @@ spends one when it schedules a cell of that class. The count is 0 after the
 core reset. ``out<o>_ready`` is 1 while the slice's core is out of reset, and
 the column must send no credits while it is 0. While ``out<o>_peer_ready``
 is 0 the slice clears the counts of output o, ignores its credit inputs and
-sends no flits on it, and a packet in progress on it resumes when the port
-comes up. A credit that would take a count above 255 is dropped and sets
+schedules no cell on it, and a packet in progress on it resumes when the port
+comes up. A cell that was scheduled before the slice saw the fall still
+leaves, so flits can follow for up to 5 cycles after ``out<o>_peer_ready``
+falls. A credit that would take a count above 255 is dropped and sets
 ``STATUS.credit_overflow``.
 
 Crosspoint buffers and admission
@@ -299,15 +313,17 @@ The input arbiter of port i grants one cell in each odd cycle, among the
 oldest complete cell of each priority whose crosspoint admits its class. It
 serves priorities 7 and 6 first, and the others round robin. The grant
 charges the crosspoint's occupancy and free count at once, so the admission
-of the next grant includes it. A read releases its cell in the same odd
-cycle.
+of the next grant includes it. A cell chosen by the output scheduler in an
+odd cycle is released in the following even cycle, and the first grant whose
+admission includes the release comes three cycles after the choice.
 
 Latency
 -------
 
 With no contention a flit that is in the ingress register in cycle 0 is on
 the egress pins in cycle 9, or 10 when it missed a write slot by parity. The
-limit is 11 cycles.
+last flit of an odd-length packet, which fills a cell alone, can leave one
+cycle earlier. The limit is 11 cycles.
 
 Registers
 ---------
@@ -372,7 +388,8 @@ performs the access once, then raises ``cfg_ack`` with ``cfg_rdata`` valid
 after a read. The requester then drops ``cfg_req``, and the slice drops
 ``cfg_ack``. A new request may start once ``cfg_ack`` is 0. An access takes
 about 4 cycles of ``cfg_clk`` and 4 of ``clk``. ``cfg_rdata`` is 0 whenever
-``cfg_ack`` is 0.
+``cfg_ack`` is 0. After a write it shows the register's value from before
+the write.
 
 Only one request is ever outstanding, so register accesses never meet each
 other. A register access and the hardware meet only on ``STATUS``, which is

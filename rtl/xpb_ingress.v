@@ -1,0 +1,457 @@
+module xpb_ingress (
+    input clk,
+    input reset,
+    input scan_en,
+    input [31:0] shared_limit,
+    input in_valid,
+    input in_sop,
+    input in_eop,
+    input [2:0] in_prio,
+    input in_dest,
+    input [127:0] in_data,
+    input in_peer_ready,
+    output reg [7:0] in_credit,
+    output reg in_ready,
+    output reg [7:0] head_ready,
+    output [7:0] head_dest,
+    output [7:0] head_sop,
+    output [7:0] head_eop,
+    output [7:0] head_two,
+    input [7:0] grant,
+    output reg [255:0] write_data,
+    output violation,
+    output terminated
+);
+
+  function [11:0] lowest;
+    input [11:0] bits;
+    begin
+      lowest = bits & (~bits + 12'd1);
+    end
+  endfunction
+
+  function [11:0] highest;
+    input [11:0] bits;
+    integer n;
+    reg found;
+    begin
+      highest = 12'd0;
+      found = 1'b0;
+      for (n = 11; n >= 0; n = n - 1)
+        if (bits[n] && !found) begin
+          highest[n] = 1'b1;
+          found = 1'b1;
+        end
+    end
+  endfunction
+
+  function [7:0] highest8;
+    input [7:0] bits;
+    integer n;
+    reg found;
+    begin
+      highest8 = 8'd0;
+      found = 1'b0;
+      for (n = 7; n >= 0; n = n - 1)
+        if (bits[n] && !found) begin
+          highest8[n] = 1'b1;
+          found = 1'b1;
+        end
+    end
+  endfunction
+
+  function [3:0] index_of;
+    input [11:0] onehot;
+    integer n;
+    begin
+      index_of = 4'd0;
+      for (n = 0; n < 12; n = n + 1)
+        if (onehot[n])
+          index_of = index_of | n[3:0];
+    end
+  endfunction
+
+  // ingress register
+  reg flit_valid;
+  reg flit_sop;
+  reg flit_eop;
+  reg [2:0] flit_prio;
+  reg flit_dest;
+  reg [127:0] flit_data;
+  reg peer_ready;
+  wire flit_clock;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      flit_valid <= 1'b0;
+      peer_ready <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      flit_valid <= in_valid;
+      peer_ready <= in_peer_ready;
+      in_ready <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    flit_sop <= in_sop;
+    flit_eop <= in_eop;
+    flit_prio <= in_prio;
+    flit_dest <= in_dest;
+  end
+
+  xpb_clock_gate u_flit_gate (
+      .clk(clk),
+      .enable(in_valid),
+      .test_enable(scan_en),
+      .gated_clock(flit_clock)
+  );
+
+  always @(posedge flit_clock) begin
+    flit_data <= in_data;
+  end
+
+  wire port_up = in_ready && peer_ready;
+  wire flit_here = flit_valid && port_up;
+
+  // slots
+  reg [11:0] busy;
+  wire [11:0] free_slots = ~busy;
+  wire [11:0] flit_slot = lowest(free_slots);
+  wire [11:0] terminator_slot = highest(free_slots);
+  wire [3:0] flit_slot_index = index_of(flit_slot);
+  wire [3:0] terminator_slot_index = index_of(terminator_slot);
+
+  wire [7:0] accept;
+  wire [7:0] complete;
+  wire [7:0] discard;
+  wire [7:0] convert;
+  wire [7:0] flagged;
+  wire [7:0] terminator_go;
+  wire [7:0] credit_issue;
+  wire [7:0] pending_terminator;
+  wire [7:0] private_ok;
+  wire [7:0] shared_ok;
+  wire [8*4-1:0] open_slots;
+  wire [8*4-1:0] head_slots;
+  wire [7:0] head_terminator;
+  wire [8*3-1:0] outstanding;
+  wire [8*3-1:0] pooled_counts;
+
+  wire accept_any = |accept;
+  wire terminator_any = |terminator_go;
+  wire [3:0] second_slot_index = open_slots[4*flit_prio +: 4];
+  wire [11:0] second_slot = {11'd0, |complete} << second_slot_index;
+
+  // shared credits in use
+  reg [5:0] shared_used;
+  integer q;
+
+  always @(*) begin
+    shared_used = 6'd0;
+    for (q = 0; q < 8; q = q + 1)
+      if (outstanding[3*q +: 3] > 3'd1)
+        shared_used = shared_used + {3'd0, outstanding[3*q +: 3]} - 6'd1;
+  end
+
+  wire shared_free = shared_used < 6'd4;
+
+  // at most one shared unit a cycle, and a waiting terminator goes first
+  wire [7:0] terminator_ready = pending_terminator & (private_ok | shared_ok);
+  assign terminator_go = highest8(terminator_ready);
+  wire [7:0] credit_private = {8{port_up}} & ~pending_terminator & private_ok;
+  wire [7:0] credit_shared_wanted = {8{port_up}} & ~pending_terminator & shared_ok;
+  wire [7:0] credit_shared = |terminator_ready ? 8'd0 : highest8(credit_shared_wanted);
+  assign credit_issue = credit_private | credit_shared;
+
+  always @(posedge clk) begin
+    if (reset)
+      in_credit <= 8'd0;
+    else
+      in_credit <= credit_issue;
+  end
+
+  // slot data, on gated clocks
+  reg [11:0] grant_slot;
+  reg [11:0] data_slot;
+  reg [11:0] discard_slots;
+  integer r;
+
+  always @(*) begin
+    grant_slot = 12'd0;
+    data_slot = 12'd0;
+    discard_slots = 12'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      if (grant[r])
+        grant_slot = grant_slot | (12'd1 << head_slots[4*r +: 4]);
+      if (grant[r] && !head_terminator[r])
+        data_slot = data_slot | (12'd1 << head_slots[4*r +: 4]);
+      if (discard[r])
+        discard_slots = discard_slots | (12'd1 << open_slots[4*r +: 4]);
+    end
+  end
+
+  wire [256*12-1:0] slot_data;
+  genvar s;
+  generate
+    for (s = 0; s < 12; s = s + 1) begin : gen_slot
+      reg [127:0] first_half;
+      reg [127:0] second_half;
+      wire first_clock;
+      wire second_clock;
+
+      xpb_clock_gate u_first_gate (
+          .clk(clk),
+          .enable(accept_any && flit_slot[s]),
+          .test_enable(scan_en),
+          .gated_clock(first_clock)
+      );
+
+      xpb_clock_gate u_second_gate (
+          .clk(clk),
+          .enable(second_slot[s]),
+          .test_enable(scan_en),
+          .gated_clock(second_clock)
+      );
+
+      always @(posedge first_clock) begin
+        first_half <= flit_data;
+      end
+
+      always @(posedge second_clock) begin
+        second_half <= flit_data;
+      end
+
+      assign slot_data[256*s +: 256] = {second_half, first_half};
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset)
+      busy <= 12'd0;
+    else
+      busy <= (busy & ~grant_slot & ~discard_slots) | (accept_any ? flit_slot : 12'd0) | (terminator_any ? terminator_slot : 12'd0);
+  end
+
+  // write data for the granted cell
+  reg [255:0] granted_data;
+  wire write_clock;
+  integer n;
+
+  always @(*) begin
+    granted_data = 256'd0;
+    for (n = 0; n < 12; n = n + 1)
+      if (data_slot[n])
+        granted_data = granted_data | slot_data[256*n +: 256];
+  end
+
+  xpb_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(|grant),
+      .test_enable(scan_en),
+      .gated_clock(write_clock)
+  );
+
+  // a terminator has no data select, so it is written as zeros
+  always @(posedge write_clock) begin
+    write_data <= granted_data;
+  end
+
+  // priorities
+  genvar p;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : gen_prio
+      reg [2:0] unspent;
+      reg [2:0] pooled;
+      reg open;
+      reg [3:0] open_slot;
+      reg open_sop;
+      reg packet;
+      reg packet_dest;
+      reg drop;
+      reg drop_second;
+      reg terminator;
+      reg [2:0] queued;
+      reg [44:0] queue;
+
+      wire flit_mine = flit_here && flit_prio == p;
+      wire second = flit_mine && open && !flit_sop;
+      wire restart = flit_mine && open && flit_sop;
+      wire dropped = flit_mine && !open && drop;
+      wire start = flit_mine && !open && !drop;
+      wire cell_start = start || restart || (dropped && !drop_second);
+      wire close = !port_up || restart;
+      wire order_ok = flit_sop ? !packet : packet;
+      wire credit_ok = unspent != 3'd0;
+      wire take = start && order_ok && credit_ok;
+      wire broken = (start && !(order_ok && credit_ok)) || restart || (dropped && flit_sop && !drop_second);
+      wire consume = cell_start && credit_ok;
+      wire cut = (start && !take) || (!port_up && packet && !open);
+      wire [2:0] limit = shared_limit[4*p+2] ? 3'd4 : {1'b0, shared_limit[4*p +: 2]};
+      wire [2:0] total = unspent + pooled;
+
+      assign accept[p] = take && !terminator;
+      assign complete[p] = second;
+      assign discard[p] = close && open && open_sop;
+      assign convert[p] = close && open && !open_sop;
+      assign flagged[p] = broken;
+      assign pending_terminator[p] = terminator;
+      assign private_ok[p] = total == 3'd0;
+      assign shared_ok[p] = total != 3'd0 && total <= limit && shared_free;
+      assign open_slots[4*p +: 4] = open_slot;
+      assign outstanding[3*p +: 3] = total;
+      assign pooled_counts[3*p +: 3] = pooled;
+
+      // credits held by the sender
+      always @(posedge clk) begin
+        if (reset || !port_up)
+          unspent <= 3'd0;
+        else
+          unspent <= unspent + {2'd0, credit_issue[p]} - {2'd0, consume};
+      end
+
+      // cells in the slots
+      always @(posedge clk) begin
+        if (reset)
+          pooled <= 3'd0;
+        else
+          pooled <= pooled + {2'd0, accept[p] || terminator_go[p]} - {2'd0, grant[p]} - {2'd0, discard[p]};
+      end
+
+      // packet state
+      always @(posedge clk) begin
+        if (reset || !port_up) begin
+          open <= 1'b0;
+          packet <= 1'b0;
+          drop <= 1'b0;
+        end else if (second) begin
+          open <= 1'b0;
+          packet <= !flit_eop;
+        end else if (accept[p]) begin
+          open <= !flit_eop;
+          packet <= !flit_eop;
+        end else if (flit_mine) begin
+          open <= 1'b0;
+          packet <= 1'b0;
+          drop <= !flit_eop;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (flit_mine)
+          drop_second <= cell_start && !flit_eop;
+      end
+
+      always @(posedge clk) begin
+        if (accept[p]) begin
+          open_slot <= flit_slot_index;
+          open_sop <= flit_sop;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (accept[p] && flit_sop)
+          packet_dest <= flit_dest;
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          terminator <= 1'b0;
+        else
+          terminator <= (terminator && !terminator_go[p]) || (cut && packet);
+      end
+
+      // queue of complete cells: {terminator, two, eop, sop, dest, slot}
+      wire one_flit = accept[p] && flit_eop;
+      wire push = one_flit || second || convert[p] || terminator_go[p];
+      wire pop = grant[p];
+      wire cell_dest = one_flit && flit_sop ? flit_dest : packet_dest;
+      wire [3:0] push_slot = one_flit ? flit_slot_index : (terminator_go[p] ? terminator_slot_index : open_slot);
+      wire push_sop = one_flit ? flit_sop : second && open_sop;
+      wire push_eop = one_flit || !second || flit_eop;
+      wire push_terminator = convert[p] || terminator_go[p];
+      wire [8:0] push_entry = {push_terminator, second, push_eop, push_sop, cell_dest, push_slot};
+      wire [2:0] position = queued - {2'd0, pop};
+
+      always @(posedge clk) begin
+        if (reset)
+          queued <= 3'd0;
+        else
+          queued <= queued + {2'd0, push} - {2'd0, pop};
+      end
+
+      always @(posedge clk) begin
+        if (push && position == 3'd4)
+          queue[44:36] <= push_entry;
+      end
+
+      genvar e;
+      for (e = 0; e < 4; e = e + 1) begin : gen_entry
+        always @(posedge clk) begin
+          if (push && position == e)
+            queue[9*e +: 9] <= push_entry;
+          else if (pop)
+            queue[9*e +: 9] <= queue[9*e+9 +: 9];
+        end
+      end
+
+      // a head is offered from the cycle after it is queued
+      always @(posedge clk) begin
+        if (reset)
+          head_ready[p] <= 1'b0;
+        else
+          head_ready[p] <= queued != 3'd0;
+      end
+
+      assign head_slots[4*p +: 4] = queue[3:0];
+      assign head_dest[p] = queue[4];
+      assign head_sop[p] = queue[5];
+      assign head_eop[p] = queue[6];
+      assign head_two[p] = queue[7];
+      assign head_terminator[p] = queue[8];
+
+      always @(posedge clk) begin
+        if (!reset) begin
+          assert (total <= 3'd5);
+          assert (!pop || queued != 3'd0);
+          assert (!push || queued != 3'd5 || pop);
+          assert (!(push && (one_flit || second) && (convert[p] || terminator_go[p])));
+        end
+      end
+    end
+  endgenerate
+
+  assign violation = |flagged;
+  assign terminated = |(convert | terminator_go);
+
+  // invariants
+  reg [4:0] outstanding_total;
+  reg [4:0] pooled_total;
+  reg [4:0] busy_total;
+  integer t;
+
+  always @(*) begin
+    outstanding_total = 5'd0;
+    pooled_total = 5'd0;
+    busy_total = 5'd0;
+    for (t = 0; t < 8; t = t + 1) begin
+      outstanding_total = outstanding_total + {2'd0, outstanding[3*t +: 3]};
+      pooled_total = pooled_total + {2'd0, pooled_counts[3*t +: 3]};
+    end
+    for (t = 0; t < 12; t = t + 1)
+      busy_total = busy_total + {4'd0, busy[t]};
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (outstanding_total <= 5'd12);
+      assert (busy_total == pooled_total);
+      assert (shared_used <= 6'd4);
+      assert (!accept_any || free_slots != 12'd0);
+      assert (!terminator_any || (free_slots & ~(accept_any ? flit_slot : 12'd0)) != 12'd0);
+      assert ((grant & (grant - 8'd1)) == 8'd0);
+      assert ((grant_slot & ~busy) == 12'd0);
+    end
+  end
+
+endmodule

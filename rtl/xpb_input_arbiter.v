@@ -1,0 +1,66 @@
+module xpb_input_arbiter (
+    input clk,
+    input reset,
+    input odd,
+    input [7:0] head_ready,
+    input [7:0] head_dest,
+    input [7:0] head_sop,
+    input [7:0] head_eop,
+    input [7:0] head_two,
+    input [7:0] admit0,
+    input [7:0] admit1,
+    output reg [7:0] grant,
+    output write_valid0,
+    output write_valid1,
+    output reg [2:0] write_prio,
+    output write_sop,
+    output write_eop,
+    output write_two
+);
+
+  wire [7:0] request = {8{odd}} & head_ready & ((head_dest & admit1) | (~head_dest & admit0));
+
+  // round robin below priority 6, moving downwards
+  reg [2:0] last;
+  wire [5:0] below_last = request[5:0] & ((6'd1 << last) - 6'd1);
+  wire [5:0] round_request = |below_last ? below_last : request[5:0];
+  integer n;
+
+  always @(*) begin
+    grant = 8'd0;
+    if (request[7])
+      grant[7] = 1'b1;
+    else if (request[6])
+      grant[6] = 1'b1;
+    else
+      for (n = 0; n < 6; n = n + 1)
+        if (round_request[n])
+          grant = 8'd1 << n;
+  end
+
+  integer m;
+
+  always @(*) begin
+    write_prio = 3'd0;
+    for (m = 0; m < 8; m = m + 1)
+      if (grant[m])
+        write_prio = write_prio | m[2:0];
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      last <= 3'd0;
+    else if (|grant[5:0])
+      last <= write_prio;
+  end
+
+  wire granted = |grant;
+  wire granted_dest = |(grant & head_dest);
+
+  assign write_valid0 = granted && !granted_dest;
+  assign write_valid1 = granted && granted_dest;
+  assign write_sop = |(grant & head_sop);
+  assign write_eop = |(grant & head_eop);
+  assign write_two = |(grant & head_two);
+
+endmodule
