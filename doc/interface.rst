@@ -177,13 +177,13 @@ either of these holds:
 * outstanding[p] is below 1 + ``SHARED_LIMIT[p]`` and the shared credits in
   use, the sum over all priorities of max(0, outstanding[p] - 1), are below 4.
 
+A shared credit goes only to a priority in use, which has a cell in its
+slots or one arriving, and only while the sender holds at most one other
+unspent credit of that priority. An idle priority therefore holds only its
+private credit, and one that falls idle keeps at most one shared credit.
 At most one credit of each priority is issued in a cycle, and several
 priorities may get a private credit in the same cycle. At most one shared
-credit is issued in a cycle, to the highest priority that may take one, so
-after reset priority 7 holds all four shared credits until it spends them.
-A sender that sits on unused shared credits therefore keeps them from the
-other priorities, and software that expects such traffic lowers
-``SHARED_LIMIT`` for it.
+credit is issued in a cycle, to the highest priority that may take one.
 
 A cell leaves its slot when the input arbiter grants it to its crosspoint,
 which lowers outstanding[p] in the next cycle. From the credit pulse to the
@@ -292,6 +292,10 @@ comes up. A cell that was scheduled before the slice saw the fall still
 leaves, so flits can follow for up to 5 cycles after ``out<o>_peer_ready``
 falls. A credit that would take a count above 255 is dropped and sets
 ``STATUS.credit_overflow``.
+
+Because a started packet holds its class, a column that returns the credits
+of a class only as it forwards whole packets must buffer at least the
+longest packet of that class, or the class stops for good.
 
 Crosspoint buffers and admission
 --------------------------------

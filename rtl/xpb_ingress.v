@@ -132,6 +132,7 @@ module xpb_ingress (
   wire [7:0] pending_terminator;
   wire [7:0] private_ok;
   wire [7:0] shared_ok;
+  wire [7:0] shared_room;
   wire [8*4-1:0] open_slots;
   wire [8*4-1:0] head_slots;
   wire [7:0] head_terminator;
@@ -157,7 +158,7 @@ module xpb_ingress (
   wire shared_free = shared_used < 6'd4;
 
   // at most one shared unit a cycle, and a waiting terminator goes first
-  wire [7:0] terminator_ready = pending_terminator & (private_ok | shared_ok);
+  wire [7:0] terminator_ready = pending_terminator & (private_ok | shared_room);
   assign terminator_go = highest8(terminator_ready);
   wire [7:0] credit_private = {8{port_up}} & ~pending_terminator & private_ok;
   wire [7:0] credit_shared_wanted = {8{port_up}} & ~pending_terminator & shared_ok;
@@ -289,6 +290,8 @@ module xpb_ingress (
       wire cut = (start && !take) || (!port_up && packet && !open);
       wire [2:0] limit = shared_limit[4*p+2] ? 3'd4 : {1'b0, shared_limit[4*p +: 2]};
       wire [2:0] total = unspent + pooled;
+      wire [2:0] unspent_after = unspent - {2'd0, consume};
+      wire active = pooled != 3'd0 || consume;
 
       assign accept[p] = take && !terminator;
       assign complete[p] = second;
@@ -297,7 +300,11 @@ module xpb_ingress (
       assign flagged[p] = broken;
       assign pending_terminator[p] = terminator;
       assign private_ok[p] = total == 3'd0;
-      assign shared_ok[p] = total != 3'd0 && total <= limit && shared_free;
+      assign shared_room[p] = total != 3'd0 && total <= limit && shared_free;
+
+      // shared credits go only to a priority in use, and never more than two
+      // unspent at the sender, so an idle priority cannot hoard them
+      assign shared_ok[p] = shared_room[p] && active && unspent_after <= 3'd1;
       assign open_slots[4*p +: 4] = open_slot;
       assign outstanding[3*p +: 3] = total;
       assign pooled_counts[3*p +: 3] = pooled;

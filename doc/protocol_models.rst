@@ -1,0 +1,331 @@
+Protocol models
+===============
+
+The credit and buffer-management protocol of the slice is checked by two
+Murphi models with the explicit-state checker Rumur. The message model covers
+the credits, slots, crosspoint queues, egress packet hold and downstream
+column of one egress port, with every step as one atomic message taken in any
+order. The pipeline model covers the tables of one crosspoint buffer manager
+cycle by cycle. Both are cut to the smallest sizes at which requests meet on
+a slot, a cell, a class or a cycle.
+
+``make model`` writes the sizes of each run as constants ahead of the model,
+generates the checker, compiles it (``cc -O2 -mcx16``) and runs it with two
+threads in ``build/model/``. A run passes when every reachable state has been
+explored with no error. It fails when the checker reports an error, runs past
+five minutes or cannot be built. Runs that remove one rule must end in that
+rule's counterexample, which shows that the checks can fail.
+
+Message model
+-------------
+
+Each sender holds per-priority credits and sends packets of one or two cells,
+never interleaving packets of one priority. The ingress port issues credits
+under the rule of the Credits section of the interface specification, with
+one private slot per priority and one shared slot, and a ``SHARED_LIMIT`` of 0
+or 1 per priority that may be rewritten at any time. The input arbiter grants
+the oldest cell of a priority when its crosspoint admits the class by the
+threshold compare and the reservation of one free cell for each empty class.
+When priorities share a class, a first cell is held back while a packet of
+another priority is open in that class of the crosspoint. The egress port
+reads the head cell of any class that holds a downstream credit, and a
+started packet holds its class for its input until its last cell. The
+downstream column keeps a buffer of two cells for each class, returns a
+credit for each cell it forwards, and forwards only whole packets.
+
+A sender reset drops the sender's credits and its packet in progress. The
+port then sets each outstanding count to the cells held in its slots and
+closes each packet that it was receiving with a terminator cell. The time
+during which the port is down is not modelled, because no message crosses the
+port then.
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Slice
+     - Model
+   * - Ingress ports
+     - 4
+     - 2, or 1 in the reset runs
+   * - Egress ports
+     - 2
+     - 1
+   * - Priorities
+     - 8
+     - 2
+   * - Classes
+     - 8
+     - 1 (both priorities in one class) or 2
+   * - Slots per ingress port
+     - 8 private, 4 shared
+     - 2 private, 1 shared
+   * - Cells per crosspoint
+     - 64
+     - 3, or 2 with two classes in the traffic run
+   * - ``THRESHOLD``
+     - 0 to 7
+     - 0
+   * - Packet length
+     - any
+     - 1 or 2 cells
+   * - Downstream buffer per class
+     - not specified
+     - 2 cells
+
+The checks are these:
+
+* The outstanding credits of a port never exceed its slots, a cell never
+  arrives at a full port or without a credit, and each outstanding count
+  equals the cells held in slots plus the credits held by the sender.
+* Each cell carries a sequence number for its input and priority. The egress
+  port must read the oldest cell of that stream, and the number of cells of
+  each stream held in the slice must equal the number the sender has sent and
+  the egress has not read, so no cell is lost, duplicated or reordered.
+* The column accepts a cell only as the first cell of a packet while no
+  packet of its class is open, or as the next cell of the open packet.
+* Downstream credits plus the cells in the column equal the column's buffer.
+* Deadlock is checked by letting the senders stop starting packets at any
+  point. From then on every step makes progress, so a state in which nothing
+  can move while a cell, a started packet or a terminator is still in the
+  slice is reported as a deadlock.
+
+.. list-table:: Message model runs
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - Run
+     - Configuration
+     - States
+     - Time (s)
+   * - ``message_shared_class``
+     - 2 inputs, 2 priorities in 1 class, 3 cells
+     - 749,736
+     - 23
+   * - ``message_two_classes``
+     - 2 inputs, 2 priorities in 2 classes, 2 cells
+     - 1,116,864
+     - 38
+   * - ``message_reset_shared_class``
+     - 1 input, 1 class, 3 cells, sender resets, ``SHARED_LIMIT`` writes
+     - 81,320
+     - 2
+   * - ``message_reset_two_classes``
+     - 1 input, 2 classes, 3 cells, sender resets, ``SHARED_LIMIT`` writes
+     - 712,488
+     - 12
+
+In the two traffic runs the port issues a credit and the sender spends it in
+one step, so a sender never holds an unspent credit. This cuts the states by
+a factor of six. The reset runs keep credits held by the sender, because a
+reset discards them. With held credits the shared-class run has 4,429,548
+states and passes in 142 s, and the two-class run did not finish in five
+minutes. A run with two inputs, sender resets and ``SHARED_LIMIT`` writes did
+not finish in five minutes either, so a terminator that closes a packet
+holding the egress port while another input waits for that class is checked
+only with one input.
+
+Pipeline model
+--------------
+
+The pipeline model holds the next-pointer array shared by the free list and
+the class lists, the head, tail and length of each list, the occupancy of
+each class, the free count, the registered admit flags, the write and read
+command registers and the contents of the macro. In each odd cycle the input
+arbiter may grant one class whose admit flag is set, which pops the free list
+and charges the occupancy and the free count, and the scheduler may pick the
+head of one class, which unlinks it and registers a read. The read of the cell
+picked two cycles earlier also takes place in the odd cycle and releases the
+cell to the tail of the free list. In each even cycle the granted cell is
+written and appended to its class list, and the admit flags are registered
+from the counters. ``THRESHOLD`` of a class can be rewritten in any cycle.
+No other stall or bypass is modelled.
+
+The run ``pipeline`` has 4 cells, 3 classes and thresholds of 0 to 2. It has
+280,584 states and passes in 10 s. The free-list collision below already
+appears with 3 cells and 2 classes, and the third class lets the reservation
+rule change decisions. Runs with 4 cells and 4 classes (684,288 states, 37 s)
+and with 5 cells and 3 classes (2,935,440 states, 170 s) also passed, and are
+not part of ``make model``.
+
+The checks are these:
+
+* The free list never pops empty, and every cell lies exactly once on the
+  free list, on a class list, in the write command or in the read command.
+* The free count equals the length of the free list, and the free count plus
+  the occupancies equals the capacity.
+* The occupancy of a class counts its listed cells, its pending write and its
+  pending read, and each class list holds the admitted cells that have not
+  been picked, in the order of their grants.
+* A cell is never written to a slot in use, the data read is the cell picked,
+  and the cells of a class are read in order.
+* No table entry that holds no live value is ever read. Such entries are left
+  undefined in the model, and reading one stands for the stale pointer that
+  the hardware would follow.
+
+Runs that remove a rule
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Run
+     - Rule removed
+     - Reported
+   * - ``message_no_open_packet_rule``
+     - One open packet per class in a crosspoint, with two priorities in one
+       class
+     - ``interleaved packets in one class``
+   * - ``message_no_egress_hold``
+     - The per-class packet hold at the egress port
+     - ``interleaved packets in one class``
+   * - ``message_short_column``
+     - A downstream buffer as large as a packet (1 cell for packets of 2)
+     - ``deadlock``
+   * - ``message_terminator_any_slot``
+     - The terminator waits for the credit rule of its priority (it takes any
+       free slot instead, as the specification was first written)
+     - ``invariant "slots within the port" failed``
+   * - ``pipeline_no_bypass``
+     - The free-list bypass for a grant and a release in one cycle (the plan
+       as first written)
+     - ``read of undefined value in next[address]``
+   * - ``pipeline_charge_at_write``
+     - Charging the grant at once (occupancy and free count charged at the
+       write, as in design review finding R2)
+     - ``free list pops empty``
+
+Each of these fails within 65,000 states and two seconds.
+
+Findings
+--------
+
+Terminator cell beyond the shared slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As first written, the terminator took a slot whenever one was free and then
+counted as an outstanding credit. If the priority already held its private
+slot and all of its shared slots, the terminator raises its count above
+1 + ``SHARED_LIMIT``, the shared credits in use above 4, and the total above
+the 12 slots once every other priority has taken its private credit. The
+model found this in 7 steps:
+
+#. The port issues two credits of priority 0 (private and shared).
+#. The sender sends a one-cell packet and the first cell of a two-cell packet
+   of priority 0. Neither has been granted to the crosspoint yet.
+#. The sender resets. Outstanding[0] becomes 2 and a terminator is due.
+#. The terminator finds a free slot (2 of 3 used) and takes it, so
+   outstanding[0] is 3.
+#. The port issues the private credit of priority 1, and 4 credits are
+   outstanding for 3 slots.
+
+The terminator must therefore take a slot only when the credit rule would
+issue a credit of its priority, and count as that credit. It then waits at
+most until the cells ahead of it in its priority have left, and the reset
+runs pass with this rule.
+
+For the testbench at full size, on ingress port 0 with output 0:
+
+#. Write ``THRESHOLD`` = 0x7777_7777 and return no credits on
+   ``out0_credit``.
+#. Send a one-cell packet on each of the eight priorities to output 0. Each
+   enters its empty class in X(0,0) and stays there.
+#. Send four one-cell packets of priority 3 and then the first two flits of a
+   six-flit packet of priority 3, all to output 0. All five cells stay in the
+   slots, with outstanding[3] at 5.
+#. Drop ``in0_peer_ready`` for one cycle or more, then raise it.
+#. Send a one-cell packet to output 0 on each priority for which a credit
+   arrives. With the rule as first written seven credits arrive while the
+   terminator holds a sixth slot of priority 3, so 13 cells meet 12 slots.
+#. Return credits on ``out0_credit`` until every class drains. Every cell that
+   was sent with a credit and the terminator must leave output 0 in order,
+   and ``STATUS.violation`` must stay 0.
+
+Free-list push and pop in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant pops the free list and a read pushes the released cell in the same
+odd cycle. When the list holds one cell, the pop takes the next pointer of
+that cell, which is the tail and holds no link, while the push links the
+released cell behind it. The free list then starts at a stale address, and a
+later grant overwrites a cell that is still queued. The model found this with
+4 cells and 3 classes:
+
+#. Class 0 is granted twice and holds 2 cells (free 2).
+#. The scheduler picks the head of class 0, and in the same cycle class 1 is
+   granted its first cell (free 1, class 2 empty).
+#. Two cycles later the picked cell is read and released, and in the same
+   cycle class 2, being empty, is granted the last free cell.
+
+The free-list logic must take the released cell as the new head when it pops
+the last free cell in the cycle of a release, and push onto an empty list by
+setting both head and tail. The run ``pipeline`` includes this bypass.
+
+For the testbench at full size, on X(0,0):
+
+#. Keep ``THRESHOLD`` at 0 and return no credits of classes 0 to 6 on
+   ``out0_credit``.
+#. Send packets of priorities 0 to 6 from port 0 to output 0 until ``FREE``
+   of X(0,0) reads 1. Class 7 is then the only empty class.
+#. Send a one-cell packet of priority 7 to output 0 and pulse one credit of
+   class 0 on ``out0_credit``. Repeat from a full crosspoint with the credit
+   pulse from 4 cycles before to 4 cycles after the packet's first flit, so
+   that in one of the runs the read of the class 0 cell and the grant of the
+   class 7 cell fall in the same cycle.
+#. Return all credits. Every cell must leave with its data and in order, and
+   ``FREE`` must return to 64.
+
+Other results
+~~~~~~~~~~~~~
+
+* With two priorities in one class, the first cell of a packet of one
+  priority admitted behind the open packet of another is read within the
+  held packet, since the hold names the input and not the packet
+  (``message_no_open_packet_rule``). The rule of one open packet per class
+  in a crosspoint removes this, which the shared-class run confirms. A hold
+  by input and priority would stop the class for good instead, as in design
+  review finding R4.
+* Without the egress packet hold, two inputs interleave their packets of one
+  class at the column (``message_no_egress_hold``).
+* With two classes the reservation of one free cell for each empty class
+  never changes a decision. A class that is not empty is admitted only while
+  its occupancy, at least 1, is below the free count, so at least 2 cells are
+  then free for at most one empty class. A run of ``message_two_classes``
+  without the reservation explores the same 1,116,864 states and passes. The
+  reservation matters only while two classes are empty, so from three
+  classes, which the message model does not reach.
+* A downstream buffer smaller than a packet deadlocks under the packet hold
+  (``message_short_column``). The column must hold the longest packet of a
+  class, which the specification leaves to the column.
+
+Decisions
+~~~~~~~~~
+
+* The terminator is the last cell of the cut packet. It is not a first cell,
+  so the open-packet rule never holds it back, and it ends the egress hold of
+  its class.
+* A pick unlinks the head at once and the cell is released when it is read
+  two cycles later, so the occupancy counts picked cells until their read.
+* The admit flags are registered in the even cycle. No grant happens in the
+  odd cycle between, so they hold every earlier grant and release.
+* A ``SHARED_LIMIT`` write that lowers a limit below the outstanding count
+  leaves the count as it is and only withholds credits, as specified.
+
+What the models leave out
+-------------------------
+
+* Strict priority and weighted round robin at the egress, and the priority
+  order of the input arbiter. Both models choose among all eligible
+  requests, which covers every order but not starvation.
+* Flits. A cell arrives whole, so a partly received cell discarded at a
+  sender reset is not modelled. It behaves as a cell that was never sent.
+* Credit violations, the reset of the slice, a reset of the downstream
+  column, the register port and its clock crossing, and the credit counters'
+  limit of 255.
+* Thresholds other than 0 in the message model, and more than one egress
+  port, so credits of one priority held for both outputs are not modelled.
+* Three or more classes in the message model, and so the reservation rule.
+* Cycle timing in the message model. The latency and the one-grant-per-cycle
+  limits are left to the testbench and to the pipeline model.

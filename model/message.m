@@ -1,0 +1,528 @@
+-- sizes and switches are constants that check.sh writes ahead of this file
+
+const
+  SLOTS : PRIORITIES + SHARED;
+  QUEUE : SHARED + 2;
+  SEQUENCES : 8;
+
+type
+  input_t : scalarset(INPUTS);
+  priority_t : 0 .. PRIORITIES - 1;
+  class_t : 0 .. CLASSES - 1;
+  sequence_t : 0 .. SEQUENCES - 1;
+
+  cell_t : record
+    priority : priority_t;
+    sequence : sequence_t;
+    first : boolean;
+    last : boolean;
+    terminator : boolean;
+  end;
+
+  sender_t : record
+    credits : 0 .. QUEUE;
+    started : boolean;
+    next_sequence : sequence_t;
+  end;
+
+  ingress_t : record
+    outstanding : 0 .. QUEUE + 1;
+    shared_limit : 0 .. SHARED;
+    count : 0 .. QUEUE;
+    slot : array [0 .. QUEUE - 1] of cell_t;
+    receiving : boolean;
+    terminator_pending : boolean;
+  end;
+
+  queue_t : record
+    count : 0 .. CAPACITY;
+    cell : array [0 .. CAPACITY - 1] of cell_t;
+  end;
+
+  column_t : record
+    count : 0 .. COLUMN;
+    complete : 0 .. COLUMN;
+    open : boolean;
+    input : input_t;
+    priority : priority_t;
+  end;
+
+var
+  sender : array [input_t] of array [priority_t] of sender_t;
+  ingress : array [input_t] of array [priority_t] of ingress_t;
+  crosspoint : array [input_t] of array [class_t] of queue_t;
+  packet_open : array [input_t] of array [priority_t] of boolean;
+  held : array [class_t] of boolean;
+  holder : array [class_t] of input_t;
+  draining : boolean;
+  downstream_credits : array [class_t] of 0 .. COLUMN;
+  column : array [class_t] of column_t;
+
+-- ingress accounting
+
+function class_of(p : priority_t) : class_t;
+begin
+  return p % CLASSES;
+end;
+
+function slots_used(i : input_t) : 0 .. QUEUE * PRIORITIES;
+var n : 0 .. QUEUE * PRIORITIES;
+begin
+  n := 0;
+  for p : priority_t do
+    n := n + ingress[i][p].count;
+  end;
+  return n;
+end;
+
+function outstanding_total(i : input_t) : 0 .. (QUEUE + 1) * PRIORITIES;
+var n : 0 .. (QUEUE + 1) * PRIORITIES;
+begin
+  n := 0;
+  for p : priority_t do
+    n := n + ingress[i][p].outstanding;
+  end;
+  return n;
+end;
+
+function shared_in_use(i : input_t) : 0 .. QUEUE * PRIORITIES;
+var n : 0 .. QUEUE * PRIORITIES;
+begin
+  n := 0;
+  for p : priority_t do
+    if ingress[i][p].outstanding > 1 then
+      n := n + ingress[i][p].outstanding - 1;
+    end;
+  end;
+  return n;
+end;
+
+function credit_allowed(i : input_t; p : priority_t) : boolean;
+begin
+  return ingress[i][p].outstanding = 0
+    | (ingress[i][p].outstanding < 1 + ingress[i][p].shared_limit
+       & shared_in_use(i) < SHARED);
+end;
+
+function terminator_allowed(i : input_t; p : priority_t) : boolean;
+begin
+  if TERMINATOR_BY_CREDIT then
+    return credit_allowed(i, p);
+  else
+    return outstanding_total(i) < SLOTS;
+  end;
+end;
+
+-- Without held credits the slice issues a credit and the sender spends it
+-- in the same step.
+function can_send(i : input_t; p : priority_t) : boolean;
+begin
+  if CREDITS_HELD then
+    return sender[i][p].credits > 0;
+  else
+    return !ingress[i][p].terminator_pending & credit_allowed(i, p);
+  end;
+end;
+
+procedure spend_credit(i : input_t; p : priority_t);
+begin
+  if CREDITS_HELD then
+    sender[i][p].credits := sender[i][p].credits - 1;
+  else
+    ingress[i][p].outstanding := ingress[i][p].outstanding + 1;
+  end;
+end;
+
+procedure store(i : input_t; p : priority_t; first : boolean; last : boolean; terminator : boolean);
+var n : 0 .. QUEUE;
+begin
+  assert slots_used(i) < SLOTS "slot overflow";
+  n := ingress[i][p].count;
+  ingress[i][p].slot[n].priority := p;
+  ingress[i][p].slot[n].first := first;
+  ingress[i][p].slot[n].last := last;
+  ingress[i][p].slot[n].terminator := terminator;
+  if terminator then
+    undefine ingress[i][p].slot[n].sequence;
+  else
+    ingress[i][p].slot[n].sequence := sender[i][p].next_sequence;
+    sender[i][p].next_sequence := sender[i][p].next_sequence + 1;
+  end;
+  ingress[i][p].count := n + 1;
+end;
+
+procedure receive(i : input_t; p : priority_t; first : boolean; last : boolean);
+begin
+  assert ingress[i][p].count < ingress[i][p].outstanding "cell without a credit";
+  if first then
+    assert !ingress[i][p].receiving "packet started inside another";
+  else
+    assert ingress[i][p].receiving "continuation without a packet";
+  end;
+  store(i, p, first, last, false);
+  ingress[i][p].receiving := !last;
+end;
+
+-- crosspoint admission
+
+function free_cells(i : input_t) : 0 .. CAPACITY;
+var n : 0 .. CAPACITY;
+begin
+  n := CAPACITY;
+  for c : class_t do
+    n := n - crosspoint[i][c].count;
+  end;
+  return n;
+end;
+
+function empty_classes(i : input_t) : 0 .. CLASSES;
+var n : 0 .. CLASSES;
+begin
+  n := 0;
+  for c : class_t do
+    if crosspoint[i][c].count = 0 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function admits(i : input_t; c : class_t) : boolean;
+var occupancy : 0 .. CAPACITY;
+begin
+  occupancy := crosspoint[i][c].count;
+  if (occupancy << THRESHOLD) >= free_cells(i) then
+    return false;
+  end;
+  if RESERVATION & occupancy != 0 & free_cells(i) <= empty_classes(i) then
+    return false;
+  end;
+  return true;
+end;
+
+function other_packet_open(i : input_t; p : priority_t) : boolean;
+begin
+  for q : priority_t do
+    if q != p & class_of(q) = class_of(p) & packet_open[i][q] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function grantable(i : input_t; p : priority_t) : boolean;
+begin
+  if ingress[i][p].count = 0 then
+    return false;
+  end;
+  if OPEN_PACKET_RULE & ingress[i][p].slot[0].first & other_packet_open(i, p) then
+    return false;
+  end;
+  return admits(i, class_of(p));
+end;
+
+-- order check renumbers the stream so that its oldest cell is always 0
+
+procedure renumber(i : input_t; p : priority_t);
+var c : class_t;
+begin
+  for k : 0 .. QUEUE - 1 do
+    if k < ingress[i][p].count & !ingress[i][p].slot[k].terminator then
+      assert ingress[i][p].slot[k].sequence > 0 "cell duplicated";
+      ingress[i][p].slot[k].sequence := ingress[i][p].slot[k].sequence - 1;
+    end;
+  end;
+  c := class_of(p);
+  for k : 0 .. CAPACITY - 1 do
+    if k < crosspoint[i][c].count then
+      if crosspoint[i][c].cell[k].priority = p & !crosspoint[i][c].cell[k].terminator then
+        assert crosspoint[i][c].cell[k].sequence > 0 "cell duplicated";
+        crosspoint[i][c].cell[k].sequence := crosspoint[i][c].cell[k].sequence - 1;
+      end;
+    end;
+  end;
+  sender[i][p].next_sequence := sender[i][p].next_sequence - 1;
+end;
+
+-- downstream column
+
+procedure arrive(i : input_t; c : class_t; cell : cell_t);
+begin
+  assert column[c].count < COLUMN "column overflow";
+  if cell.first then
+    assert !column[c].open "interleaved packets in one class";
+  else
+    assert column[c].open "cell outside a packet";
+    assert column[c].input = i & column[c].priority = cell.priority "interleaved packets in one class";
+  end;
+  column[c].count := column[c].count + 1;
+  if cell.last then
+    column[c].open := false;
+    undefine column[c].input;
+    undefine column[c].priority;
+    column[c].complete := column[c].count;
+  else
+    column[c].open := true;
+    column[c].input := i;
+    column[c].priority := cell.priority;
+  end;
+end;
+
+function quiescent() : boolean;
+begin
+  return forall i : input_t do forall p : priority_t do
+      ingress[i][p].count = 0
+      & !ingress[i][p].receiving
+      & !ingress[i][p].terminator_pending
+      & !sender[i][p].started
+    end end
+    & forall i : input_t do forall c : class_t do
+      crosspoint[i][c].count = 0
+    end end
+    & forall c : class_t do
+      column[c].count = 0
+    end;
+end;
+
+startstate
+begin
+  for i : input_t do
+    for p : priority_t do
+      sender[i][p].credits := 0;
+      sender[i][p].started := false;
+      sender[i][p].next_sequence := 0;
+      ingress[i][p].outstanding := 0;
+      ingress[i][p].shared_limit := SHARED;
+      ingress[i][p].count := 0;
+      undefine ingress[i][p].slot;
+      ingress[i][p].receiving := false;
+      ingress[i][p].terminator_pending := false;
+      packet_open[i][p] := false;
+    end;
+    for c : class_t do
+      crosspoint[i][c].count := 0;
+      undefine crosspoint[i][c].cell;
+    end;
+  end;
+  draining := false;
+  for c : class_t do
+    held[c] := false;
+    undefine holder[c];
+    downstream_credits[c] := COLUMN;
+    column[c].count := 0;
+    column[c].complete := 0;
+    column[c].open := false;
+    undefine column[c].input;
+    undefine column[c].priority;
+  end;
+end;
+
+ruleset i : input_t; p : priority_t do
+
+  rule "slice returns a credit"
+    CREDITS_HELD & !ingress[i][p].terminator_pending & credit_allowed(i, p)
+  ==>
+  begin
+    ingress[i][p].outstanding := ingress[i][p].outstanding + 1;
+    sender[i][p].credits := sender[i][p].credits + 1;
+  end;
+
+  ruleset length : 1 .. 2 do
+    rule "sender starts a packet"
+      can_send(i, p) & !sender[i][p].started & !draining
+    ==>
+    begin
+      spend_credit(i, p);
+      receive(i, p, true, length = 1);
+      sender[i][p].started := length = 2;
+    end;
+  end;
+
+  rule "sender ends a packet"
+    can_send(i, p) & sender[i][p].started
+  ==>
+  begin
+    spend_credit(i, p);
+    receive(i, p, false, true);
+    sender[i][p].started := false;
+  end;
+
+  rule "terminator takes a slot"
+    ingress[i][p].terminator_pending & terminator_allowed(i, p)
+  ==>
+  begin
+    store(i, p, false, true, true);
+    ingress[i][p].outstanding := ingress[i][p].outstanding + 1;
+    ingress[i][p].terminator_pending := false;
+  end;
+
+  rule "input arbiter grants"
+    grantable(i, p)
+  ==>
+  var cell : cell_t;
+      c : class_t;
+      n : 0 .. CAPACITY;
+  begin
+    cell := ingress[i][p].slot[0];
+    for k : 0 .. QUEUE - 2 do
+      ingress[i][p].slot[k] := ingress[i][p].slot[k + 1];
+    end;
+    undefine ingress[i][p].slot[QUEUE - 1];
+    ingress[i][p].count := ingress[i][p].count - 1;
+    ingress[i][p].outstanding := ingress[i][p].outstanding - 1;
+
+    assert free_cells(i) > 0 "crosspoint overflow";
+    if cell.first then
+      assert !packet_open[i][p] "packet opened twice in a crosspoint";
+    else
+      assert packet_open[i][p] "continuation of a packet that is not open";
+    end;
+    packet_open[i][p] := !cell.last;
+
+    c := class_of(p);
+    n := crosspoint[i][c].count;
+    crosspoint[i][c].cell[n] := cell;
+    crosspoint[i][c].count := n + 1;
+  end;
+
+  ruleset limit : 0 .. SHARED do
+    rule "SHARED_LIMIT write"
+      LIMIT_WRITES & !draining & ingress[i][p].shared_limit != limit
+    ==>
+    begin
+      ingress[i][p].shared_limit := limit;
+    end;
+  end;
+
+end;
+
+ruleset i : input_t do
+
+  -- the sender loses its credits, complete cells stay
+  rule "sender reset"
+    SENDER_RESET & !draining
+  ==>
+  begin
+    for p : priority_t do
+      sender[i][p].credits := 0;
+      sender[i][p].started := false;
+      ingress[i][p].outstanding := ingress[i][p].count;
+      if ingress[i][p].receiving then
+        ingress[i][p].receiving := false;
+        ingress[i][p].terminator_pending := true;
+      end;
+    end;
+  end;
+
+end;
+
+ruleset i : input_t; c : class_t do
+
+  rule "egress reads a cell"
+    crosspoint[i][c].count > 0
+    & downstream_credits[c] > 0
+    & (!EGRESS_HOLD | !held[c] | holder[c] = i)
+  ==>
+  var cell : cell_t;
+  begin
+    cell := crosspoint[i][c].cell[0];
+    for k : 0 .. CAPACITY - 2 do
+      crosspoint[i][c].cell[k] := crosspoint[i][c].cell[k + 1];
+    end;
+    undefine crosspoint[i][c].cell[CAPACITY - 1];
+    crosspoint[i][c].count := crosspoint[i][c].count - 1;
+    downstream_credits[c] := downstream_credits[c] - 1;
+
+    if !cell.terminator then
+      assert cell.sequence = 0 "cell out of order or lost";
+      renumber(i, cell.priority);
+    end;
+
+    if EGRESS_HOLD then
+      held[c] := !cell.last;
+      if cell.last then
+        undefine holder[c];
+      else
+        holder[c] := i;
+      end;
+    end;
+
+    arrive(i, c, cell);
+  end;
+
+end;
+
+ruleset c : class_t do
+
+  -- only whole packets leave the column
+  rule "column forwards a cell"
+    column[c].complete > 0
+  ==>
+  begin
+    column[c].complete := column[c].complete - 1;
+    column[c].count := column[c].count - 1;
+    assert downstream_credits[c] < COLUMN "downstream credit overflow";
+    downstream_credits[c] := downstream_credits[c] + 1;
+  end;
+
+end;
+
+-- deadlock check
+
+-- Senders stop starting packets, so every later step makes progress. A
+-- draining state with no enabled rule that is not empty is a deadlock.
+rule "senders stop"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+rule "drained"
+  draining & quiescent()
+==>
+begin
+end;
+
+-- properties
+
+function stream_cells(i : input_t; p : priority_t) : 0 .. QUEUE + CAPACITY;
+var n : 0 .. QUEUE + CAPACITY;
+    c : class_t;
+begin
+  n := 0;
+  for k : 0 .. QUEUE - 1 do
+    if k < ingress[i][p].count & !ingress[i][p].slot[k].terminator then
+      n := n + 1;
+    end;
+  end;
+  c := class_of(p);
+  for k : 0 .. CAPACITY - 1 do
+    if k < crosspoint[i][c].count then
+      if crosspoint[i][c].cell[k].priority = p & !crosspoint[i][c].cell[k].terminator then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "credits match slots"
+  forall i : input_t do forall p : priority_t do
+    ingress[i][p].outstanding = ingress[i][p].count + sender[i][p].credits
+  end end;
+
+invariant "slots within the port"
+  forall i : input_t do
+    outstanding_total(i) <= SLOTS
+  end;
+
+invariant "no cell lost or duplicated"
+  forall i : input_t do forall p : priority_t do
+    sender[i][p].next_sequence = stream_cells(i, p)
+  end end;
+
+invariant "downstream credits match the column"
+  forall c : class_t do
+    downstream_credits[c] + column[c].count = COLUMN
+  end;

@@ -1,0 +1,64 @@
+MODEL_OUT := build/model
+
+message_traffic := INPUTS=2 PRIORITIES=2 SHARED=1 COLUMN=2 THRESHOLD=0 RESERVATION=true \
+  SENDER_RESET=false LIMIT_WRITES=false CREDITS_HELD=false TERMINATOR_BY_CREDIT=true
+message_reset := INPUTS=1 PRIORITIES=2 SHARED=1 COLUMN=2 CAPACITY=3 THRESHOLD=0 RESERVATION=true \
+  SENDER_RESET=true LIMIT_WRITES=true CREDITS_HELD=true OPEN_PACKET_RULE=true EGRESS_HOLD=true
+
+model_runs := \
+  message_shared_class message_two_classes message_reset_shared_class message_reset_two_classes \
+  pipeline \
+  message_no_open_packet_rule message_no_egress_hold message_short_column message_terminator_any_slot \
+  pipeline_no_bypass pipeline_charge_at_write
+
+.PHONY: model
+model: $(addprefix $(MODEL_OUT)/,$(addsuffix .ok,$(model_runs)))
+
+$(addprefix $(MODEL_OUT)/,$(addsuffix .ok,$(filter message_%,$(model_runs)))): model/message.m model/check.sh
+$(addprefix $(MODEL_OUT)/,$(addsuffix .ok,$(filter pipeline%,$(model_runs)))): model/pipeline.m model/check.sh
+
+# passing runs
+$(MODEL_OUT)/message_shared_class.ok:
+	model/check.sh model/message.m $(basename $@) pass $(message_traffic) \
+	  CLASSES=1 CAPACITY=3 OPEN_PACKET_RULE=true EGRESS_HOLD=true
+
+$(MODEL_OUT)/message_two_classes.ok:
+	model/check.sh model/message.m $(basename $@) pass $(message_traffic) \
+	  CLASSES=2 CAPACITY=2 OPEN_PACKET_RULE=true EGRESS_HOLD=true
+
+$(MODEL_OUT)/message_reset_shared_class.ok:
+	model/check.sh model/message.m $(basename $@) pass $(message_reset) \
+	  CLASSES=1 TERMINATOR_BY_CREDIT=true
+
+$(MODEL_OUT)/message_reset_two_classes.ok:
+	model/check.sh model/message.m $(basename $@) pass $(message_reset) \
+	  CLASSES=2 TERMINATOR_BY_CREDIT=true
+
+$(MODEL_OUT)/pipeline.ok:
+	model/check.sh model/pipeline.m $(basename $@) pass \
+	  CAPACITY=4 CLASSES=3 FREE_BYPASS=true CHARGE_AT_WRITE=false
+
+# each of these removes one rule and must give its counterexample
+$(MODEL_OUT)/message_no_open_packet_rule.ok:
+	model/check.sh model/message.m $(basename $@) "interleaved packets in one class" $(message_traffic) \
+	  CLASSES=1 CAPACITY=3 OPEN_PACKET_RULE=false EGRESS_HOLD=true
+
+$(MODEL_OUT)/message_no_egress_hold.ok:
+	model/check.sh model/message.m $(basename $@) "interleaved packets in one class" $(message_traffic) \
+	  CLASSES=2 CAPACITY=2 OPEN_PACKET_RULE=true EGRESS_HOLD=false
+
+$(MODEL_OUT)/message_short_column.ok:
+	model/check.sh model/message.m $(basename $@) "deadlock" $(filter-out COLUMN=%,$(message_traffic)) \
+	  COLUMN=1 CLASSES=1 CAPACITY=3 OPEN_PACKET_RULE=true EGRESS_HOLD=true
+
+$(MODEL_OUT)/message_terminator_any_slot.ok:
+	model/check.sh model/message.m $(basename $@) "slots within the port" $(message_reset) \
+	  CLASSES=1 TERMINATOR_BY_CREDIT=false
+
+$(MODEL_OUT)/pipeline_no_bypass.ok:
+	model/check.sh model/pipeline.m $(basename $@) "read of undefined value in next[address]" \
+	  CAPACITY=4 CLASSES=3 FREE_BYPASS=false CHARGE_AT_WRITE=false
+
+$(MODEL_OUT)/pipeline_charge_at_write.ok:
+	model/check.sh model/pipeline.m $(basename $@) "free list pops empty" \
+	  CAPACITY=4 CLASSES=3 FREE_BYPASS=true CHARGE_AT_WRITE=true
