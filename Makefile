@@ -1,0 +1,78 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+DESIGN := xpb_slice
+BUILD := build/$(DESIGN)
+PLATFORM := build/platform
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -exit -no_init -threads 6
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FLOW_COMMON := flow/config.tcl flow/library.tcl
+PLATFORM_INPUTS := flow/config.tcl flow/platform.tcl
+SYNTH_INPUTS := flow/config.tcl flow/synth.tcl flow/abc.script design.json $(RTL)
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/power_grid.tcl \
+	flow/pins.tcl constraints/xpb_slice_func.sdc
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/place_reports.tcl flow/layout_image.py \
+	constraints/xpb_slice_func.sdc
+
+.PHONY: all platform synth floorplan place ci check_floorplan check_floorplan_bad clean FORCE
+
+all: place check_floorplan
+
+ci: place check_floorplan check_floorplan_bad
+
+platform: $(PLATFORM)/asap7_tech_m7.lef
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+
+# A stage reruns when the content of its inputs changes, since a fresh checkout gives every file a new date.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/platform.sha: STAGE_INPUTS = $(PLATFORM_INPUTS) $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+$(STAMPS)/synth.sha: STAGE_INPUTS = $(SYNTH_INPUTS)
+$(STAMPS)/floorplan.sha: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(STAMPS)/place.sha: STAGE_INPUTS = $(PLACE_INPUTS)
+
+$(PLATFORM)/asap7_tech_m7.lef: $(STAMPS)/platform.sha
+	@mkdir -p $(LOGS)
+	tclsh flow/platform.tcl 2>&1 | tee $(LOGS)/0_platform.log
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha $(PLATFORM)/asap7_tech_m7.lef
+	@mkdir -p $(LOGS)
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl > /dev/null
+	@tail -n 4 $(BUILD)/reports/1_synth_stat.rpt
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD)/1_synth.v
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha $(BUILD)/2_floorplan.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+check_floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# the check must reject a copy of the placed design with one macro flipped and one pin moved
+check_floorplan_bad: $(BUILD)/3_place.odb
+	$(OPENROAD) scripts/spoil_floorplan.tcl 2>&1 | tee $(LOGS)/spoil_floorplan.log
+	@if DATABASE=$(BUILD)/spoiled.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a spoiled floorplan"; exit 1; \
+	else \
+		grep '^FAIL' $(LOGS)/check_floorplan_bad.log; echo "check_floorplan rejected the spoiled floorplan"; \
+	fi
+
+clean:
+	rm -rf $(BUILD) $(PLATFORM)
+
+-include model/model.mk

@@ -1,0 +1,56 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+# boundary conditions
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the memory macro has only a typical view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+set core [at_mean_arrival clk]
+set register [at_mean_arrival cfg_clk]
+
+# ports on the core clock
+set core_inputs [get_ports {in?_valid in?_sop in?_eop in?_prio* in?_dest in?_data* in?_peer_ready out?_credit* out?_peer_ready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports {in?_credit* in?_ready out?_valid out?_sop out?_eop out?_prio* out?_src* out?_data* out?_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# ports on the register clock
+set register_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_rst_n scan_in[8]}]
+set_input_delay {*}$register -max 2000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set register_outputs [get_ports {cfg_ack cfg_rdata* scan_out[8]}]
+set_output_delay {*}$register -max 2000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# Both resets are asynchronous and enter through synchronizers, so each gets a bound of one shift period in place of a phase relation.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# register bridge crossings
+# The requester holds cfg_req, cfg_we, cfg_addr and cfg_wdata until it sees the acknowledge, and the core takes them only after cfg_req has passed its synchronizer, so each path must settle within one shift period after its budget at the pin.
+set_max_delay [expr {2000 + 10000}] -ignore_clock_latency -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] -to [get_clocks clk]
+set_false_path -hold -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] -to [get_clocks clk]
+# The acknowledge enters cfg_clk through a synchronizer and the response is held until the acknowledge falls, so each path gets one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

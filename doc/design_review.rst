@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan and the
+requirements. Each row below is a failing case that was worked through the
+plan, with the fix that the specification carries and the test or run that
+covers it. Testbench runs are named by their plusargs (``test=NAME``), and
+protocol model runs by their ``make model`` names.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Thresholds 6 and 7 never admitted: with at most 64 free cells,
+       ``free >> 7`` is 0, so such a class never entered its crosspoint and
+       its priority stayed paused.
+     - serious
+     - Admit while ``(occupancy << threshold) < free`` at full width, so an
+       empty class is admitted whenever a cell is free.
+     - ``test=regs`` (thresholds 6 and 7 in traffic); the reference model's
+       admission rule; ``pipeline``
+   * - R2
+     - Admission checked at grant but charged at write: with one free cell
+       and the output paused, two grants a cycle apart both saw it, and the
+       second wrote over a queued cell.
+     - serious
+     - Grants only in odd cycles; the grant pops the free cell and charges
+       occupancy and free count at once.
+     - ``pipeline`` and ``pipeline_charge_at_write`` (the old rule fails);
+       ``test=pause`` fills a crosspoint across classes; RTL assertion that
+       no grant finds the free map empty
+   * - R3
+     - Credit limits could not change safely: with limits 4 and 4 issued,
+       writing 2 then 6 left 10 credits out for 8 slots, or never took
+       effect.
+     - serious
+     - Outstanding credits counted per priority; one private slot per
+       priority plus four shared slots under ``SHARED_LIMIT``, changed
+       without a reset.
+     - ``test=regs`` (limits rewritten in traffic, at most 12 outstanding);
+       ``message_reset_two_classes``
+   * - R4
+     - An egress packet lock by priority deadlocked when two priorities
+       shared a class and two inputs interleaved them.
+     - serious
+     - Flits carry their input number; a started packet holds only its class
+       on that port; with shared classes a crosspoint keeps one open packet
+       per class.
+     - ``message_shared_class`` and ``message_no_open_packet_rule``;
+       ``test=interleave``
+   * - R5
+     - A packet lock tied the whole port to the arrival rate of one slowly
+       arriving packet.
+     - serious
+     - The hold covers one class of one port, so other classes use the port
+       meanwhile. The remaining limit, a slow packet limiting its own class,
+       is stated in the specification.
+     - ``test=workload`` (``egress_flits_per_cycle``); ``test=interleave``
+       (a slow packet with other classes backlogged)
+   * - R6
+     - The IR budget did not close, counting the macro power twice and
+       leaving the straps short.
+     - serious
+     - Macro power from its Liberty only; M7 at its 20% cap and M5 straps
+       sized by the drop.
+     - The sign-off ``ir`` check; ``check-targets`` for the strap shares
+   * - R7
+     - The centre column could not hold the ingress pools and the
+       crosspoint managers.
+     - serious
+     - Managers of the top-row crosspoints in the north strip and of the
+       bottom row in the south strip.
+     - The placement run record with the utilization of each region
+   * - R8
+     - The early macro clock missed the macros' 50 ps hold at FF.
+     - minor
+     - Offset set from FF hold at the macro pins, with hold buffers
+       budgeted in the spines.
+     - The sign-off hold check at FF
+   * - R9
+     - Scan ports left untimed in ``func`` would be unconstrained
+       endpoints.
+     - minor
+     - Scan ports timed in ``func`` at 470 ps in and 425 ps out with
+       ``scan_en`` at 0.
+     - ``signoff run --early`` on the placed design in CI
+   * - R10
+     - The macro pin map was wrong: control and clock pins lie at the far
+       end of the 46.8 um pin edge.
+     - minor
+     - Pin map corrected; managers and the macro clock branch at the outer
+       ends of each band.
+     - ``check-floorplan`` (macro orientation and pin sides)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With credit limits that sum to eight, traffic of one priority had one
+       credit per port against an 8-cycle credit loop, so each output sent
+       0.5 flit per cycle.
+     - serious
+     - One private slot per priority and four shared slots; a shared credit
+       goes only to a priority in use, so one priority gets up to five
+       credits.
+     - ``test=workload`` (one-priority window)
+   * - S2
+     - Cells of several inputs interleaved in one class could fill the
+       downstream column with parts of packets that it can never finish.
+     - serious
+     - A started packet holds its class on that port until its last cell.
+     - ``message_two_classes`` and ``message_no_egress_hold``;
+       ``test=interleave``
+   * - S3
+     - Credits were lost when the slice and a neighbour left reset at
+       different times, and a slice reset alone left the column's credit
+       count wrong.
+     - serious
+     - Ready signals in each direction at each port; credits only while both
+       are up; counts rebuilt from the slots when a sender falls; packets
+       cut short closed by a terminator cell.
+     - ``test=peer``; ``message_reset_shared_class``
+   * - S4
+     - A legal sequence of limit changes left a priority with no credit and
+       all eight slots taken by others.
+     - serious
+     - The private slot of each priority is never reassigned.
+     - ``test=regs`` (the sequence from the case)
+   * - S5
+     - At threshold 0, seven classes paused one after another took all 64
+       cells and locked out the eighth.
+     - serious
+     - One free cell kept for each empty class.
+     - ``test=threshold0``
+   * - M1
+     - A terminator took a free slot while its priority already held all its
+       slots, so 13 cells met 12 slots.
+     - serious
+     - A terminator waits until the credit rule would issue a credit of its
+       priority and takes that credit's slot.
+     - ``message_terminator_any_slot`` (the old rule fails);
+       ``test=peer``

@@ -1,0 +1,74 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Straps are centred on routing tracks, so each one takes the fewest signal tracks. The offset places the first strap's centre.
+proc strap_offset {layer pitch core_start} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set origin [expr {$origin / double($microns)}]
+  set step [expr {$step / double($microns)}]
+  set first [expr {ceil(($core_start + $pitch / 4 - $origin) / $step) * $step + $origin}]
+  return [format %.3f [expr {$first - $core_start}]]
+}
+
+# core grid
+define_pdn_grid -name core -voltage_domains Core -pins $top_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+foreach {layer strap start} [list M5 $m5_strap $core_left M6 $m6_strap $core_bottom M7 $m7_strap $core_left] {
+  set width [dict get $strap width]
+  set pitch [dict get $strap pitch]
+  set offset [strap_offset $layer $pitch $start]
+  set extend [expr {$layer eq $top_layer ? "-extend_to_boundary" : ""}]
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+    -spacing [expr {$pitch / 2 - $width}] -offset $offset {*}$extend
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen packs V6 cuts 34 nm apart where the kit's deck wants 45 nm
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
+
+# macro rails on M4 join the M5 straps that cross them
+define_pdn_grid -name macros -macro -cells $macro_name -voltage_domains Core \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# supply checks
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins are unconnected: [lrange $unconnected 0 9]"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $report_dir/2_floorplan_grid_$net.rpt
+}
+
+set strap_share [strap_shares $block]
+set lines {}
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
+  lappend lines [format "%s straps %.3f um every %.3f um per rail, %.1f%% of the tracks" $layer \
+    [dict get $strap width] [dict get $strap pitch] [expr {100 * [dict get $strap_share $layer]}]]
+}
+set grid_summary [join $lines \n]
+puts $grid_summary
+foreach {layer limit} $strap_share_limit {
+  if {[dict get $strap_share $layer] > $limit} {
+    error "$layer straps take [format %.1f [expr {100 * [dict get $strap_share $layer]}]]% of the tracks, above [expr {100 * $limit}]%"
+  }
+}
