@@ -19,7 +19,7 @@ proc strap_offset {layer pitch core_start} {
 }
 
 # core grid
-define_pdn_grid -name core -voltage_domains Core -pins $top_layer
+define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 foreach {layer strap start} [list M5 $m5_strap $core_left M6 $m6_strap $core_bottom M7 $m7_strap $core_left] {
@@ -42,6 +42,34 @@ define_pdn_grid -name macros -macro -cells $macro_name -voltage_domains Core \
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# supply pins on the M7 straps, only in the margins at the north and south edges,
+# so that the grid is fed from those edges alone
+set die [$block getDieArea]
+set core_box [$block getCoreArea]
+set top_metal [[ord::get_db_tech] findLayer $top_layer]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  $bterm setSpecial
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $top_metal} {
+        continue
+      }
+      foreach {bottom top} [list [$die yMin] [$core_box yMin] [$core_box yMax] [$die yMax]] {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $top_metal [$wire xMin] $bottom [$wire xMax] $top
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+}
 
 # supply checks
 set unconnected {}
