@@ -6,6 +6,7 @@ module xpb_crosspoint #(
     input [31:0] threshold,
     input write_valid,
     input [2:0] write_prio,
+    input [7:0] write_select,
     input write_sop,
     input write_eop,
     input write_two,
@@ -41,6 +42,22 @@ module xpb_crosspoint #(
     end
   endfunction
 
+  // counter steps as plain logic, so the increment and the decrement are not merged into one
+  // adder behind the late write and read enables
+  function [6:0] step;
+    input [6:0] value;
+    input down;
+    reg carry;
+    integer b;
+    begin
+      carry = 1'b1;
+      for (b = 0; b < 7; b = b + 1) begin
+        step[b] = value[b] ^ carry;
+        carry = carry & (value[b] ^ down);
+      end
+    end
+  endfunction
+
   function [5:0] lowest_index;
     input [63:0] cells;
     integer k;
@@ -51,6 +68,17 @@ module xpb_crosspoint #(
           lowest_index = k[5:0];
     end
   endfunction
+
+  // local copy of the thresholds
+  // the setting is registered here so that the admission compare does not start from the
+  // register file across the die, and a write still takes effect within the specified two cycles
+  reg [3*CLASSES-1:0] class_threshold;
+  integer t;
+
+  always @(posedge clk) begin
+    for (t = 0; t < CLASSES; t = t + 1)
+      class_threshold[3*t +: 3] <= threshold[4*t +: 3];
+  end
 
   reg [63:0] free_map;
   reg [5:0] allocate_address;
@@ -89,10 +117,20 @@ module xpb_crosspoint #(
       reg [6:0] occupancy;
       reg [5:0] head;
       reg [5:0] tail;
-      wire write_here = write_valid && write_class == c;
+      reg [7:0] class_priorities;
+      integer m;
+
+      always @(*) begin
+        class_priorities = 8'd0;
+        for (m = 0; m < 8; m = m + 1)
+          if (class_of(m[2:0]) == c)
+            class_priorities[m] = 1'b1;
+      end
+
+      wire write_here = write_valid && write_class_select[c];
       wire read_here = read_valid && read_class[c];
 
-      assign write_class_select[c] = write_class == c;
+      assign write_class_select[c] = |(write_select & class_priorities);
       assign nonempty[c] = occupancy != 7'd0;
       assign heads[6*c +: 6] = head;
       assign tails[6*c +: 6] = tail;
@@ -102,9 +140,9 @@ module xpb_crosspoint #(
         if (reset)
           occupancy <= 7'd0;
         else if (write_here)
-          occupancy <= occupancy + 7'd1;
+          occupancy <= step(occupancy, 1'b0);
         else if (read_here)
-          occupancy <= occupancy - 7'd1;
+          occupancy <= step(occupancy, 1'b1);
       end
 
       always @(posedge clk) begin
@@ -120,7 +158,7 @@ module xpb_crosspoint #(
       end
 
       // admission
-      wire [13:0] scaled = {7'd0, occupancy} << threshold[4*c +: 3];
+      wire [13:0] scaled = {7'd0, occupancy} << class_threshold[3*c +: 3];
       wire share_ok = scaled < {7'd0, free_count};
       wire reserve_ok = !nonempty[c] || free_count > {3'd0, empty_classes};
       assign class_admit[c] = share_ok && reserve_ok;
@@ -168,9 +206,9 @@ module xpb_crosspoint #(
     if (reset)
       free_count <= 7'd64;
     else if (write_valid)
-      free_count <= free_count - 7'd1;
+      free_count <= step(free_count, 1'b1);
     else if (read_valid)
-      free_count <= free_count + 7'd1;
+      free_count <= step(free_count, 1'b0);
   end
 
   // taken from the free map as it stands before the next grant
@@ -279,6 +317,7 @@ module xpb_crosspoint #(
       assert (!write_valid || free_map[allocate_address]);
       assert (!read_valid || (read_class & nonempty) != 0);
       assert (total == 8'd64);
+      assert (!write_valid || write_class_select == (1 << write_class));
     end
   end
 

@@ -136,26 +136,21 @@ module xpb_ingress (
   wire [8*4-1:0] open_slots;
   wire [8*4-1:0] head_slots;
   wire [7:0] head_terminator;
-  wire [8*3-1:0] outstanding;
+  wire [8*3-1:0] outstanding_counts;
   wire [8*3-1:0] pooled_counts;
+  wire [8*3-1:0] shared_released;
+  wire [8*3-1:0] shared_pooled;
+  wire [7:0] grant_shared;
+  wire [7:0] shared_kept;
 
   wire accept_any = |accept;
   wire terminator_any = |terminator_go;
   wire [3:0] second_slot_index = open_slots[4*flit_prio +: 4];
   wire [11:0] second_slot = {11'd0, |complete} << second_slot_index;
 
-  // shared credits in use
-  reg [5:0] shared_used;
-  integer q;
-
-  always @(*) begin
-    shared_used = 6'd0;
-    for (q = 0; q < 8; q = q + 1)
-      if (outstanding[3*q +: 3] > 3'd1)
-        shared_used = shared_used + {3'd0, outstanding[3*q +: 3]} - 6'd1;
-  end
-
-  wire shared_free = shared_used < 6'd4;
+  // shared credits in use, never above 4
+  reg [2:0] shared_used;
+  wire shared_free = !shared_used[2];
 
   // at most one shared unit a cycle, and a waiting terminator goes first
   wire [7:0] terminator_ready = pending_terminator & (private_ok | shared_room);
@@ -172,21 +167,57 @@ module xpb_ingress (
       in_credit <= credit_issue;
   end
 
+  // shared usage from this cycle's events
+  // with the port up only the priority of the flit in the ingress register can give back a
+  // shared credit before the grant, so its release is taken by an OR instead of a sum
+  reg [2:0] released_any;
+  reg [2:0] pooled_shared;
+  integer q;
+
+  always @(*) begin
+    released_any = 3'd0;
+    pooled_shared = 3'd0;
+    for (q = 0; q < 8; q = q + 1) begin
+      released_any = released_any | shared_released[3*q +: 3];
+      pooled_shared = pooled_shared + shared_pooled[3*q +: 3];
+    end
+  end
+
+  wire [7:0] shared_unit = credit_shared | (terminator_go & ~private_ok);
+  wire [2:0] shared_before = port_up ? shared_used - released_any : pooled_shared;
+  wire [2:0] shared_next = shared_before - {2'd0, |grant_shared} + {2'd0, |(shared_unit & shared_kept)};
+
+  always @(posedge clk) begin
+    if (reset)
+      shared_used <= 3'd0;
+    else
+      shared_used <= shared_next;
+  end
+
   // slot data, on gated clocks
   reg [11:0] grant_slot;
   reg [11:0] data_slot;
   reg [11:0] discard_slots;
   integer r;
 
+  // head slots are decoded from the queues ahead of the late grant
+  reg [12*8-1:0] head_select;
+  reg [12*8-1:0] head_data_select;
+
+  always @(*) begin
+    for (r = 0; r < 8; r = r + 1) begin
+      head_select[12*r +: 12] = 12'd1 << head_slots[4*r +: 4];
+      head_data_select[12*r +: 12] = head_terminator[r] ? 12'd0 : head_select[12*r +: 12];
+    end
+  end
+
   always @(*) begin
     grant_slot = 12'd0;
     data_slot = 12'd0;
     discard_slots = 12'd0;
     for (r = 0; r < 8; r = r + 1) begin
-      if (grant[r])
-        grant_slot = grant_slot | (12'd1 << head_slots[4*r +: 4]);
-      if (grant[r] && !head_terminator[r])
-        data_slot = data_slot | (12'd1 << head_slots[4*r +: 4]);
+      grant_slot = grant_slot | (head_select[12*r +: 12] & {12{grant[r]}});
+      data_slot = data_slot | (head_data_select[12*r +: 12] & {12{grant[r]}});
       if (discard[r])
         discard_slots = discard_slots | (12'd1 << open_slots[4*r +: 4]);
     end
@@ -264,6 +295,7 @@ module xpb_ingress (
     for (p = 0; p < 8; p = p + 1) begin : gen_prio
       reg [2:0] unspent;
       reg [2:0] pooled;
+      reg [2:0] outstanding;
       reg open;
       reg [3:0] open_slot;
       reg open_sop;
@@ -289,7 +321,6 @@ module xpb_ingress (
       wire consume = cell_start && credit_ok;
       wire cut = (start && !take) || (!port_up && packet && !open);
       wire [2:0] limit = shared_limit[4*p+2] ? 3'd4 : {1'b0, shared_limit[4*p +: 2]};
-      wire [2:0] total = unspent + pooled;
       wire [2:0] unspent_after = unspent - {2'd0, consume};
       wire active = pooled != 3'd0 || consume;
 
@@ -299,14 +330,14 @@ module xpb_ingress (
       assign convert[p] = close && open && !open_sop;
       assign flagged[p] = broken;
       assign pending_terminator[p] = terminator;
-      assign private_ok[p] = total == 3'd0;
-      assign shared_room[p] = total != 3'd0 && total <= limit && shared_free;
+      assign private_ok[p] = outstanding == 3'd0;
+      assign shared_room[p] = outstanding != 3'd0 && outstanding <= limit && shared_free;
 
       // shared credits go only to a priority in use, and never more than two
       // unspent at the sender, so an idle priority cannot hoard them
       assign shared_ok[p] = shared_room[p] && active && unspent_after <= 3'd1;
       assign open_slots[4*p +: 4] = open_slot;
-      assign outstanding[3*p +: 3] = total;
+      assign outstanding_counts[3*p +: 3] = outstanding;
       assign pooled_counts[3*p +: 3] = pooled;
 
       // credits held by the sender
@@ -323,6 +354,28 @@ module xpb_ingress (
           pooled <= 3'd0;
         else
           pooled <= pooled + {2'd0, accept[p] || terminator_go[p]} - {2'd0, grant[p]} - {2'd0, discard[p]};
+      end
+
+      // outstanding count, unspent plus pooled
+      // an accepted cell turns an unspent credit into a pooled cell, so only a credit spent on a
+      // dropped cell lowers the count, and when the port goes down the unspent credits are gone
+      wire lost = consume && !accept[p];
+      wire [2:0] pooled_kept = pooled - {2'd0, discard[p]};
+      wire [2:0] kept = port_up ? outstanding - {2'd0, lost} - {2'd0, discard[p]} : pooled_kept;
+      wire [2:0] settled = kept - {2'd0, grant[p]};
+      wire [2:0] shared_held = outstanding == 3'd0 ? 3'd0 : outstanding - 3'd1;
+      wire [2:0] shared_left = kept == 3'd0 ? 3'd0 : kept - 3'd1;
+
+      assign shared_released[3*p +: 3] = shared_held - shared_left;
+      assign shared_pooled[3*p +: 3] = pooled_kept == 3'd0 ? 3'd0 : pooled_kept - 3'd1;
+      assign grant_shared[p] = grant[p] && kept >= 3'd2;
+      assign shared_kept[p] = settled != 3'd0;
+
+      always @(posedge clk) begin
+        if (reset)
+          outstanding <= 3'd0;
+        else
+          outstanding <= settled + {2'd0, credit_issue[p] || terminator_go[p]};
       end
 
       // packet state
@@ -419,7 +472,9 @@ module xpb_ingress (
 
       always @(posedge clk) begin
         if (!reset) begin
-          assert (total <= 3'd5);
+          assert (outstanding == unspent + pooled);
+          assert (outstanding <= 3'd5);
+          assert (!port_up || shared_released[3*p +: 3] == 3'd0 || flit_prio == p);
           assert (!pop || queued != 3'd0);
           assert (!push || queued != 3'd5 || pop);
           assert (!(push && (one_flit || second) && (convert[p] || terminator_go[p])));
@@ -435,15 +490,19 @@ module xpb_ingress (
   reg [4:0] outstanding_total;
   reg [4:0] pooled_total;
   reg [4:0] busy_total;
+  reg [5:0] shared_total;
   integer t;
 
   always @(*) begin
     outstanding_total = 5'd0;
     pooled_total = 5'd0;
     busy_total = 5'd0;
+    shared_total = 6'd0;
     for (t = 0; t < 8; t = t + 1) begin
-      outstanding_total = outstanding_total + {2'd0, outstanding[3*t +: 3]};
+      outstanding_total = outstanding_total + {2'd0, outstanding_counts[3*t +: 3]};
       pooled_total = pooled_total + {2'd0, pooled_counts[3*t +: 3]};
+      if (outstanding_counts[3*t +: 3] > 3'd1)
+        shared_total = shared_total + {3'd0, outstanding_counts[3*t +: 3]} - 6'd1;
     end
     for (t = 0; t < 12; t = t + 1)
       busy_total = busy_total + {4'd0, busy[t]};
@@ -453,7 +512,8 @@ module xpb_ingress (
     if (!reset) begin
       assert (outstanding_total <= 5'd12);
       assert (busy_total == pooled_total);
-      assert (shared_used <= 6'd4);
+      assert (shared_total <= 6'd4);
+      assert (shared_total == {3'd0, shared_used});
       assert (!accept_any || free_slots != 12'd0);
       assert (!terminator_any || (free_slots & ~(accept_any ? flit_slot : 12'd0)) != 12'd0);
       assert ((grant & (grant - 8'd1)) == 8'd0);

@@ -20,11 +20,26 @@ module xpb_input_arbiter (
 
   wire [7:0] request = {8{odd}} & head_ready & ((head_dest & admit1) | (~head_dest & admit0));
 
+  function [5:0] highest6;
+    input [5:0] bits;
+    integer n;
+    reg found;
+    begin
+      highest6 = 6'd0;
+      found = 1'b0;
+      for (n = 5; n >= 0; n = n - 1)
+        if (bits[n] && !found) begin
+          highest6[n] = 1'b1;
+          found = 1'b1;
+        end
+    end
+  endfunction
+
   // round robin below priority 6, moving downwards
+  // both candidates are found side by side and then selected, to keep the grant shallow
   reg [2:0] last;
   wire [5:0] below_last = request[5:0] & ((6'd1 << last) - 6'd1);
-  wire [5:0] round_request = |below_last ? below_last : request[5:0];
-  integer n;
+  wire [5:0] round_choice = |below_last ? highest6(below_last) : highest6(request[5:0]);
 
   always @(*) begin
     grant = 8'd0;
@@ -33,9 +48,7 @@ module xpb_input_arbiter (
     else if (request[6])
       grant[6] = 1'b1;
     else
-      for (n = 0; n < 6; n = n + 1)
-        if (round_request[n])
-          grant = 8'd1 << n;
+      grant[5:0] = round_choice;
   end
 
   integer m;

@@ -78,12 +78,15 @@ module xpb_output_scheduler #(
       wire [3:0] above_last = inputs & ~((4'd2 << last) - 4'd1);
       wire [3:0] candidates = |above_last ? above_last : inputs;
       wire [3:0] round_input = candidates & (~candidates + 4'd1);
-      wire [3:0] held_input = 4'd1 << hold_input;
-      wire has_cell = hold_active ? |(inputs & held_input) : |inputs;
+      wire finished = cell_valid && read_class[c];
+      wire holding = finished ? !cell_eop && (cell_sop || hold_active) : hold_active;
+      wire [1:0] holding_input = finished && cell_sop ? cell_source : hold_input;
+      wire [3:0] held_input = 4'd1 << holding_input;
+      wire has_cell = holding ? |(inputs & held_input) : |inputs;
       wire spend = decide && chosen[c];
 
       assign eligible[c] = has_cell && credits != 8'd0;
-      assign class_input[4*c +: 4] = hold_active ? held_input : round_input;
+      assign class_input[4*c +: 4] = holding ? held_input : round_input;
 
       assign overflow[c] = peer_up && credit_pulse[c] && !spend && credits == 8'hff;
 
@@ -102,18 +105,18 @@ module xpb_output_scheduler #(
       end
 
       // a started packet holds its class until its last cell
-      wire finished = |read_valid && read_class[c];
-
+      // the hold is updated from the registered flags of the cell read in the cycle before, since
+      // the flags come late through the crosspoint's head multiplexer, and the next decision is
+      // made one cycle after they are registered
       always @(posedge clk) begin
         if (reset)
           hold_active <= 1'b0;
-        else if (finished)
-          hold_active <= !cell_eop_next && (cell_sop_next || hold_active);
+        else
+          hold_active <= holding;
       end
 
       always @(posedge clk) begin
-        if (finished && cell_sop_next)
-          hold_input <= index4(read_valid);
+        hold_input <= holding_input;
       end
     end
   endgenerate

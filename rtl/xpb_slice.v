@@ -291,6 +291,7 @@ module xpb_slice #(
             .threshold(threshold),
             .write_valid(write_valid[o]),
             .write_prio(write_prio),
+            .write_select(grant),
             .write_sop(write_sop),
             .write_eop(write_eop),
             .write_two(write_two),
