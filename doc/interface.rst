@@ -189,6 +189,12 @@ A cell leaves its slot when the input arbiter grants it to its crosspoint,
 which lowers outstanding[p] in the next cycle. From the credit pulse to the
 cell's grant the loop is 8 cycles with a sender that answers in one cycle, so
 a single priority with five credits can fill the port at one flit each cycle.
+Credits that the sender holds for an idle priority keep their slots. After
+traffic of several priorities each idle priority can keep one shared
+credit, so a priority that then runs alone may be left with fewer than the
+four credits that one flit each cycle needs, down to its private credit
+alone. The sender gives such credits back by lowering ``in<i>_peer_ready``
+(Port up and down).
 Because every priority keeps its private slot, a change of ``SHARED_LIMIT``
 never leaves a priority without credits. A lower limit withholds credits of
 that priority until its count falls below the new limit.

@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size slice. Timing is setup at
+the slow corner with 5% derates and 28 ps uncertainty; hold is at the fast
+corner once a clock tree exists. Records of the runs that decided something
+are beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 12 10 12 10 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Trial synthesis
+     - synthesis
+     - -348
+     - -562,257
+     - not run
+     - not run
+     - not run
+     - 26,186
+   * - First placement
+     - placement
+     - -540
+     - -1,311,148
+     - not run
+     - not run
+     - not run
+     - 29,244
+   * - Second placement
+     - placement
+     - -193
+     - -172,204
+     - not run
+     - 0
+     - not run
+     - 29,161
