@@ -18,7 +18,7 @@ module xpb_ingress (
     output [7:0] head_eop,
     output [7:0] head_two,
     input [7:0] grant,
-    output reg [255:0] write_data,
+    output [255:0] write_data,
     output violation,
     output terminated
 );
@@ -266,28 +266,40 @@ module xpb_ingress (
   end
 
   // write data for the granted cell
-  reg [255:0] granted_data;
-  wire write_clock;
-  integer n;
+  // the slot select is registered at the grant and the multiplexer drives the macro inputs in
+  // the write cycle, so the late grant loads 96 flops instead of every select pin. a freed slot
+  // is refilled only at the end of that cycle, after the macro has taken the data. each 32-bit
+  // part has its own select copy behind its own clock gate, so synthesis cannot merge the
+  // copies, and a terminator has no select, so it is written as zeros
+  genvar w;
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : gen_part
+      reg [11:0] write_select;
+      reg [31:0] part_data;
+      wire write_clock;
+      integer n;
 
-  always @(*) begin
-    granted_data = 256'd0;
-    for (n = 0; n < 12; n = n + 1)
-      if (data_slot[n])
-        granted_data = granted_data | slot_data[256*n +: 256];
-  end
+      xpb_clock_gate u_write_gate (
+          .clk(clk),
+          .enable(|grant),
+          .test_enable(scan_en),
+          .gated_clock(write_clock)
+      );
 
-  xpb_clock_gate u_write_gate (
-      .clk(clk),
-      .enable(|grant),
-      .test_enable(scan_en),
-      .gated_clock(write_clock)
-  );
+      always @(posedge write_clock) begin
+        write_select <= data_slot;
+      end
 
-  // a terminator has no data select, so it is written as zeros
-  always @(posedge write_clock) begin
-    write_data <= granted_data;
-  end
+      always @(*) begin
+        part_data = 32'd0;
+        for (n = 0; n < 12; n = n + 1)
+          if (write_select[n])
+            part_data = part_data | slot_data[256*n+32*w +: 32];
+      end
+
+      assign write_data[32*w +: 32] = part_data;
+    end
+  endgenerate
 
   // priorities
   genvar p;

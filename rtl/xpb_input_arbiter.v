@@ -1,7 +1,6 @@
 module xpb_input_arbiter (
     input clk,
     input reset,
-    input odd,
     input [7:0] head_ready,
     input [7:0] head_dest,
     input [7:0] head_sop,
@@ -17,6 +16,18 @@ module xpb_input_arbiter (
     output write_eop,
     output write_two
 );
+
+  // own copy of the write phase
+  // a local copy spares the grant the slice's phase net, which spans the die. it leaves the
+  // core reset in step with the slice's register, so every copy always agrees
+  reg odd;
+
+  always @(posedge clk) begin
+    if (reset)
+      odd <= 1'b0;
+    else
+      odd <= !odd;
+  end
 
   wire [7:0] request = {8{odd}} & head_ready & ((head_dest & admit1) | (~head_dest & admit0));
 

@@ -261,7 +261,6 @@ module xpb_slice #(
       xpb_input_arbiter u_arbiter (
           .clk(clk),
           .reset(reset),
-          .odd(odd),
           .head_ready(head_ready),
           .head_dest(head_dest),
           .head_sop(head_sop),
