@@ -4,9 +4,11 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
+export PYTHON_EXE ?= python3
 
 DESIGN := xpb_slice
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
+export BUILD_DIR := $(abspath $(BUILD))
 PLATFORM := build/platform
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -18,10 +20,11 @@ PLATFORM_INPUTS := flow/config.tcl flow/platform.tcl
 SYNTH_INPUTS := flow/config.tcl flow/synth.tcl flow/abc.script design.json $(RTL)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/power_grid.tcl \
 	flow/pins.tcl constraints/xpb_slice_func.sdc
-PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/place_reports.tcl flow/layout_image.py \
-	constraints/xpb_slice_func.sdc
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl constraints/xpb_slice_func.sdc
+PLACE_REPORT_INPUTS := $(FLOW_COMMON) flow/place_reports.tcl flow/layout_image.py constraints/xpb_slice_func.sdc
 
-.PHONY: all platform synth floorplan place ci check_floorplan check_floorplan_bad clean FORCE
+.PHONY: all platform synth floorplan place ci check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
+	check_scan check_scan_bad clean FORCE
 
 all: place check_floorplan
 
@@ -30,7 +33,7 @@ ci: place check_floorplan check_floorplan_bad
 platform: $(PLATFORM)/asap7_tech_m7.lef
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
-place: $(BUILD)/3_place.odb
+place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_timing.rpt
 
 # A stage reruns when the content of its inputs changes, since a fresh checkout gives every file a new date.
 $(STAMPS)/%.sha: FORCE
@@ -42,6 +45,7 @@ $(STAMPS)/platform.sha: STAGE_INPUTS = $(PLATFORM_INPUTS) $(FLOW_HOME)/platforms
 $(STAMPS)/synth.sha: STAGE_INPUTS = $(SYNTH_INPUTS)
 $(STAMPS)/floorplan.sha: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
 $(STAMPS)/place.sha: STAGE_INPUTS = $(PLACE_INPUTS)
+$(STAMPS)/place_reports.sha: STAGE_INPUTS = $(PLACE_REPORT_INPUTS)
 
 $(PLATFORM)/asap7_tech_m7.lef: $(STAMPS)/platform.sha
 	@mkdir -p $(LOGS)
@@ -60,6 +64,10 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha $(BUILD)/2_floorplan.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
+# timing, regions, congestion and a picture of the placed design
+$(BUILD)/reports/3_place_timing.rpt: $(STAMPS)/place_reports.sha $(BUILD)/3_place.odb
+	$(OPENROAD) flow/place_reports.tcl 2>&1 | tee $(LOGS)/3_place_reports.log
+
 check_floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
@@ -69,8 +77,22 @@ check_floorplan_bad: $(BUILD)/3_place.odb
 	@if DATABASE=$(BUILD)/spoiled.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else \
-		grep '^FAIL' $(LOGS)/check_floorplan_bad.log; echo "check_floorplan rejected the spoiled floorplan"; \
+		grep '^FAIL' $(LOGS)/check_floorplan_bad.log; \
+		grep -q '^FAIL macro orientation' $(LOGS)/check_floorplan_bad.log && \
+		grep -q '^FAIL pin sides' $(LOGS)/check_floorplan_bad.log; \
 	fi
+
+check_xstate: $(BUILD)/1_synth.v
+	scripts/xstate_sim
+
+check_xstate_bad: $(BUILD)/1_synth.v
+	scripts/tests/xstate_sim_bad $(BUILD)/1_synth.v
+
+check_scan: $(BUILD)/3_place.odb
+	scripts/scan_shift_sim $(BUILD)/3_place.odb
+
+check_scan_bad: $(BUILD)/3_place.odb
+	scripts/tests/scan_shift_sim_bad $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

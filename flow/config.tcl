@@ -73,8 +73,10 @@ set scan_flop(DFFLQNx1) SDFLx1
 set scan_flop(DFFLQNx2) SDFLx2
 set scan_flop(DFFLQNx3) SDFLx3
 set scan_enable scan_en
-set scan_chains_clk 8
-set scan_chains_cfg 1
+set scan_chains {clk {0 1 2 3 4 5 6 7} cfg_clk {8}}
+set lockup_latch DLLx1_ASAP7_75t_L
+set synchronizer_first_stage *sync.stage_reg
+set scan_row_height 2.16
 
 # floorplan
 set site asap7sc7p5t
@@ -102,8 +104,11 @@ set via_cut_pitch_m6_m7 {0.34 0.08}
 
 # placement
 set place_density 0.60
+set routability_driven 0
+set timing_reweight_overflow {64 20}
 set cell_padding 0
 set detail_padding 0
 set max_utilization 0.80
 set port_buffer BUFx2_ASAP7_75t_L
 set layer_adjustment 0.25
+set route_fanout_skip 1000

@@ -15,6 +15,9 @@ proc span {low high} {
   return [format %.3f-%.3f $low $high]
 }
 
+# constraints are kept in the database, so a second placement starts afresh
+clear_io_pin_constraints
+
 set regions [floorplan_regions $block]
 lassign [dict get $regions core] core_left core_bottom core_right core_top
 lassign [dict get $regions centre] centre_left - centre_right
@@ -38,14 +41,21 @@ foreach output {0 1} side {west east} {
 set_io_pin_constraint -region top:[span $centre_left $centre_right] \
   -pin_names [ports_matching $block {cfg_clk|cfg_rst_n|cfg_req|cfg_we|cfg_addr|cfg_wdata|cfg_ack|cfg_rdata|clk|rst_n|scan_en}]
 
-# Each clk chain runs down and back up its own slice of the die, so both of its pins sit above that slice.
-set slice [expr {($core_right - $core_left) / $scan_chains_clk}]
-for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
-  set left [expr {$core_left + $chain * $slice}]
-  set_io_pin_constraint -region top:[span $left [expr {$left + $slice}]] \
-    -pin_names [list scan_in\[$chain\] scan_out\[$chain\]]
+# Each clk chain runs down and back up its own span of the die, so both of its pins sit above that span.
+# Before the chains are stitched, the spans are equal slices.
+set clk_chains [dict get $scan_chains clk]
+if {![info exists scan_spans]} {
+  set slice [expr {($core_right - $core_left) / [llength $clk_chains]}]
+  foreach chain $clk_chains {
+    dict set scan_spans $chain [list [expr {$core_left + $chain * $slice}] [expr {$core_left + ($chain + 1) * $slice}]]
+  }
 }
-set_io_pin_constraint -region top:[span $centre_left $centre_right] \
-  -pin_names [list scan_in\[$scan_chains_clk\] scan_out\[$scan_chains_clk\]]
+foreach chain $clk_chains {
+  lassign [dict get $scan_spans $chain] left right
+  set_io_pin_constraint -region top:[span $left $right] -pin_names [list scan_in\[$chain\] scan_out\[$chain\]]
+}
+foreach chain [dict get $scan_chains cfg_clk] {
+  set_io_pin_constraint -region top:[span $centre_left $centre_right] -pin_names [list scan_in\[$chain\] scan_out\[$chain\]]
+}
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance $pin_distance

@@ -1,9 +1,33 @@
+source [file join [file dirname [info script]] library.tcl]
+
+read_stage $build_dir/3_place.odb
+read_constraints $func_sdc
+set_parasitics
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
 # endpoint groups
 set macro_cells [get_cells -filter "ref_name == $macro_name" *]
 group_path -name ingress -from [all_inputs -no_clocks]
 group_path -name egress -to [all_outputs]
 group_path -name macro_read -from $macro_cells
 group_path -name macro_write -to $macro_cells
+
+# failing endpoints by unit
+set worst {}
+set failing {}
+foreach line [split [capture {report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end}] \n] {
+  if {[regexp {^(\S+)\s.*\s(-[\d.]+) \(VIOLATED\)} $line -> endpoint slack]} {
+    if {![regexp {^(gen_input\[\d\]\.gen_output\[\d\]\.u_[a-z_]+|gen_input\[\d\]\.u_[a-z_]+|gen_egress\[\d\]\.u_[a-z_]+|u_[a-z_]+)} $endpoint -> unit]} {
+      set unit [expr {[string match */* $endpoint] ? "top" : "ports"}]
+    }
+    regsub -all {\[\d\]} $unit {[*]} unit
+    dict incr failing $unit
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+      dict set worst $unit $slack
+    }
+  }
+}
 
 report_to $report_dir/3_place_timing.rpt {
   puts "slow corner, [format %.0f [expr {100 * ($utilization)}]]% starting utilization, ideal clocks"
@@ -15,6 +39,10 @@ report_to $report_dir/3_place_timing.rpt {
   report_checks -path_delay max -group_path_count 1 -format end
   puts "\nworst endpoints"
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+  puts "\nfailing endpoints by unit"
+  dict for {unit count} $failing {
+    puts [format "  %-40s %6d endpoints, worst %8.1f ps" $unit $count [dict get $worst $unit]]
+  }
   foreach group {ingress egress macro_read macro_write clk cfg_clk} {
     puts "\n$group"
     report_checks -path_delay max -path_group $group -group_path_count 1 -fields {fanout capacitance slew} -digits 1
@@ -85,13 +113,14 @@ puts [join $region_lines \n]
 
 # congestion from a global route that is not kept
 report_to $report_dir/3_place_congestion.rpt {
-  global_route -allow_congestion -congestion_iterations 30 \
+  # the clock tree is not built yet
+  global_route -allow_congestion -verbose -congestion_iterations 30 -skip_large_fanout_nets $route_fanout_skip \
     -congestion_report_file $report_dir/3_place_congestion_markers.rpt
 }
 
 # layout picture
 write_def $build_dir/3_place.def
 exec klayout -zz -r $flow_dir/layout_image.py \
-  -rd def=$build_dir/3_place.def \
+  -rd design=$build_dir/3_place.def \
   -rd lefs=[join [list $tech_lef {*}$cell_lefs $macro_lef] ,] \
   -rd image=$report_dir/3_place.png

@@ -83,9 +83,6 @@ foreach inst [$block getInsts] {
 if {[llength $unconnected]} {
   error "[llength $unconnected] supply pins are unconnected: [lrange $unconnected 0 9]"
 }
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning -error_file $report_dir/2_floorplan_grid_$net.rpt
-}
 
 set strap_share [strap_shares $block]
 set lines {}

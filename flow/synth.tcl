@@ -34,6 +34,11 @@ opt -purge
 techmap
 opt -fast -purge
 
+# registers named after their outputs, with the top's ports left whole
+splitnets -ports {*}[lmap unit $synth_units {string cat * $unit *}]
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
 # flops with a scan twin
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
