@@ -23,12 +23,10 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/ma
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl constraints/xpb_slice_func.sdc
 PLACE_REPORT_INPUTS := $(FLOW_COMMON) flow/place_reports.tcl flow/layout_image.py constraints/xpb_slice_func.sdc
 
-.PHONY: all platform synth floorplan place ci check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
+.PHONY: all platform synth floorplan place check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
 	check_scan check_scan_bad clean FORCE
 
 all: place check_floorplan
-
-ci: place check_floorplan check_floorplan_bad
 
 platform: $(PLATFORM)/asap7_tech_m7.lef
 synth: $(BUILD)/1_synth.v
@@ -97,4 +95,5 @@ check_scan_bad: $(BUILD)/3_place.odb
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
+include checks.mk
 -include model/model.mk

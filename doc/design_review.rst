@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and later by a second reading of the plan and the
 requirements. Each row below is a failing case that was worked through the
 plan, with the fix that the specification carries and the test or run that
-covers it. Testbench runs are named by their plusargs (``test=NAME``), and
-protocol model runs by their ``make model`` names.
+covers it. Testbench runs are named as in the bench's run list, and protocol model
+runs by their ``make model`` names.
 
 First review
 ------------
@@ -27,7 +27,7 @@ First review
      - serious
      - Admit while ``(occupancy << threshold) < free`` at full width, so an
        empty class is admitted whenever a cell is free.
-     - ``test=regs`` (thresholds 6 and 7 in traffic); the reference model's
+     - ``regs`` (thresholds 6 and 7 in traffic); the reference model's
        admission rule; ``pipeline``
    * - R2
      - Admission checked at grant but charged at write: with one free cell
@@ -37,7 +37,7 @@ First review
      - Grants only in odd cycles; the grant pops the free cell and charges
        occupancy and free count at once.
      - ``pipeline`` and ``pipeline_charge_at_write`` (the old rule fails);
-       ``test=pause`` fills a crosspoint across classes; RTL assertion that
+       ``pause`` fills a crosspoint across classes; RTL assertion that
        no grant finds the free map empty
    * - R3
      - Credit limits could not change safely: with limits 4 and 4 issued,
@@ -47,7 +47,7 @@ First review
      - Outstanding credits counted per priority; one private slot per
        priority plus four shared slots under ``SHARED_LIMIT``, changed
        without a reset.
-     - ``test=regs`` (limits rewritten in traffic, at most 12 outstanding);
+     - ``regs`` (limits rewritten in traffic, at most 12 outstanding);
        ``message_reset_two_classes``
    * - R4
      - An egress packet lock by priority deadlocked when two priorities
@@ -57,7 +57,7 @@ First review
        on that port; with shared classes a crosspoint keeps one open packet
        per class.
      - ``message_shared_class`` and ``message_no_open_packet_rule``;
-       ``test=interleave``
+       ``interleave``
    * - R5
      - A packet lock tied the whole port to the arrival rate of one slowly
        arriving packet.
@@ -65,7 +65,7 @@ First review
      - The hold covers one class of one port, so other classes use the port
        meanwhile. The remaining limit, a slow packet limiting its own class,
        is stated in the specification.
-     - ``test=workload`` (``egress_flits_per_cycle``); ``test=interleave``
+     - ``workload`` (``egress_flits_per_cycle``); ``interleave``
        (a slow packet with other classes backlogged)
    * - R6
      - The IR budget did not close, counting the macro power twice and
@@ -122,14 +122,14 @@ Second review
      - One private slot per priority and four shared slots; a shared credit
        goes only to a priority in use, so one priority gets up to five
        credits.
-     - ``test=workload`` (one-priority window)
+     - ``workload`` (one-priority window)
    * - S2
      - Cells of several inputs interleaved in one class could fill the
        downstream column with parts of packets that it can never finish.
      - serious
      - A started packet holds its class on that port until its last cell.
      - ``message_two_classes`` and ``message_no_egress_hold``;
-       ``test=interleave``
+       ``interleave``
    * - S3
      - Credits were lost when the slice and a neighbour left reset at
        different times, and a slice reset alone left the column's credit
@@ -138,19 +138,19 @@ Second review
      - Ready signals in each direction at each port; credits only while both
        are up; counts rebuilt from the slots when a sender falls; packets
        cut short closed by a terminator cell.
-     - ``test=peer``; ``message_reset_shared_class``
+     - ``peer``; ``message_reset_shared_class``
    * - S4
      - A legal sequence of limit changes left a priority with no credit and
        all eight slots taken by others.
      - serious
      - The private slot of each priority is never reassigned.
-     - ``test=regs`` (the sequence from the case)
+     - ``regs`` (the sequence from the case)
    * - S5
      - At threshold 0, seven classes paused one after another took all 64
        cells and locked out the eighth.
      - serious
      - One free cell kept for each empty class.
-     - ``test=threshold0``
+     - ``threshold0``
    * - M1
      - A terminator took a free slot while its priority already held all its
        slots, so 13 cells met 12 slots.
@@ -158,4 +158,14 @@ Second review
      - A terminator waits until the credit rule would issue a credit of its
        priority and takes that credit's slot.
      - ``message_terminator_any_slot`` (the old rule fails);
-       ``test=peer``
+       ``peer`` (the model's counterexample as a directed case)
+   * - M2
+     - In a linked free list, a grant that takes the last free cell in the
+       cycle in which a read releases one leaves the list head stale, and a
+       later grant overwrites a queued cell.
+     - serious
+     - The free cells are a 64-bit map with a lowest-index encoder, so a
+       release and a grant never share a list pointer.
+     - ``pipeline_no_bypass`` (the linked list without the bypass fails);
+       ``threshold0`` (the release swept around the grant of the last free
+       cell)

@@ -37,8 +37,8 @@ Units
    * - Crosspoint manager
      - ``xpb_crosspoint``
      - 8
-     - Free list and per-class lists in flops, admission, write and read
-       sequencing of its macro
+     - Free-cell map and per-class lists in flops, admission, write and
+       read sequencing of its macro
    * - Cell memory
      - ``xpb_cell_ram``
      - 8
@@ -94,12 +94,16 @@ Latency with no contention:
    * - 2
      - Second flit in its slot, cell complete
    * - 3
-     - Input arbiter grants (odd cycle), free list popped, write command
-       and write data registered
+     - Input arbiter grants (odd cycle), free cell taken, occupancy and
+       free count charged, write command and slot select registered
    * - 4
-     - Macro write (even cycle), class list and head information updated
+     - Slot multiplexed onto the write bus, macro write (even cycle), admit
+       flags registered
    * - 5
-     - Output scheduler picks (odd cycle), read command registered
+     - Output scheduler picks (odd cycle), read request registered
+   * - 6
+     - Crosspoint pops the class list, releases the cell and registers the
+       macro read command
    * - 7
      - Macro read (odd cycle)
    * - 8
@@ -271,3 +275,90 @@ The figure left inside is the period less the budget and the 28 ps setup
 uncertainty, before derates. Every port is driven by ``BUFx4_ASAP7_75t_R``
 and loaded with 4 fF. Budgets count from the mean clock arrival at the
 registers, so every port register must sit near the mean of the tree.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist. The standard cells take
+15,635 um2 with scan flops and the eight macros 12,449 um2, so 56% starting
+utilization needs a core of 50,150 um2. At about 1.4:1 and on the row and
+track grids that is a core of 264.4 x 190.1 um (1.39:1, 55.9%), inside a die
+of 268.7 x 194.4 um with margins of 2.16 um. ``flow/floorplan.tcl`` prints
+this derivation at every run.
+
+The macros form two clusters of four, one for each egress port, west for
+``out0`` and east for ``out1``. In each cluster they stand in two rows of two
+with a spine of 25 um between the columns. Inputs 0 and 1 take the top row
+and inputs 2 and 3 the bottom row. The macro pins lie on the macro's west
+edge in R0, so the left column is mirrored to face the spine (top left MY,
+top right R0, bottom left R180, bottom right MX). All four read buses of an
+output then end within about 13 um of the centre of its spine, where the
+4:1 read multiplexer stands, and the control and clock pins lie at the outer
+ends of the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Region
+     - Size
+     - Contents
+   * - Centre column
+     - 68.4 um wide
+     - Four ingress units with their slots, four input arbiters
+   * - Spines
+     - 25 um wide
+     - Read multiplexers at the centre, write-data drivers at the pin ends
+   * - North strip
+     - 34.3 um
+     - Register file and bridge, managers of the top-row crosspoints
+   * - South strip
+     - 61.7 um
+     - Managers of the bottom-row crosspoints, output schedulers, egress
+   * - Macro band
+     - 94.1 um
+     - The two clusters
+
+Ingress pins are grouped by port on the west edge, ``in0`` northmost.
+Egress pins and the downstream credits are on the south edge, ``out0``
+under the west cluster and ``out1`` under the east cluster. The register
+port, clocks, resets and scan are on the north edge.
+
+Power grid
+----------
+
+VDD and VSS enter on M7 pins at the north and south edges only. M1 and M2
+rails follow the rows, M5 and M7 straps run north to south and M6 straps
+east to west. The M4 rails of the macros join the M5 straps that cross them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 22 24
+
+   * - Layer
+     - Width
+     - Pitch per rail
+     - Share of tracks
+     - Limit
+   * - M5
+     - 0.504 um
+     - 3.648 um
+     - 34.2%
+     -
+   * - M6
+     - 0.288 um
+     - 10.752 um
+     - 8.2%
+     - 15%
+   * - M7
+     - 0.544 um
+     - 7.168 um
+     - 19.7%
+     - 20%
+
+The straps are sized by the static drop. Fed from both ends with the load
+spread evenly, the drop at mid-height of a strap layer is about
+I x Rs x H / (8 W), and the macros in the middle band raise it by about a
+fifth. With the block near 50 mW and M7 at its cap, M5 must carry about a
+third of its tracks, half for each rail, to leave room in the 3% limit for
+vias and rails. The sign-off IR check on the routed design is the measure.
