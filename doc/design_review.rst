@@ -155,8 +155,8 @@ Second review
      - A terminator took a free slot while its priority already held all its
        slots, so 13 cells met 12 slots.
      - serious
-     - A terminator waits until the credit rule would issue a credit of its
-       priority and takes that credit's slot.
+     - A terminator takes its priority's private slot when that is free, or
+       else a free shared slot, and counts as outstanding until it leaves.
      - ``message_terminator_any_slot`` (the old rule fails);
        ``peer`` (the model's counterexample as a directed case)
    * - M2

@@ -181,6 +181,10 @@ A shared credit goes only to a priority in use, which has a cell in its
 slots or one arriving, and only while the sender holds at most one other
 unspent credit of that priority. An idle priority therefore holds only its
 private credit, and one that falls idle keeps at most one shared credit.
+A credit is held by the sender from the cycle in which its pulse is on
+``in<i>_credit[p]``. A flit that the sender drove in an earlier cycle is
+never covered by it, even when the flit reaches the slice after the pulse.
+
 At most one credit of each priority is issued in a cycle, and several
 priorities may get a private credit in the same cycle. At most one shared
 credit is issued in a cycle, to the highest priority that may take one.
@@ -203,7 +207,7 @@ Credit violations
 ~~~~~~~~~~~~~~~~~
 
 A flit that starts a cell of priority p while the sender holds no credit of
-priority p, or that breaks the packet order above, is a violation. The slice
+priority p (Credits), or that breaks the packet order above, is a violation. The slice
 drops it and every later flit of that packet, and sets the port's bit in
 ``STATUS.violation``. If cells of the packet were already complete, the slice
 closes the packet with a terminator cell (below). A flit with ``sop`` set
@@ -220,12 +224,17 @@ complete, the slice stores a terminator cell after those cells: one flit with
 ``eop`` set, ``sop`` clear and all data bits 0, of the packet's priority and
 destination. The downstream column sees a packet that ends early with a
 zero flit, which fails the packet's own check sequence, and drops it. A
-partly received cell of a cut packet is discarded. The terminator takes a
-slot when one is free, without a credit, and counts as an outstanding credit
-of its priority until it leaves. It waits until the credit rule would issue
-a credit of its priority and takes that credit's slot instead, ahead of any
-shared credit in that cycle. While it waits, the slice issues no credit of
-that priority and drops its flits.
+partly received cell of a cut packet is discarded.
+
+The terminator takes a slot without a credit as soon as one is free for it:
+the private slot of its priority when outstanding[p] is 0, or otherwise a
+shared slot while the shared credits in use are below 4, whatever
+``SHARED_LIMIT[p]`` is. It goes ahead of any shared credit in that cycle, and
+at most one terminator takes a slot in a cycle, the highest priority first.
+Until it leaves for its crosspoint it counts as an outstanding credit of its
+priority, and as a shared credit in use unless it took the private slot.
+While it waits, the slice issues no credit of that priority and drops its
+flits.
 
 Port up and down
 ~~~~~~~~~~~~~~~~

@@ -153,7 +153,9 @@ module xpb_ingress (
   wire shared_free = !shared_used[2];
 
   // at most one shared unit a cycle, and a waiting terminator goes first
-  wire [7:0] terminator_ready = pending_terminator & (private_ok | shared_room);
+  // a terminator ignores the shared limit, because its priority may be idle with its private
+  // credit unspent at the sender and would then never be given a slot
+  wire [7:0] terminator_ready = pending_terminator & (private_ok | {8{shared_free}});
   assign terminator_go = highest8(terminator_ready);
   wire [7:0] credit_private = {8{port_up}} & ~pending_terminator & private_ok;
   wire [7:0] credit_shared_wanted = {8{port_up}} & ~pending_terminator & shared_ok;
@@ -327,7 +329,8 @@ module xpb_ingress (
       wire cell_start = start || restart || (dropped && !drop_second);
       wire close = !port_up || restart;
       wire order_ok = flit_sop ? !packet : packet;
-      wire credit_ok = unspent != 3'd0;
+      // the credit on the pins now was not yet seen by the sender when it drove this flit
+      wire credit_ok = unspent > {2'd0, in_credit[p]};
       wire take = start && order_ok && credit_ok;
       wire broken = (start && !(order_ok && credit_ok)) || restart || (dropped && flit_sop && !drop_second);
       wire consume = cell_start && credit_ok;
