@@ -32,39 +32,47 @@ foreach line [split [read_text $kit_rc_tcl] \n] {
 }
 
 # technology lef without the top metals
-set kept {}
-set dropped {}
-set text [read_text $kit_tech_lef]
-set position 0
-set pattern {(?w)^(LAYER|VIA|VIARULE)\s+(\S+)[^\n]*\n(.*?)^END\s+\2[ \t]*\n}
-while {[regexp -start $position -indices $pattern $text whole kind name body]} {
-  lassign $whole first last
-  append kept [string range $text $position [expr {$first - 1}]]
-  set block [string range $text $first $last]
-  set block_name [string range $text {*}$name]
-  set block_body [string range $text {*}$body]
+proc finish_block {} {
+  upvar block block kept kept dropped dropped removed_layers removed_layers
+  upvar wire_ohms_per_um wire_ohms_per_um via_ohms via_ohms
+  lassign $block kind name lines
+  set body [join [lrange $lines 1 end-1] \n]
   set refers 0
   foreach layer $removed_layers {
-    if {[regexp "(?n)^\\s*LAYER\\s+$layer\\s*;" $block_body]} {
+    if {[regexp "(?n)^\\s*LAYER\\s+$layer\\s*;" $body]} {
       set refers 1
     }
   }
-  if {$block_name in $removed_layers || $refers} {
-    lappend dropped "[string range $text {*}$kind] $block_name"
-  } else {
-    # sheet and cut resistance for the drop analysis
-    if {[dict exists $wire_ohms_per_um $block_name] && [regexp {(?n)^\s*WIDTH\s+([\d.]+)\s*;} $block_body -> width]} {
-      set per_square [format %.4f [expr {[dict get $wire_ohms_per_um $block_name] * $width}]]
-      regsub {(\nEND \S+\s*\n)$} $block "\n RESISTANCE RPERSQ $per_square ;\\1" block
-    } elseif {[dict exists $via_ohms $block_name] && [regexp {(?n)^\s*TYPE\s+CUT\s*;} $block_body]} {
-      set per_cut [format %.4f [dict get $via_ohms $block_name]]
-      regsub {(\nEND \S+\s*\n)$} $block "\n RESISTANCE $per_cut ;\\1" block
-    }
-    append kept $block
+  if {$name in $removed_layers || $refers} {
+    lappend dropped "$kind $name"
+    return
   }
-  set position [expr {$last + 1}]
+
+  # sheet and cut resistance for the drop analysis
+  if {[dict exists $wire_ohms_per_um $name] && [regexp {(?n)^\s*WIDTH\s+([\d.]+)\s*;} $body -> width]} {
+    set lines [linsert $lines end-1 " RESISTANCE RPERSQ [format %.4f [expr {[dict get $wire_ohms_per_um $name] * $width}]] ;"]
+  } elseif {[dict exists $via_ohms $name] && [regexp {(?n)^\s*TYPE\s+CUT\s*;} $body]} {
+    set lines [linsert $lines end-1 " RESISTANCE [format %.4f [dict get $via_ohms $name]] ;"]
+  }
+  append kept [join $lines \n] \n
 }
-append kept [string range $text $position end]
+
+set kept {}
+set dropped {}
+set block {}
+foreach line [split [string trimright [read_text $kit_tech_lef] \n] \n] {
+  if {![llength $block] && [regexp {^(LAYER|VIA|VIARULE)\s+(\S+)} $line -> kind name]} {
+    set block [list $kind $name [list $line]]
+  } elseif {[llength $block]} {
+    lset block 2 end+1 $line
+    if {[regexp "^END\\s+[lindex $block 1]\\s*\$" $line]} {
+      finish_block
+      set block {}
+    }
+  } else {
+    append kept $line \n
+  }
+}
 
 foreach layer $removed_layers {
   if {[regexp "(?n)^\[^#\]*\\m$layer\\M" $kept line]} {
