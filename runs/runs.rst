@@ -42,3 +42,11 @@ are beside this table.
      - 0
      - not run
      - 29,161
+   * - Write multiplexer moved
+     - placement
+     - -70
+     - -37,926
+     - not run
+     - 0
+     - not run
+     - 28,551

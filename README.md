@@ -21,7 +21,32 @@ constraints and the flow through global placement are in place, and CI runs
 them. The clock tree, routing, GDS and a whole sign-off run are still open,
 and the placed design misses setup. RTL freeze has not been declared.
 
-STATUS_TABLE
+Figures come from commit dcc3688, run by `make ci` on a clean clone (the
+placement is the run in `runs/003_placement_after_write_mux.rst`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 0.998, open | testbench run `workload` |
+| Zero-load latency, `zero_load_latency_cycles` | at most 11 | 10 | testbench run `zero_load` |
+| Testbench runs | all pass | 12 of 12 | `signoff --only bench` |
+| Coverage, lines and branches | 90% each | pass | `signoff --only coverage` |
+| Mutants caught | 85% and 70% | pass, 5 survivors | `signoff --only mutants` |
+| Setup at SS with 5% OCV | no negative slack | -70 ps, TNS -37.9 ns (placed, ideal clocks) | `make place` |
+| Hold at SS and FF | no negative slack | not run (no clock tree yet) | |
+| Starting utilization | 56% | 55.9% | `make floorplan` |
+| Outline, about 1.4:1 | rectangle | core 264.4 x 187.9 um (1.41:1), die 268.7 x 192.2 um | `make floorplan` |
+| SLVT share of instances | at most 35% | 16.0% (placed) | `make place` |
+| M7 and M6 strap share | at most 20% and 15% | 19.7% and 8.3% | `make floorplan` |
+| Static IR drop | at most 3% per rail | not run | |
+| Signal layers | M2 to M7 | global route on M2 to M7, 0 overflow; not routed | `make place` |
+| Cells | about 50,000 planned | 97,644 at synthesis | `make synth` |
+
+Open items: the throughput miss (listed in `signoff/pending` with its
+cause), setup at placement, and everything from the clock tree on: routing,
+GDS, the hand-off views and a whole sign-off run. The input arbiter still
+offers one cell per priority, so a cell for a blocked output holds back that
+priority's cells for the other output. The surviving mutants are listed in
+`build/ci/function.log` of each CI run and still need better tests.
 
 ## Layout of the repository
 
