@@ -122,7 +122,10 @@ Second review
      - One private slot per priority and four shared slots; a shared credit
        goes only to a priority in use, so one priority gets up to five
        credits.
-     - ``workload`` (one-priority window)
+     - ``workload`` (one-priority window); still short at 0.998 flit per
+       cycle, because idle priorities keep one shared credit each after
+       mixed traffic and each priority queues its cells for both outputs in
+       one queue
    * - S2
      - Cells of several inputs interleaved in one class could fill the
        downstream column with parts of packets that it can never finish.
