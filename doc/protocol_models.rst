@@ -226,6 +226,13 @@ issue a credit of its priority, and count as that credit. It then waits at
 most until the cells ahead of it in its priority have left, and the reset
 runs pass with this rule.
 
+The slice has since taken a looser rule, because the testbench found a
+terminator that waited for ever when the sender held an unspent private
+credit: a terminator takes its priority's private slot when that is free,
+or else any free shared slot, whatever ``SHARED_LIMIT`` says. The models
+still check the rule above, so the looser one rests on the testbench runs
+``peer`` and ``violation`` alone.
+
 For the testbench at full size, on ingress port 0 with output 0:
 
 #. Write ``THRESHOLD`` = 0x7777_7777 and return no credits on

@@ -947,7 +947,7 @@ module xpb_slice_tb;
           model.fail($sformatf("X(%0d,%0d) holds %0d cells at the end", i, o, CELLS - model.free_cells(i, o)));
   endtask
 
-  // traffic helpers for the runs
+  // traffic tasks for the runs
 
   bit verbose = 0;
 
