@@ -1998,6 +1998,89 @@ module xpb_slice_tb;
     register_write(REG_THRESHOLD, THRESHOLD_RESET);
   endtask
 
+  task automatic expect_no_credit(int i, string when);
+    for (int p = 0; p < PRIORITIES; p++)
+      if (model.held[i][p] != 0)
+        model.fail($sformatf("in%0d: credit of priority %0d %s (%s)", i, p, when, model.credit_state(i)));
+  endtask
+
+  // exactly count downstream credits of class c, then the cells that they let through
+  task automatic release_cells(int o, int c, int count);
+    downstream_burst_mask[o] = 8'h01 << c;
+    downstream_burst[o] = count;
+    wait (downstream_burst[o] == 0);
+    wait_quiet();
+  endtask
+
+  // Two cut packets wait together for one shared slot. The oldest cell leaves first, so each
+  // terminator in turn takes the only free slot, and new cells refill the slots that they leave.
+  task automatic terminator_pair(int i, int o);
+    int terminators = model.terminators[i];
+    int shared_users [3] = '{1, 3, 7};
+    register_write(REG_THRESHOLD, 32'h7777_7777);
+    register_write(REG_SHARED_LIMIT, 32'h1000_1011);
+    downstream_pause[o] = 8'hFF;
+    bounce_output(o);
+    for (int p = 0; p < PRIORITIES; p++)
+      add_packet(i, p, o, 2);
+    wait_sent();
+    wait_quiet();
+
+    // priority 0 first, then every shared slot in use, then the two open packets
+    bounce_input(i, 4);
+    add_packet(i, 0, o, 2);
+    add_packet(i, 0, o, 1);
+    wait_sent();
+    wait_quiet();
+    foreach (shared_users[k]) begin
+      add_packet(i, shared_users[k], o, 2);
+      add_packet(i, shared_users[k], o, 1);
+    end
+    wait_sent();
+    wait_quiet();
+    add_packet(i, 4, o, 2);
+    add_packet(i, 5, o, 1);
+    add_packet(i, 6, o, 6);
+    add_packet(i, 2, o, 6);
+    wait_quiet();
+    if (!sender_open[i][6] || sender_sent[i][6] != 2 || !sender_open[i][2] || sender_sent[i][2] != 2)
+      model.fail($sformatf("in%0d: the slots did not fill as planned (%s)", i, model.credit_state(i)));
+
+    // sender reset: both terminators wait for a shared slot
+    in_peer_want[i] = 0;
+    wait_cycles(2);
+    in_peer_want[i] = 1;
+    add_packet(i, 4, o, 2);
+    add_packet(i, 6, o, 2);
+    add_packet(i, 2, o, 2);
+    wait_cycles(40);
+    if (model.terminators[i] != terminators + 2)
+      model.fail($sformatf("bench: the sender reset of in%0d made %0d terminators, expected 2", i, model.terminators[i] - terminators));
+    expect_no_credit(i, "with every slot taken");
+
+    // one class at a time, by single downstream credits
+    release_cells(o, 0, 1);
+    expect_no_credit(i, "after the terminator of priority 6 took the freed slot");
+    release_cells(o, 4, 1);
+    if (pending[i][4].size() != 0)
+      model.fail($sformatf("in%0d: no credit of priority 4 after its cell left", i));
+    release_cells(o, 6, 2);
+    if (pending[i][6].size() != 0)
+      model.fail($sformatf("in%0d: no credit of priority 6 after its terminator left", i));
+    expect_no_credit(i, "after the terminator of priority 2 took the freed shared slot");
+    release_cells(o, 2, 2);
+    if (pending[i][2].size() != 0)
+      model.fail($sformatf("in%0d: no credit of priority 2 after its terminator left", i));
+
+    downstream_pause[o] = 0;
+    wait_delivered();
+    settled_checks(0, 1);
+    register_write(REG_STATUS, 32'h0000_00F0);
+    register_write(REG_THRESHOLD, THRESHOLD_RESET);
+    register_write(REG_SHARED_LIMIT, SHARED_LIMIT_RESET);
+    bounce_input(i);
+  endtask
+
   task automatic run_peer();
     // sender resets in mid-packet, with cells held in its slots by a paused class
     register_write(REG_THRESHOLD, 32'h1117_1111);
@@ -2055,6 +2138,8 @@ module xpb_slice_tb;
     terminator_slot();
     for (int i = 0; i < INPUTS; i++)
       terminator_last_slot(i, 1 - i % 2);
+    for (int i = 0; i < INPUTS; i++)
+      terminator_pair(i, i % 2);
     drain_and_close();
   endtask
 
