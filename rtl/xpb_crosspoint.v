@@ -21,7 +21,7 @@ module xpb_crosspoint #(
     output reg ram_enable,
     output reg ram_write,
     output reg [5:0] ram_address,
-    output reg [6:0] free_count
+    output [6:0] free_count
 );
 
   localparam integer TOP_CLASS = CLASSES - 1;
@@ -42,8 +42,7 @@ module xpb_crosspoint #(
     end
   endfunction
 
-  // counter steps as plain logic, so the increment and the decrement are not merged into one
-  // adder behind the late write and read enables
+  // counter steps as plain logic, so the increment and the decrement are not merged into one adder
   function [6:0] step;
     input [6:0] value;
     input down;
@@ -81,41 +80,92 @@ module xpb_crosspoint #(
   end
 
   reg [63:0] free_map;
+  reg [6:0] free_cells;
   reg [5:0] allocate_address;
   reg [5:0] next_cell [0:63];
-  reg [2:0] cell_flags [0:63];
+  reg [2:0] next_flags [0:63];
 
   wire [2:0] write_class = class_of(write_prio);
   wire [CLASSES-1:0] write_class_select;
   wire [CLASSES-1:0] class_admit;
+  wire [CLASSES-1:0] occupied;
   wire [6*CLASSES-1:0] heads;
   wire [6*CLASSES-1:0] tails;
+  wire [3*CLASSES-1:0] head_flag_bits;
   wire [7*CLASSES-1:0] occupancies;
   wire [3:0] empty_classes;
+
+  // grant and read taken one cycle late
+  // the grant and the read select arrive late from across the die, so in their own cycle they
+  // load only these registers and the macro command. the lists and counters take a grant in the
+  // write cycle and a read in the cycle after it, so the two never meet
+  reg grant_valid;
+  reg [CLASSES-1:0] grant_class;
+  reg [5:0] grant_address;
+  reg [2:0] grant_flags;
+  reg release_valid;
+  reg [CLASSES-1:0] release_class;
+  reg [5:0] release_address;
   reg [5:0] read_head;
+  reg [2:0] read_flags;
   reg [5:0] write_tail;
   integer k;
 
   always @(*) begin
     read_head = 6'd0;
+    read_flags = 3'd0;
     write_tail = 6'd0;
     for (k = 0; k < CLASSES; k = k + 1) begin
-      if (read_class[k])
+      if (read_class[k]) begin
         read_head = read_head | heads[6*k +: 6];
-      if (write_class_select[k])
+        read_flags = read_flags | head_flag_bits[3*k +: 3];
+      end
+      if (grant_class[k])
         write_tail = write_tail | tails[6*k +: 6];
     end
   end
 
-  wire [5:0] read_next = next_cell[read_head];
-  wire write_linked = |(write_class_select & nonempty);
+  always @(posedge clk) begin
+    if (reset) begin
+      grant_valid <= 1'b0;
+      grant_class <= {CLASSES{1'b0}};
+      release_valid <= 1'b0;
+      release_class <= {CLASSES{1'b0}};
+    end else begin
+      grant_valid <= write_valid;
+      grant_class <= {CLASSES{write_valid}} & write_class_select;
+      release_valid <= read_valid;
+      release_class <= {CLASSES{read_valid}} & read_class;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_address <= allocate_address;
+    grant_flags <= {write_sop, write_eop, write_two};
+    release_address <= read_head;
+  end
+
+  wire [5:0] release_next = next_cell[release_address];
+  wire [2:0] release_next_flags = next_flags[release_address];
+  wire write_linked = |(grant_class & occupied);
+  wire [CLASSES-1:0] occupied_seen = occupied | grant_class;
+
+  // counts as the next grant sees them
+  // flags registered in an odd cycle are never used, so the release pending then is left out
+  wire [6:0] free_seen = grant_valid ? step(free_cells, 1'b1) : free_cells;
 
   // class lists
+  // each link carries the flags of the cell that it points to, so the flags of every head sit in
+  // a register and the read flags need no lookup behind the late read select
   genvar c;
   generate
     for (c = 0; c < CLASSES; c = c + 1) begin : gen_class
       reg [6:0] occupancy;
+      reg [6:0] occupancy_next;
+      reg listed;
+      reg waiting;
       reg [5:0] head;
+      reg [2:0] head_flags;
       reg [5:0] tail;
       reg [7:0] class_priorities;
       integer m;
@@ -127,41 +177,69 @@ module xpb_crosspoint #(
             class_priorities[m] = 1'b1;
       end
 
-      wire write_here = write_valid && write_class_select[c];
-      wire read_here = read_valid && read_class[c];
+      wire write_here = grant_class[c];
+      wire release_here = release_class[c];
+      wire picked = read_valid && read_class[c];
 
       assign write_class_select[c] = |(write_select & class_priorities);
-      assign nonempty[c] = occupancy != 7'd0;
+      assign occupied[c] = listed;
+      assign nonempty[c] = waiting;
       assign heads[6*c +: 6] = head;
       assign tails[6*c +: 6] = tail;
+      assign head_flag_bits[3*c +: 3] = head_flags;
       assign occupancies[7*c +: 7] = occupancy;
 
+      always @(*) begin
+        if (write_here)
+          occupancy_next = step(occupancy, 1'b0);
+        else if (release_here)
+          occupancy_next = step(occupancy, 1'b1);
+        else
+          occupancy_next = occupancy;
+      end
+
+      // a cell picked now leaves the list only in the next cycle, so the scheduler is shown the
+      // class without it from then on
       always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
           occupancy <= 7'd0;
-        else if (write_here)
-          occupancy <= step(occupancy, 1'b0);
-        else if (read_here)
-          occupancy <= step(occupancy, 1'b1);
+          listed <= 1'b0;
+          waiting <= 1'b0;
+        end else begin
+          occupancy <= occupancy_next;
+          listed <= occupancy_next != 7'd0;
+          waiting <= occupancy_next != 7'd0 && !(picked && occupancy_next == 7'd1);
+        end
       end
 
       always @(posedge clk) begin
-        if (write_here && !nonempty[c])
-          head <= allocate_address;
-        else if (read_here)
-          head <= read_next;
+        if (write_here && !listed) begin
+          head <= grant_address;
+          head_flags <= grant_flags;
+        end else if (release_here) begin
+          head <= release_next;
+          head_flags <= release_next_flags;
+        end
       end
 
       always @(posedge clk) begin
         if (write_here)
-          tail <= allocate_address;
+          tail <= grant_address;
       end
 
       // admission
-      wire [13:0] scaled = {7'd0, occupancy} << class_threshold[3*c +: 3];
-      wire share_ok = scaled < {7'd0, free_count};
-      wire reserve_ok = !nonempty[c] || free_count > {3'd0, empty_classes};
+      wire [6:0] occupancy_seen = write_here ? step(occupancy, 1'b0) : occupancy;
+      wire [13:0] scaled = {7'd0, occupancy_seen} << class_threshold[3*c +: 3];
+      wire share_ok = scaled < {7'd0, free_seen};
+      wire reserve_ok = !occupied_seen[c] || free_seen > {3'd0, empty_classes};
       assign class_admit[c] = share_ok && reserve_ok;
+
+      always @(posedge clk) begin
+        if (!reset) begin
+          assert (listed == (occupancy != 7'd0));
+          assert (grant_valid || waiting == (occupancy != {6'd0, release_here}));
+        end
+      end
     end
   endgenerate
 
@@ -175,25 +253,22 @@ module xpb_crosspoint #(
     end
   endfunction
 
-  assign empty_classes = count_zeros(nonempty);
+  assign empty_classes = count_zeros(occupied_seen);
 
   always @(posedge clk) begin
-    if (write_valid && write_linked)
-      next_cell[write_tail] <= allocate_address;
+    if (grant_valid && write_linked) begin
+      next_cell[write_tail] <= grant_address;
+      next_flags[write_tail] <= grant_flags;
+    end
   end
 
-  always @(posedge clk) begin
-    if (write_valid)
-      cell_flags[allocate_address] <= {write_sop, write_eop, write_two};
-  end
-
-  assign read_sop = cell_flags[read_head][2];
-  assign read_eop = cell_flags[read_head][1];
-  assign read_two = cell_flags[read_head][0];
+  assign read_sop = read_flags[2];
+  assign read_eop = read_flags[1];
+  assign read_two = read_flags[0];
 
   // free cells
-  wire [63:0] taken = {63'd0, write_valid} << allocate_address;
-  wire [63:0] released = {63'd0, read_valid} << read_head;
+  wire [63:0] taken = {63'd0, grant_valid} << grant_address;
+  wire [63:0] released = {63'd0, release_valid} << release_address;
 
   always @(posedge clk) begin
     if (reset)
@@ -204,16 +279,18 @@ module xpb_crosspoint #(
 
   always @(posedge clk) begin
     if (reset)
-      free_count <= 7'd64;
-    else if (write_valid)
-      free_count <= step(free_count, 1'b1);
-    else if (read_valid)
-      free_count <= step(free_count, 1'b0);
+      free_cells <= 7'd64;
+    else if (grant_valid)
+      free_cells <= step(free_cells, 1'b1);
+    else if (release_valid)
+      free_cells <= step(free_cells, 1'b0);
   end
+
+  assign free_count = release_valid ? step(free_cells, 1'b0) : free_seen;
 
   // taken from the free map as it stands before the next grant
   always @(posedge clk) begin
-    allocate_address <= lowest_index(free_map);
+    allocate_address <= lowest_index(free_map & ~taken);
   end
 
   // admit flags by priority
@@ -305,7 +382,7 @@ module xpb_crosspoint #(
   integer n;
 
   always @(*) begin
-    total = {1'b0, free_count};
+    total = {1'b0, free_cells};
     for (n = 0; n < CLASSES; n = n + 1)
       total = total + {1'b0, occupancies[7*n +: 7]};
   end
@@ -313,9 +390,14 @@ module xpb_crosspoint #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(write_valid && read_valid));
+      assert (!(grant_valid && release_valid));
+      assert (!(write_valid && grant_valid));
       assert (!write_valid || (free_count != 7'd0 && free_map != 64'd0));
       assert (!write_valid || free_map[allocate_address]);
+      assert (!grant_valid || free_map[grant_address]);
       assert (!read_valid || (read_class & nonempty) != 0);
+      assert (!release_valid || (release_class & occupied) != 0);
+      assert (!release_valid || !free_map[release_address]);
       assert (total == 8'd64);
       assert (!write_valid || write_class_select == (1 << write_class));
     end
