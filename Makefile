@@ -22,8 +22,14 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/ma
 	flow/pins.tcl constraints/xpb_slice_func.sdc
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl constraints/xpb_slice_func.sdc
 PLACE_REPORT_INPUTS := $(FLOW_COMMON) flow/place_reports.tcl flow/layout_image.py constraints/xpb_slice_func.sdc
+CTS_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts.tcl constraints/xpb_slice_func.sdc
+CTS_REPAIR_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts_repair.tcl constraints/xpb_slice_func.sdc
+GRT_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/global_route.tcl constraints/xpb_slice_func.sdc
+ROUTE_INPUTS := $(FLOW_COMMON) flow/detail_route.tcl
+ECO_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/eco.tcl constraints/xpb_slice_func.sdc
+FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl constraints/xpb_slice_func.sdc
 
-.PHONY: all platform synth floorplan place check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
+.PHONY: all platform synth floorplan place cts global_route route eco final check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
 	check_scan check_scan_bad clean FORCE
 
 all: place check_floorplan
@@ -32,6 +38,11 @@ platform: $(PLATFORM)/asap7_tech_m7.lef
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_timing.rpt
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
+final: $(BUILD)/6_final.odb
 
 # A stage reruns when the content of its inputs changes, since a fresh checkout gives every file a new date.
 $(STAMPS)/%.sha: FORCE
@@ -44,6 +55,12 @@ $(STAMPS)/synth.sha: STAGE_INPUTS = $(SYNTH_INPUTS)
 $(STAMPS)/floorplan.sha: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
 $(STAMPS)/place.sha: STAGE_INPUTS = $(PLACE_INPUTS)
 $(STAMPS)/place_reports.sha: STAGE_INPUTS = $(PLACE_REPORT_INPUTS)
+$(STAMPS)/cts.sha: STAGE_INPUTS = $(CTS_INPUTS)
+$(STAMPS)/cts_repair.sha: STAGE_INPUTS = $(CTS_REPAIR_INPUTS)
+$(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
+$(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
+$(STAMPS)/final.sha: STAGE_INPUTS = $(FINAL_INPUTS)
 
 $(PLATFORM)/asap7_tech_m7.lef: $(STAMPS)/platform.sha
 	@mkdir -p $(LOGS)
@@ -61,6 +78,25 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD)/1_synth.v
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha $(BUILD)/2_floorplan.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+$(BUILD)/4_1_tree.odb: $(STAMPS)/cts.sha $(BUILD)/3_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts_repair.sha $(BUILD)/4_1_tree.odb
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha $(BUILD)/4_cts.odb
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# the last violations, repaired on extracted parasitics of the routed design
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_2_route.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha $(BUILD)/5_3_eco.odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # timing, regions, congestion and a picture of the placed design
 $(BUILD)/reports/3_place_timing.rpt: $(STAMPS)/place_reports.sha $(BUILD)/3_place.odb
@@ -96,4 +132,5 @@ clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
 include checks.mk
+include flow/views.mk
 -include model/model.mk

@@ -9,7 +9,11 @@ proc read_text {path} {
   return $text
 }
 
+# An unchanged file keeps its date, so that a rerun for another build folder does not make the stages after it stale.
 proc write_text {path text} {
+  if {[file exists $path] && [read_text $path] eq $text} {
+    return
+  }
   set channel [open $path.tmp w]
   puts -nonewline $channel $text
   close $channel

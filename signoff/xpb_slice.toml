@@ -1,10 +1,14 @@
 include = "signoff/xpb_slice.limits.toml"
 design = "design.json"
 
+# the build folder of the flow; another run's folder can be judged with -D build=FOLDER
+[vars]
+build = "build/xpb_slice"
+
 [files]
-synth = "build/xpb_slice/1_synth.v"
-odb = "build/xpb_slice/6_final.odb"
-gds = "build/xpb_slice/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # the reduced stack: the kit's technology without M8, M9, V7 and V8, made by flow/platform.tcl
 [platform]
@@ -48,6 +52,17 @@ reason = "the register request enters the core through a two-flop synchronizer"
 scheme = "qualified"
 from = ["cfg_we", "cfg_addr", "cfg_wdata"]
 reason = "held stable by the requester until the acknowledge; taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.acknowledge_reg"]
+reason = "the core's acknowledge enters the register clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.response[*]_reg"]
+to = ["u_cfg_bridge.cfg_rdata[*]_reg"]
+reason = "the read response is held by the core until the request falls, and is taken into cfg_rdata only after the synchronized acknowledge"
 
 # the ready signals are the slice's own additions to the ports; they are
 # budgeted like the credits that they travel with

@@ -1,0 +1,137 @@
+source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] post_place.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+
+# tree settings
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set macro_clock_advance 50
+set macro_tap_reach 80
+set macro_tap_wire_cost 0.25
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_buffer_delay 30
+set setup_margin 0
+set hold_margin 5
+set hold_buffer_percent 15
+
+read_views slow fast
+read_db $build_dir/3_place.odb
+read_constraints $func_sdc
+set_parasitics
+set_wire_rc -clock -layer $clock_tree_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+free_scan_enable
+
+# The macros leave the register tree while it is built, so that the tree builder does not balance them on a
+# macro tree of their own. Each is hung on the register tree afterwards, at its planned advance.
+set macro_clock_net [dict create]
+foreach inst [macros $block] {
+  set pin [$inst findITerm $macro_clock_pin]
+  dict set macro_clock_net [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# mean arrival at the flops of the core clock
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+set flop_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  lappend flop_arrivals [clock_arrival $pin]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set macro_target [expr {$flop_mean - $macro_clock_advance}]
+puts [format "core clock: %d flops, mean arrival %.1f ps, macro target %.1f ps" \
+  [llength $flop_arrivals] $flop_mean $macro_target]
+
+# taps: the nets of the ungated register tree, found from the clock port through the tree's buffers
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set taps {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![string match BUF* [master_of $inst]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [$output getAvgXY] found x y
+        lappend taps [list [$output getNet] [clock_arrival [get_pins [$output getName]]] \
+          [expr {$x / $microns}] [expr {$y / $microns}]]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "[llength $taps] nets in the ungated register tree"
+
+# Each macro gets a buffer of its own beside its clock pin, because its pin loads the tree like 25 flops. The
+# buffer's input goes on the tree net whose arrival, with the buffer's delay, comes closest to the target.
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
+dict for {name net_name} $macro_clock_net {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm $macro_clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set x [expr {$pin_x / $microns}]
+  set y [expr {$pin_y / $microns}]
+  set best {}
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $macro_tap_reach} {
+      continue
+    }
+    set cost [expr {abs($arrival + $macro_buffer_delay - $macro_target) + $macro_tap_wire_cost * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  if {![llength $best]} {
+    error "no clock tree net within $macro_tap_reach um of $name"
+  }
+  lassign $best net arrival tap_x tap_y
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block macro_clock_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+
+  # beside the pin, outside the macro, on the spine side
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {[$box xMin] - [$macro_buffer_master getWidth] - round($macro_halo * $microns)}]
+  } else {
+    set buffer_x [expr {[$box xMax] + round($macro_halo * $microns)}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "  %s from %s, driver at %.1f ps, %.1f um away" $name [$net getName] $arrival \
+    [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_name" *] -filter "name == $macro_clock_pin"] {
+  puts [format "  %s at %.1f ps" [get_full_name $pin] [clock_arrival $pin]]
+}
+
+write_stage $build_dir/4_1_tree.odb

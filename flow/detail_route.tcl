@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] library.tcl]
+
+# the router gets more threads than the other stages, and a fixed count, so that its result repeats
+set_thread_count 8
+read_views slow
+read_db $build_dir/5_1_grt.odb
+set_parasitics
+
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global route"
+}
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
+  -droute_end_iter 64 -or_seed 1 -verbose 1
+
+# filler
+set fill_cells {}
+foreach size {FILLER FILLERxp5} {
+  lappend fill_cells ${size}_ASAP7_75t_R
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_stage $build_dir/5_2_route.odb

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] library.tcl]
+
+read_views slow fast
+read_db $build_dir/5_3_eco.odb
+set_parasitics
+set block [ord::get_db_block]
+
+# database, DEF and netlist ahead of extraction
+write_stage $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
+
+# timing on extracted parasitics; the kit's extraction rules hold a single corner
+set ::clock_tree_built 1
+read_constraints $func_sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+report_to $report_dir/6_final_timing.rpt {
+  puts "extracted parasitics, func mode"
+  foreach corner {slow fast} {
+    puts "\n$corner"
+    report_worst_slack -max -corner $corner
+    report_worst_slack -min -corner $corner
+    report_tns -corner $corner
+  }
+  report_clock_skew
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -corner slow -fields {fanout capacitance slew} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+set route_drc [open $report_dir/5_3_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $route_drc]]
+close $route_drc
+report_to $report_dir/6_final_summary.rpt {
+  puts "design area [format %.0f [std_cell_area $block]] um2"
+  puts "instances [llength [$block getInsts]]"
+  puts "route drc violations $violations"
+}

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] post_place.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+
+read_views slow fast
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+free_scan_enable
+set_parasitics
+set_dont_use $dont_use_cells
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair against the routed estimate, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+set_placement_padding -global -left $detail_padding -right $detail_padding
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+check_constraints $report_dir/5_1_check_setup.txt
+clock_reports 5_1_grt
+write_stage $build_dir/5_1_grt.odb
