@@ -169,6 +169,7 @@ Second review
      - serious
      - The free cells are a 64-bit map with a lowest-index encoder, so a
        release and a grant never share a list pointer.
-     - ``pipeline_no_bypass`` (the linked list without the bypass fails);
+     - ``pipeline_no_bypass`` (the free map without the mask of the pending
+       grant's cell fails);
        ``threshold0`` (the release swept around the grant of the last free
        cell)

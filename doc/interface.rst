@@ -330,11 +330,11 @@ downstream cannot lock the others out at threshold 0.
 
 The input arbiter of port i grants one cell in each odd cycle, among the
 oldest complete cell of each priority whose crosspoint admits its class. It
-serves priorities 7 and 6 first, and the others round robin. The grant
-charges the crosspoint's occupancy and free count at once, so the admission
-of the next grant includes it. A cell chosen by the output scheduler in an
-odd cycle is released in the following even cycle, and the first grant whose
-admission includes the release comes three cycles after the choice.
+serves priorities 7 and 6 first, and the others round robin. The grant is
+counted in the crosspoint's occupancy and free count before the next grant,
+so the admission of the next grant includes it. A cell chosen by the output
+scheduler in odd cycle T is released in odd cycle T+2, and the first grant
+whose admission includes the release is the one in cycle T+4.
 
 Latency
 -------

@@ -102,19 +102,19 @@ The checks are these:
    * - ``message_shared_class``
      - 2 inputs, 2 priorities in 1 class, 3 cells
      - 749,736
-     - 23
+     - 25
    * - ``message_two_classes``
      - 2 inputs, 2 priorities in 2 classes, 2 cells
      - 1,116,864
-     - 38
+     - 44
    * - ``message_reset_shared_class``
      - 1 input, 1 class, 3 cells, sender resets, ``SHARED_LIMIT`` writes
      - 81,320
-     - 2
+     - 1
    * - ``message_reset_two_classes``
      - 1 input, 2 classes, 3 cells, sender resets, ``SHARED_LIMIT`` writes
      - 712,488
-     - 12
+     - 14
 
 In the two traffic runs the port issues a credit and the sender spends it in
 one step, so a sender never holds an unspent credit. This cuts the states by
@@ -129,40 +129,58 @@ only with one input.
 Pipeline model
 --------------
 
-The pipeline model holds the next-pointer array shared by the free list and
-the class lists, the head, tail and length of each list, the occupancy of
-each class, the free count, the registered admit flags, the write and read
-command registers and the contents of the macro. In each odd cycle the input
-arbiter may grant one class whose admit flag is set, which pops the free list
-and charges the occupancy and the free count, and the scheduler may pick the
-head of one class, which unlinks it and registers a read. The read of the cell
-picked two cycles earlier also takes place in the odd cycle and releases the
-cell to the tail of the free list. In each even cycle the granted cell is
-written and appended to its class list, and the admit flags are registered
-from the counters. ``THRESHOLD`` of a class can be rewritten in any cycle.
-No other stall or bypass is modelled.
+The pipeline model holds the tables of one crosspoint manager as it keeps
+them in flops: the free-cell map and the free count, the registered address
+of the next free cell, the next-pointer array of the class lists with the
+flags carried by each link, and for each class its head, tail, head flags,
+occupancy and the listed and waiting flags. It also holds the registered
+admit flags, the grant registers, the scheduler's read request, the release
+registers and the contents of the macro. A cell is its class and its place
+in that class, which stand for its flags, so a flag register that holds the
+flags of another cell is found.
+
+Each step of the model is one clock cycle, from the even cycle that follows
+the core reset. In an odd cycle the input arbiter may grant one class whose
+admit flag is set, which only loads the grant registers with the registered
+free cell, and the scheduler may pick one class whose waiting flag is set.
+The cell whose read was registered in the even cycle before is read from
+the macro in the same odd cycle, leaves the head of its list and returns to
+the map. In an even cycle the granted cell is written to the macro, taken
+out of the map, linked behind the tail of its class and charged to the
+counters. The read of the head of the picked class is registered, and the
+admit flags, the waiting flags and the next free cell are registered with
+the pending grant counted. The next free cell is the lowest free address, as
+in the encoder. ``THRESHOLD`` of a class can be rewritten between any two
+cycles. No other stall or bypass is modelled. The admit flags, waiting flags
+and free cell that the slice registers in an odd cycle are never used, so
+the model leaves them undefined, which also checks that nothing reads them.
 
 The run ``pipeline`` has 4 cells, 3 classes and thresholds of 0 to 2. It has
-280,584 states and passes in 10 s. The free-list collision below already
-appears with 3 cells and 2 classes, and the third class lets the reservation
-rule change decisions. Runs with 4 cells and 4 classes (684,288 states, 37 s)
-and with 5 cells and 3 classes (2,935,440 states, 170 s) also passed, and are
-not part of ``make model``.
+78,948 states and passes in 3 s. The third class lets the reservation rule
+change decisions, and four cells let a class at threshold 0 hold two. Runs
+with 4 cells and 4 classes (239,274 states, 16 s), with 5 cells and 3
+classes (491,886 states, 33 s) and with 6 cells and 3 classes (2,912,814
+states, 272 s) also passed, and are not part of ``make model``. A run with
+5 cells and 4 classes did not finish in five minutes.
 
 The checks are these:
 
-* The free list never pops empty, and every cell lies exactly once on the
-  free list, on a class list, in the write command or in the read command.
-* The free count equals the length of the free list, and the free count plus
-  the occupancies equals the capacity.
-* The occupancy of a class counts its listed cells, its pending write and its
-  pending read, and each class list holds the admitted cells that have not
-  been picked, in the order of their grants.
-* A cell is never written to a slot in use, the data read is the cell picked,
-  and the cells of a class are read in order.
+* A grant always finds a free cell at the registered address, and a cell is
+  never written to a slot in use.
+* Every cell is free in the map or on exactly one class list, a pending
+  grant holds a free cell, and a pending release holds the head of its
+  class.
+* The free count equals the number of free cells in the map, and the free
+  count plus the occupancies equals the capacity. The listed flag of each
+  class follows its occupancy.
+* Each class list holds its unread cells in the order of their grants and
+  ends at its tail, and the flags of each link and of each head are those of
+  the cell pointed to. The data read is the cell whose flags the scheduler
+  was given, and the cells of a class are read in order.
+* The read of a picked class never finds the class empty.
 * No table entry that holds no live value is ever read. Such entries are left
-  undefined in the model, and reading one stands for the stale pointer that
-  the hardware would follow.
+  undefined in the model, and reading one stands for the stale pointer or
+  flags that the hardware would follow.
 
 Runs that remove a rule
 -----------------------
@@ -189,15 +207,20 @@ Runs that remove a rule
        free slot instead, as the specification was first written)
      - ``invariant "slots within the port" failed``
    * - ``pipeline_no_bypass``
-     - The free-list bypass for a grant and a release in one cycle (the plan
-       as first written)
-     - ``read of undefined value in next[address]``
+     - The pending grant's cell masked out of the map when the next free
+       cell is registered
+     - ``grant of a cell in use``
    * - ``pipeline_charge_at_write``
-     - Charging the grant at once (occupancy and free count charged at the
-       write, as in design review finding R2)
-     - ``free list pops empty``
+     - The pending grant in the admit flags, so that admission sees only
+       the counters, which are charged at the write, as in design review
+       finding R2
+     - ``grant with no free cell``
+   * - ``pipeline_picked_still_waiting``
+     - The picked cell left out of the waiting flags
+     - ``pick of an empty class``
 
-Each of these fails within 65,000 states and two seconds.
+Each of these fails within 40,000 states and two seconds. With two threads
+the checker may report a different trace from one run to the next.
 
 Findings
 --------
@@ -253,12 +276,14 @@ For the testbench at full size, on ingress port 0 with output 0:
 Free-list push and pop in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A grant pops the free list and a read pushes the released cell in the same
-odd cycle. When the list holds one cell, the pop takes the next pointer of
-that cell, which is the tail and holds no link, while the push links the
-released cell behind it. The free list then starts at a stale address, and a
-later grant overwrites a cell that is still queued. The model found this with
-4 cells and 3 classes:
+The plan kept the free cells on a linked list in the next-pointer array, with
+a grant that popped the list and a read that pushed the released cell in the
+same odd cycle. When the list held one cell, the pop took the next pointer of
+that cell, which was the tail and held no link, while the push linked the
+released cell behind it. The free list then started at a stale address, and a
+later grant overwrote a cell that was still queued. A first version of the
+pipeline model, which held the linked list, found this with 4 cells and 3
+classes:
 
 #. Class 0 is granted twice and holds 2 cells (free 2).
 #. The scheduler picks the head of class 0, and in the same cycle class 1 is
@@ -266,9 +291,11 @@ later grant overwrites a cell that is still queued. The model found this with
 #. Two cycles later the picked cell is read and released, and in the same
    cycle class 2, being empty, is granted the last free cell.
 
-The free-list logic must take the released cell as the new head when it pops
-the last free cell in the cycle of a release, and push onto an empty list by
-setting both head and tail. The run ``pipeline`` includes this bypass.
+The slice keeps its free cells in a map with a lowest-index encoder instead,
+so a grant and a release never share a list pointer, and they are now also
+charged in different cycles. The model holds the map, so the linked list is
+no longer checked. The case remains a testbench case, because it is where
+the grant of the last free cell meets a release.
 
 For the testbench at full size, on X(0,0):
 
@@ -283,6 +310,39 @@ For the testbench at full size, on X(0,0):
    class 7 cell fall in the same cycle.
 #. Return all credits. Every cell must leave with its data and in order, and
    ``FREE`` must return to 64.
+
+Grant and read taken one cycle late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant and the read select reach a crosspoint late in their cycles, so
+the slice charges a grant in the write cycle after it and a release in the
+odd cycle after the read request. Three rules keep this cycle-identical to
+charging at once, and the model shows a failure for each when it is removed.
+Cycle 0 below is the first even cycle after the core reset.
+
+* The pending grant's cell must be masked out of the map when the next free
+  cell is registered (``pipeline_no_bypass``). Class 0 is granted cell 0 in
+  cycle 1. In cycle 2 the grant is charged, but the map still shows cell 0
+  free to the encoder, so the grant of cycle 3 is given cell 0 again. Every testbench run
+  with two grants to one crosspoint two cycles apart meets this, and an RTL
+  assertion requires the cell of every grant to be free in the map.
+* The admit flags must count the pending grant
+  (``pipeline_charge_at_write``). Without it each admit flag misses the
+  grant just made, so classes take more than their share. With class 0 at threshold 1,
+  class 0 is granted in cycles 1, 3 and 5 and class 1 takes the last free
+  cell in cycle 7, while the scheduler picks class 0. In cycle 9 class 1 is
+  granted again and finds no free cell, in the cycle in which the read of
+  the class 0 cell frees one. This is design review finding R2, and the
+  testbench runs ``pause`` and ``threshold0`` fill a crosspoint to its last
+  free cell.
+* The waiting flag must leave out the picked cell
+  (``pipeline_picked_still_waiting``). Class 0 holds one cell, picked in
+  cycle 3. Its read request is registered in cycle 4 and the cell is read
+  and freed in cycle 5, but the waiting flag still shows it, so the
+  scheduler picks class 0 again in cycle 5. The read request of cycle 6
+  finds the class empty. Every testbench run reads classes that hold one
+  cell, and an RTL assertion requires every read request to name a waiting
+  class.
 
 Other results
 ~~~~~~~~~~~~~
@@ -313,10 +373,12 @@ Decisions
 * The terminator is the last cell of the cut packet. It is not a first cell,
   so the open-packet rule never holds it back, and it ends the egress hold of
   its class.
-* A pick unlinks the head at once and the cell is released when it is read
-  two cycles later, so the occupancy counts picked cells until their read.
-* The admit flags are registered in the even cycle. No grant happens in the
-  odd cycle between, so they hold every earlier grant and release.
+* A picked cell stays at the head of its list until the macro reads it, two
+  cycles after the pick, and the occupancy counts it until then. The waiting
+  flag, and not the list, keeps the scheduler from picking it twice.
+* The admit flags are registered in the even cycle with the pending grant
+  counted. No grant happens in the odd cycle between, so they hold every
+  earlier grant and every release up to the odd cycle before.
 * A ``SHARED_LIMIT`` write that lowers a limit below the outstanding count
   leaves the count as it is and only withholds credits, as specified.
 
@@ -336,3 +398,8 @@ What the models leave out
 * Three or more classes in the message model, and so the reservation rule.
 * Cycle timing in the message model. The latency and the one-grant-per-cycle
   limits are left to the testbench and to the pipeline model.
+* The stale head that the slice loads when the last cell of a class leaves,
+  which the next grant to the class overwrites. The model leaves the head
+  undefined instead.
+* The ``FREE`` register, which adds a pending release to the free count and
+  takes a pending grant off it. Its reads are checked by the testbench.

@@ -94,18 +94,19 @@ Latency with no contention:
    * - 2
      - Second flit in its slot, cell complete
    * - 3
-     - Input arbiter grants (odd cycle), free cell taken, occupancy and
-       free count charged, write command and slot select registered
+     - Input arbiter grants (odd cycle), grant, write command and slot
+       select registered
    * - 4
-     - Slot multiplexed onto the write bus, macro write (even cycle), admit
-       flags registered
+     - Slot multiplexed onto the write bus, macro write (even cycle), free
+       cell taken, cell linked to its class, occupancy and free count
+       charged, admit flags registered
    * - 5
      - Output scheduler picks (odd cycle), read request registered
    * - 6
-     - Crosspoint pops the class list, releases the cell and registers the
-       macro read command
+     - Crosspoint registers the macro read command and the release of the
+       head of the picked class
    * - 7
-     - Macro read (odd cycle)
+     - Macro read (odd cycle), cell unlinked from its class and freed
    * - 8
      - ``rd_out`` through the 4:1 multiplexer into the egress register
    * - 9
@@ -156,12 +157,28 @@ downstream. With it, an empty class is always admitted, which is also what
 lets a packet that holds its class at an egress port always complete.
 
 The input arbiters grant only in odd cycles, the cycle before a write slot.
-The grant pops the free list and charges the class's occupancy and the free
-count at once, and reads release cells in odd cycles. The admission flags are
-computed in the even cycle from the counters as they stand after the last
-grant and release, and registered, so the loop from the counters through the
-compare to the flag closes in one cycle and the next grant sees every earlier
-grant and release.
+The grant reaches the crosspoint late in that cycle, so it only loads the
+macro write command and the grant registers (class, cell address and flags).
+In the following even cycle the grant takes its cell out of the free-cell
+map, links it behind the tail of its class and is charged to the occupancy
+and the free count at the end of the cycle. The admit flags registered in
+that even cycle already count the pending grant in its class's occupancy, in
+the free count and among the occupied classes, so the next grant sees every
+earlier grant. The loop from the counters through the compare to the flag
+closes in one cycle.
+
+Releases are charged in odd cycles (Output scheduling), so a grant and a
+release never meet in the counters. The flags registered in an odd cycle
+are never used by a grant and leave out the release of that cycle. A
+release is first seen by the grant four cycles after the output scheduler
+picked the cell.
+
+The cell address for a grant is encoded from the free-cell map one cycle
+ahead. The map drops a granted cell only at the end of the write cycle, so
+the pending grant's cell is masked out of the map for that encoding.
+Without the mask the next grant two cycles later is given the same cell.
+``FREE`` reads the free count with a pending grant already taken and a
+pending release already returned.
 
 Output scheduling
 -----------------
@@ -177,6 +194,16 @@ three packets while the fourth still lacks cells, and no credit would ever
 return. Holding the class per packet avoids that. The cost is that a slowly
 arriving packet limits its own class on that port to its arrival rate, while
 other classes still use the port.
+
+The read select reaches the crosspoint late in the even cycle after the
+pick, so there it only loads the macro read command and the release
+registers. The flags of the head cell come from a register, because each
+link of a class list carries the flags of the cell that it points to. The
+cell stays at the head of its list until the macro reads it in the next odd
+cycle, and is unlinked and returned to the free-cell map at the end of that
+cycle. The waiting flags registered in the even cycle leave out the picked
+cell, so the scheduler picks the class again in the next odd cycle only when
+it holds another cell.
 
 With ``CLASSES`` below 8, two priorities can share a class. A crosspoint
 then admits a new packet into a class only while no packet of another

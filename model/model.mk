@@ -5,11 +5,13 @@ message_traffic := INPUTS=2 PRIORITIES=2 SHARED=1 COLUMN=2 THRESHOLD=0 RESERVATI
 message_reset := INPUTS=1 PRIORITIES=2 SHARED=1 COLUMN=2 CAPACITY=3 THRESHOLD=0 RESERVATION=true \
   SENDER_RESET=true LIMIT_WRITES=true CREDITS_HELD=true OPEN_PACKET_RULE=true EGRESS_HOLD=true
 
+pipeline_rules := CAPACITY=4 CLASSES=3 FREE_BYPASS=true PENDING_GRANT=true WAITING_LEAVES_PICK=true
+
 model_runs := \
   message_shared_class message_two_classes message_reset_shared_class message_reset_two_classes \
   pipeline \
   message_no_open_packet_rule message_no_egress_hold message_short_column message_terminator_any_slot \
-  pipeline_no_bypass pipeline_charge_at_write
+  pipeline_no_bypass pipeline_charge_at_write pipeline_picked_still_waiting
 
 .PHONY: model
 model: $(addprefix $(MODEL_OUT)/,$(addsuffix .ok,$(model_runs)))
@@ -36,7 +38,7 @@ $(MODEL_OUT)/message_reset_two_classes.ok:
 
 $(MODEL_OUT)/pipeline.ok:
 	model/check.sh model/pipeline.m $(basename $@) pass \
-	  CAPACITY=4 CLASSES=3 FREE_BYPASS=true CHARGE_AT_WRITE=false
+	  $(pipeline_rules)
 
 # each of these removes one rule and must give its counterexample
 $(MODEL_OUT)/message_no_open_packet_rule.ok:
@@ -56,9 +58,13 @@ $(MODEL_OUT)/message_terminator_any_slot.ok:
 	  CLASSES=1 TERMINATOR_BY_CREDIT=false
 
 $(MODEL_OUT)/pipeline_no_bypass.ok:
-	model/check.sh model/pipeline.m $(basename $@) "read of undefined value in next[address]" \
-	  CAPACITY=4 CLASSES=3 FREE_BYPASS=false CHARGE_AT_WRITE=false
+	model/check.sh model/pipeline.m $(basename $@) "grant of a cell in use" \
+	  $(filter-out FREE_BYPASS=%,$(pipeline_rules)) FREE_BYPASS=false
 
 $(MODEL_OUT)/pipeline_charge_at_write.ok:
-	model/check.sh model/pipeline.m $(basename $@) "free list pops empty" \
-	  CAPACITY=4 CLASSES=3 FREE_BYPASS=true CHARGE_AT_WRITE=true
+	model/check.sh model/pipeline.m $(basename $@) "grant with no free cell" \
+	  $(filter-out PENDING_GRANT=%,$(pipeline_rules)) PENDING_GRANT=false
+
+$(MODEL_OUT)/pipeline_picked_still_waiting.ok:
+	model/check.sh model/pipeline.m $(basename $@) "pick of an empty class" \
+	  $(filter-out WAITING_LEAVES_PICK=%,$(pipeline_rules)) WAITING_LEAVES_PICK=false

@@ -17,29 +17,32 @@ type
 
   command_t : record
     valid : boolean;
+    class : class_t;
     address : address_t;
     cell : cell_t;
-  end;
-
-  list_t : record
-    head : address_t;
-    tail : address_t;
-    count : count_t;
   end;
 
 var
   odd : boolean;
   threshold : array [class_t] of 0 .. 2;
 
+  free_map : array [address_t] of boolean;
+  free_cells : count_t;
+  allocate : address_t;
   next : array [address_t] of address_t;
-  free_list : list_t;
-  class_list : array [class_t] of list_t;
+  next_flags : array [address_t] of cell_t;
+
   occupancy : array [class_t] of count_t;
-  free : count_t;
+  listed : array [class_t] of boolean;
+  waiting : array [class_t] of boolean;
+  head : array [class_t] of address_t;
+  head_flags : array [class_t] of cell_t;
+  tail : array [class_t] of address_t;
   admit : array [class_t] of boolean;
 
-  write_command : command_t;
-  read_command : command_t;
+  grant : command_t;
+  pick : choice_t;
+  release : command_t;
   memory : array [address_t] of cell_t;
 
 -- admission
@@ -58,70 +61,28 @@ end;
 
 function admits(c : class_t) : boolean;
 begin
-  return (occupancy[c] << threshold[c]) < free
-    & (occupancy[c] = 0 | free > empty_classes());
+  return (occupancy[c] << threshold[c]) < free_cells
+    & (occupancy[c] = 0 | free_cells > empty_classes());
 end;
 
--- free list
-
--- Without the bypass a grant of the last free cell reads the next pointer
--- of the list tail, which is stale, in the cycle in which a read pushes the
--- released cell behind it.
-procedure pop(releasing : boolean; released : address_t; var address : address_t);
+procedure register_admit();
 begin
-  assert free_list.count > 0 "free list pops empty";
-  address := free_list.head;
-  if free_list.count > 1 then
-    free_list.head := next[address];
-  elsif releasing & FREE_BYPASS then
-    free_list.head := released;
-  elsif releasing then
-    free_list.head := next[address];
-  else
-    undefine free_list.head;
-    undefine free_list.tail;
+  for c : class_t do
+    admit[c] := admits(c);
   end;
-  free_list.count := free_list.count - 1;
-  undefine next[address];
 end;
 
-procedure push(address : address_t);
+-- lowest free cell, with one cell that may be counted as free again
+procedure encode_free(extra_valid : boolean; extra : address_t);
 begin
-  if free_list.count = 0 then
-    free_list.head := address;
-  else
-    next[free_list.tail] := address;
+  undefine allocate;
+  for a : address_t do
+    if isundefined(allocate) then
+      if free_map[a] | (extra_valid & a = extra) then
+        allocate := a;
+      end;
+    end;
   end;
-  free_list.tail := address;
-  free_list.count := free_list.count + 1;
-end;
-
--- class lists
-
-procedure append(c : class_t; address : address_t);
-begin
-  if class_list[c].count = 0 then
-    class_list[c].head := address;
-  else
-    next[class_list[c].tail] := address;
-  end;
-  class_list[c].tail := address;
-  class_list[c].count := class_list[c].count + 1;
-end;
-
-function unlink(c : class_t) : address_t;
-var address : address_t;
-begin
-  address := class_list[c].head;
-  if class_list[c].count > 1 then
-    class_list[c].head := next[address];
-  else
-    undefine class_list[c].head;
-    undefine class_list[c].tail;
-  end;
-  class_list[c].count := class_list[c].count - 1;
-  undefine next[address];
-  return address;
 end;
 
 -- order check renumbers a class so that its oldest cell is always 0
@@ -135,45 +96,52 @@ begin
         memory[a].sequence := memory[a].sequence - 1;
       end;
     end;
-  end;
-  if write_command.valid & !CHARGE_AT_WRITE then
-    if write_command.cell.class = c then
-      write_command.cell.sequence := write_command.cell.sequence - 1;
+    if !isundefined(next_flags[a].class) then
+      if next_flags[a].class = c then
+        next_flags[a].sequence := next_flags[a].sequence - 1;
+      end;
     end;
+  end;
+  if !isundefined(head_flags[c].class) then
+    head_flags[c].sequence := head_flags[c].sequence - 1;
   end;
 end;
 
+procedure cancel(var command : command_t);
+begin
+  command.valid := false;
+  undefine command.class;
+  undefine command.address;
+  undefine command.cell;
+end;
+
+-- the core reset leaves the first cycle even
 startstate
 begin
-  odd := true;
-  undefine next;
-  free_list.head := 0;
-  free_list.tail := CAPACITY - 1;
-  free_list.count := CAPACITY;
-  for a : address_t do
-    if a < CAPACITY - 1 then
-      next[a] := a + 1;
-    end;
-  end;
+  odd := false;
   for c : class_t do
     threshold[c] := 0;
-    undefine class_list[c].head;
-    undefine class_list[c].tail;
-    class_list[c].count := 0;
     occupancy[c] := 0;
-    admit[c] := true;
+    listed[c] := false;
+    undefine waiting[c];
+    undefine head[c];
+    undefine head_flags[c];
+    undefine tail[c];
+    undefine admit[c];
   end;
-  free := CAPACITY;
-  write_command.valid := false;
-  undefine write_command.address;
-  undefine write_command.cell;
-  read_command.valid := false;
-  undefine read_command.address;
-  undefine read_command.cell;
+  for a : address_t do
+    free_map[a] := true;
+  end;
+  free_cells := CAPACITY;
+  undefine allocate;
+  undefine next;
+  undefine next_flags;
+  cancel(grant);
+  pick := NONE;
+  cancel(release);
   undefine memory;
 end;
 
--- a THRESHOLD write reaches the flags at the next even cycle
 ruleset c : class_t; value : 0 .. 2 do
   rule "THRESHOLD write"
     threshold[c] != value
@@ -183,184 +151,172 @@ ruleset c : class_t; value : 0 .. 2 do
   end;
 end;
 
--- Odd cycle: the input arbiter may grant one class whose admit flag is set,
--- the scheduler may pick the head of one class, and the macro reads the cell
--- picked two cycles before.
-ruleset grant : choice_t; pick : choice_t do
+-- odd cycle, grant and pick
+ruleset g : choice_t; p : choice_t do
   rule "odd cycle"
     odd
-    & (grant = NONE | admit[grant])
-    & (pick = NONE | class_list[pick].count > 0)
+    & (g = NONE | admit[g])
+    & (p = NONE | waiting[p])
   ==>
-  var releasing : boolean;
-      released : address_t;
-      cell : cell_t;
+  var c : class_t;
       address : address_t;
   begin
-    releasing := read_command.valid;
+    if g != NONE then
+      assert !isundefined(allocate) "grant with no free cell";
+      assert free_map[allocate] "grant of a cell in use";
+      grant.valid := true;
+      grant.class := g;
+      grant.address := allocate;
+    end;
 
     -- read and release
-    if releasing then
-      released := read_command.address;
-      cell := memory[released];
-      assert cell = read_command.cell "read data differs from the cell picked";
-      assert cell.sequence = 0 "cell read out of order";
-      undefine memory[released];
-      renumber(cell.class);
-      occupancy[cell.class] := occupancy[cell.class] - 1;
-      free := free + 1;
-      read_command.valid := false;
-      undefine read_command.address;
-      undefine read_command.cell;
-    else
-      released := 0;
-    end;
-
-    -- grant
-    if grant != NONE then
-      assert !write_command.valid "grant while a write is pending";
-      write_command.valid := true;
-      write_command.cell.class := grant;
-      if CHARGE_AT_WRITE then
-        undefine write_command.address;
-        undefine write_command.cell.sequence;
+    if release.valid then
+      c := release.class;
+      address := release.address;
+      assert memory[address] = release.cell "read data differs from the cell picked";
+      assert release.cell.sequence = 0 "cell read out of order";
+      if occupancy[c] > 1 then
+        head[c] := next[address];
+        head_flags[c] := next_flags[address];
       else
-        write_command.cell.sequence := occupancy[grant];
-        pop(releasing, released, address);
-        write_command.address := address;
-        occupancy[grant] := occupancy[grant] + 1;
-        free := free - 1;
+        undefine head[c];
+        undefine head_flags[c];
+        undefine tail[c];
       end;
+      occupancy[c] := occupancy[c] - 1;
+      free_cells := free_cells + 1;
+      free_map[address] := true;
+      undefine next[address];
+      undefine next_flags[address];
+      undefine memory[address];
+      renumber(c);
+      cancel(release);
     end;
 
-    -- pick
-    if pick != NONE then
-      address := unlink(pick);
-      read_command.valid := true;
-      read_command.address := address;
-      read_command.cell := memory[address];
-      assert read_command.cell.class = pick "cell on the wrong class list";
+    if g != NONE then
+      grant.cell.class := g;
+      grant.cell.sequence := occupancy[g];
     end;
 
-    if releasing then
-      push(released);
+    pick := p;
+
+    -- flags and the free cell registered now are never used before the even
+    -- cycle registers them again, so they are left undefined
+    for k : class_t do
+      listed[k] := occupancy[k] != 0;
+      undefine waiting[k];
+      undefine admit[k];
     end;
+    undefine allocate;
 
     odd := false;
   end;
 end;
 
--- Even cycle: the macro writes the granted cell, which joins its class list
--- at the end of the cycle, and the admit flags are registered.
+-- even cycle, write and read request
 rule "even cycle"
   !odd
 ==>
 var c : class_t;
     address : address_t;
 begin
-  for k : class_t do
-    admit[k] := admits(k);
+  if pick != NONE then
+    assert listed[pick] "pick of an empty class";
+    release.valid := true;
+    release.class := pick;
+    release.address := head[pick];
+    release.cell := head_flags[pick];
+    assert release.cell.class = pick "cell on the wrong class list";
   end;
 
-  if write_command.valid then
-    c := write_command.cell.class;
-    if CHARGE_AT_WRITE then
-      write_command.cell.sequence := occupancy[c];
-      pop(false, 0, address);
-      write_command.address := address;
-      occupancy[c] := occupancy[c] + 1;
-      free := free - 1;
-    end;
-    address := write_command.address;
+  if !PENDING_GRANT then
+    register_admit();
+  end;
+
+  -- grant charged
+  if grant.valid then
+    c := grant.class;
+    address := grant.address;
     assert isundefined(memory[address].class) "cell written to a slot in use";
-    memory[address] := write_command.cell;
-    append(c, address);
-    write_command.valid := false;
-    undefine write_command.address;
-    undefine write_command.cell;
+    memory[address] := grant.cell;
+    free_map[address] := false;
+    free_cells := free_cells - 1;
+    if listed[c] then
+      next[tail[c]] := address;
+      next_flags[tail[c]] := grant.cell;
+    else
+      head[c] := address;
+      head_flags[c] := grant.cell;
+    end;
+    tail[c] := address;
+    occupancy[c] := occupancy[c] + 1;
   end;
 
+  if PENDING_GRANT then
+    register_admit();
+  end;
+
+  if FREE_BYPASS | !grant.valid then
+    encode_free(false, 0);
+  else
+    encode_free(true, grant.address);
+  end;
+
+  for k : class_t do
+    listed[k] := occupancy[k] != 0;
+    waiting[k] := occupancy[k] != 0 & (WAITING_LEAVES_PICK -> !(pick = k & occupancy[k] = 1));
+  end;
+
+  cancel(grant);
+  pick := NONE;
   odd := true;
 end;
 
 -- properties
 
-function owners(a : address_t) : 0 .. CLASSES + 3;
-var n : 0 .. CLASSES + 3;
+function appearances(a : address_t) : 0 .. CLASSES + 1;
+var n : 0 .. CLASSES + 1;
     walk : address_t;
 begin
-  n := 0;
-  if free_list.count > 0 then
-    walk := free_list.head;
-    for k : 1 .. CAPACITY do
-      if k <= free_list.count then
-        if walk = a then
-          n := n + 1;
-        end;
-        if k < free_list.count then
-          walk := next[walk];
-        end;
-      end;
-    end;
-  end;
+  n := (free_map[a] ? 1 : 0);
   for c : class_t do
-    if class_list[c].count > 0 then
-      walk := class_list[c].head;
+    if occupancy[c] > 0 then
+      walk := head[c];
       for k : 1 .. CAPACITY do
-        if k <= class_list[c].count then
+        if k <= occupancy[c] then
           if walk = a then
             n := n + 1;
           end;
-          if k < class_list[c].count then
+          if k < occupancy[c] then
             walk := next[walk];
           end;
         end;
       end;
     end;
   end;
-  if write_command.valid & !CHARGE_AT_WRITE then
-    if write_command.address = a then
-      n := n + 1;
-    end;
-  end;
-  if read_command.valid then
-    if read_command.address = a then
+  return n;
+end;
+
+invariant "every cell is free or on exactly one list"
+  forall a : address_t do appearances(a) = 1 end;
+
+invariant "a pending grant holds a free cell"
+  grant.valid -> free_map[grant.address];
+
+invariant "a pending release holds the head of its class"
+  release.valid -> (occupancy[release.class] > 0 & head[release.class] = release.address);
+
+function free_map_size() : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for a : address_t do
+    if free_map[a] then
       n := n + 1;
     end;
   end;
   return n;
 end;
-
--- cells of class c on its list carry sequences in order after the one being read
-function in_order(c : class_t) : boolean;
-var walk : address_t;
-    expected : count_t;
-begin
-  expected := 0;
-  if read_command.valid then
-    if read_command.cell.class = c then
-      expected := 1;
-    end;
-  end;
-  if class_list[c].count > 0 then
-    walk := class_list[c].head;
-    for k : 1 .. CAPACITY do
-      if k <= class_list[c].count then
-        if memory[walk].class != c | memory[walk].sequence != expected then
-          return false;
-        end;
-        expected := expected + 1;
-        if k < class_list[c].count then
-          walk := next[walk];
-        end;
-      end;
-    end;
-  end;
-  return true;
-end;
-
-invariant "every cell is free or owned exactly once"
-  forall a : address_t do owners(a) = 1 end;
 
 function occupied() : 0 .. CLASSES * CAPACITY;
 var n : 0 .. CLASSES * CAPACITY;
@@ -372,18 +328,41 @@ begin
   return n;
 end;
 
-invariant "free and occupancies add up to the capacity"
-  free + occupied() = CAPACITY;
+invariant "free count is the size of the free map"
+  free_cells = free_map_size();
 
-invariant "free count is the free list length"
-  free = free_list.count;
+invariant "free count and occupancies add up to the capacity"
+  free_cells + occupied() = CAPACITY;
 
-invariant "occupancy counts listed, pending and picked cells"
-  forall c : class_t do
-    occupancy[c] = class_list[c].count
-      + (write_command.valid & write_command.cell.class = c & !CHARGE_AT_WRITE ? 1 : 0)
-      + (read_command.valid & read_command.cell.class = c ? 1 : 0)
+invariant "listed flags follow the occupancy"
+  forall c : class_t do listed[c] = (occupancy[c] != 0) end;
+
+-- class list walk
+function in_order(c : class_t) : boolean;
+var walk : address_t;
+begin
+  if occupancy[c] = 0 then
+    return true;
   end;
+  walk := head[c];
+  if head_flags[c] != memory[walk] then
+    return false;
+  end;
+  for k : 1 .. CAPACITY do
+    if k <= occupancy[c] then
+      if memory[walk].class != c | memory[walk].sequence != k - 1 then
+        return false;
+      end;
+      if k < occupancy[c] then
+        if next_flags[walk] != memory[next[walk]] then
+          return false;
+        end;
+        walk := next[walk];
+      end;
+    end;
+  end;
+  return walk = tail[c];
+end;
 
 invariant "lists hold the admitted unread cells in order"
   forall c : class_t do in_order(c) end;
