@@ -50,3 +50,27 @@ are beside this table.
      - 0
      - not run
      - 28,551
+   * - Clock tree (run 004)
+     - clock tree
+     - +0.9
+     - 0
+     - -31.6
+     - not run
+     - not run
+     - not measured
+   * - Global route (run 004)
+     - global route
+     - -128
+     - -80,805
+     - -55.1
+     - 0
+     - not run
+     - not measured
+   * - Crosspoint split (run 005)
+     - placement
+     - -8.1
+     - -33
+     - not run
+     - 0
+     - not run
+     - 28,745
