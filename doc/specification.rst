@@ -303,6 +303,29 @@ uncertainty, before derates. Every port is driven by ``BUFx4_ASAP7_75t_R``
 and loaded with 4 fF. Budgets count from the mean clock arrival at the
 registers, so every port register must sit near the mean of the tree.
 
+Clock tree
+----------
+
+The core clock tree is built on the placed design from SLVT buffers
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` root), with sinks
+clustered by up to 24 within 40 um. Its wires are estimated on M5 at
+19 ohm/um, because the platform's average of 51 ohm/um would overstate the
+tree's delay. The 134 clock gates are sinks of the tree, and each gate's
+registers get a tree of their own.
+
+Each macro's clock pin is 25 fF, the load of about 25 flops, so the macros
+leave the tree while it is built and each then gets a ``BUFx12f`` of its own
+beside its clock pin. The buffer is fed from the net of the ungated tree
+whose arrival, plus 30 ps for the buffer, comes closest to 50 ps ahead of the
+mean arrival at the flops at SS. This is the early macro clock of the plan.
+The first tree measured an advance of 32 to 49 ps at SS, and hold at the
+macro inputs was met at FF before any repair, so the advance stays at 50 ps.
+
+After the tree the constraints are read again with the tree built, so that
+the port budgets count from the measured mean arrival, and timing is
+repaired at the slow and fast corners together. The scan enable is left
+free for hold repair, while its setup paths are timed only in ``shift``.
+
 Floorplan
 ---------
 
