@@ -60,7 +60,7 @@ $(STAMPS)/cts_repair.sha: STAGE_INPUTS = $(CTS_REPAIR_INPUTS)
 $(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
-$(STAMPS)/final.sha: STAGE_INPUTS = $(FINAL_INPUTS)
+$(STAMPS)/final.sha: STAGE_INPUTS = $(FINAL_INPUTS) $(BUILD)/$(FINAL_FROM).odb
 
 $(PLATFORM)/asap7_tech_m7.lef: $(STAMPS)/platform.sha
 	@mkdir -p $(LOGS)
@@ -95,7 +95,9 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_2_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-$(BUILD)/6_final.odb: $(STAMPS)/final.sha $(BUILD)/5_3_eco.odb
+# FINAL_FROM=5_2_route takes the routed database without the ECO round
+export FINAL_FROM ?= 5_3_eco
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha $(BUILD)/$(FINAL_FROM).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # timing, regions, congestion and a picture of the placed design

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] library.tcl]
 
 read_views slow fast
-read_db $build_dir/5_3_eco.odb
+set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_3_eco"}]
+read_db $build_dir/$source.odb
 set_parasitics
 set block [ord::get_db_block]
 
@@ -32,7 +33,7 @@ report_to $report_dir/6_final_timing.rpt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-set route_drc [open $report_dir/5_3_eco_drc.rpt]
+set route_drc [open $report_dir/[string map {5_3_eco 5_3_eco_drc 5_2_route 5_2_route_drc} $source].rpt]
 set violations [regexp -all {violation type} [read $route_drc]]
 close $route_drc
 report_to $report_dir/6_final_summary.rpt {
