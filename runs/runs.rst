@@ -74,3 +74,11 @@ are beside this table.
      - 0
      - not run
      - 28,745
+   * - First detailed route (run 006)
+     - detailed route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 60 after 13 iterations
+     - not measured
