@@ -10,7 +10,7 @@ It is built flat as `xpb_slice` on ASAP7 with M8, M9, V7 and V8 removed, at
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run 003: the two mirrored macro clusters, one for each egress port, with the
+The picture shows the placed design of run 005: the two mirrored macro clusters, one for each egress port, with the
 ingress units in the centre column.
 
 ## Status
