@@ -329,12 +329,13 @@ free for hold repair, while its setup paths are timed only in ``shift``.
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist. The standard cells take
-15,635 um2 with scan flops and the eight macros 12,449 um2, so 56% starting
-utilization needs a core of 50,150 um2. At about 1.4:1 and on the row and
-track grids that is a core of 264.4 x 190.1 um (1.39:1, 55.9%), inside a die
-of 268.7 x 194.4 um with margins of 2.16 um. ``flow/floorplan.tcl`` prints
-this derivation at every run.
+The outline follows from the synthesized netlist of the frozen RTL. The
+standard cells take 15,746.5 um2 with scan flops and the eight macros
+12,448.8 um2, so 56% starting utilization needs a core of 50,348.7 um2. At
+1.4:1 and on the row and track grids that is a core of 266.112 x 190.080 um
+(1.400:1, 55.7%), inside a die of 270.432 x 194.400 um (52,572 um2) with
+margins of 2.16 um. ``flow/floorplan.tcl`` prints this derivation at every
+run, and this outline is the one fixed at RTL freeze.
 
 The macros form two clusters of four, one for each egress port, west for
 ``out0`` and east for ``out1``. In each cluster they stand in two rows of two

@@ -34,6 +34,14 @@ foreach inst [macros $block] {
   $pin disconnect
 }
 
+# every sink of the clock port, so that one the tree builder leaves unconnected is found afterwards
+set clock_sinks {}
+foreach term [[$block findNet clk] getITerms] {
+  if {[$term isInputSignal]} {
+    lappend clock_sinks [list [$term getInst] [[$term getMTerm] getName]]
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
@@ -77,6 +85,48 @@ while {[llength $pending]} {
   }
 }
 puts "[llength $taps] nets in the ungated register tree"
+
+# On this netlist the tree builder leaves the clock pin of one ingress slot gate unconnected (128 registers
+# unclocked after the tree, with no message). A clock gate so left goes on the tree net whose arrival comes
+# closest to the mean arrival at the other gates, near its pin; any other sink so left stops the run.
+set gate_arrivals {}
+set lost_gates {}
+foreach sink $clock_sinks {
+  lassign $sink inst pin_name
+  set term [$inst findITerm $pin_name]
+  if {[$term getNet] ne "NULL"} {
+    if {[string match ICG* [master_of $inst]]} {
+      lappend gate_arrivals [clock_arrival [get_pins [$term getName]]]
+    }
+  } elseif {[string match ICG* [master_of $inst]]} {
+    lappend lost_gates $term
+  } else {
+    error "the tree left [$term getName] unconnected"
+  }
+}
+if {[llength $lost_gates]} {
+  set gate_target [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+  foreach term $lost_gates {
+    lassign [$term getAvgXY] found pin_x pin_y
+    set x [expr {$pin_x / $microns}]
+    set y [expr {$pin_y / $microns}]
+    set best {}
+    set best_cost 1e30
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      set cost [expr {abs($arrival - $gate_target) + $macro_tap_wire_cost * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $tap
+      }
+    }
+    lassign $best net arrival tap_x tap_y
+    $term connect $net
+    puts [format "  clock gate %s reconnected to %s, driver at %.1f ps for a gate mean of %.1f ps, %.1f um away" \
+      [[$term getInst] getName] [$net getName] $arrival $gate_target [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+  }
+}
 
 # Each macro gets a buffer of its own beside its clock pin, because its pin loads the tree like 25 flops. The
 # buffer's input goes on the tree net whose arrival, with the buffer's delay, comes closest to the target.

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] library.tcl]
 
-# the router gets more threads than the other stages, and a fixed count, so that its result repeats
-set_thread_count 8
+# The router runs alone on the machine, with more threads than the other stages and a fixed count, so that
+# its result repeats.
+set_thread_count 12
 read_views slow
 read_db $build_dir/5_1_grt.odb
 set_parasitics
@@ -9,8 +10,10 @@ set_parasitics
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
+# Thirteen iterations: in run 006 they left 60 markers, and the fourteenth (stubborn tiles) grew past 40 GB
+# and ended the process without a database. The markers left are read from the report and repaired after.
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -droute_end_iter 64 -or_seed 1 -verbose 1
+  -droute_end_iter 13 -or_seed 1 -verbose 1
 
 # filler
 set fill_cells {}

@@ -11,6 +11,9 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_enable
 set_parasitics
+foreach layer {M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.05
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -67,7 +70,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 13 -or_seed 1 -verbose 1
 
 set fill_cells {}
 foreach size {FILLER FILLERxp5} {

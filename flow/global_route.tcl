@@ -9,6 +9,14 @@ read_constraints $func_sdc
 free_scan_enable
 set_parasitics
 set_dont_use $dont_use_cells
+set upper_layer_adjustment 0.05
+
+# The upper layers keep 5% of their tracks back, not 25%. Writes and reads cross the inner macro columns on M6
+# alone, since the macros block M1 to M4. With 25% kept back, 1,395 nets took routes over three times their
+# bounding box and setup read -340 ps at global route; with 5%, 1,048 nets and -58 ps.
+foreach layer {M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $upper_layer_adjustment
+}
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
