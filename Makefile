@@ -95,8 +95,8 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_2_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-# FINAL_FROM=5_2_route takes the routed database without the ECO round
-export FINAL_FROM ?= 5_3_eco
+# The final stage takes the routed database; FINAL_FROM=5_3_eco takes the result of the ECO round instead.
+export FINAL_FROM ?= 5_2_route
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha $(BUILD)/$(FINAL_FROM).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 

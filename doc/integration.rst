@@ -18,13 +18,12 @@ Views
    * - GDS
      - ``make gds``, streamed from the routed database with the platform's
        layer map
-   * - LEF abstract
-     - ``make lef``, with the supply pins on M7 at the north and south edges
+   * - LEF abstract, netlist, SPEF, mode SDCs
+     - ``make views``, from the final database, with the supply pins on M7
+       at the north and south edges
    * - Liberty timing model
-     - ``make lib``, one file per corner, each written in a session of its
-       own from an SDC without driving cells
-   * - Netlist, SPEF, SDC
-     - ``make views``, from the routed database and the mode SDCs
+     - ``make views``, one file per corner (SS, TT, FF), each written in a
+       session of its own from an SDC without driving cells
    * - Reduced-stack technology
      - ``make platform``, made from the installed ASAP7 technology LEF
 
@@ -40,6 +39,9 @@ V8.
 
 Placement in the array
 ----------------------
+
+The die is 270.432 x 194.400 um, fixed at RTL freeze, with the core 2.16 um
+inside each edge.
 
 Ingress ports and their credits and ready signals are on the west edge, in
 port order with ``in0`` northmost. Egress ports and their downstream credits

@@ -355,7 +355,7 @@ ends of the band.
      - Size
      - Contents
    * - Centre column
-     - 68.4 um wide
+     - 70.1 um wide
      - Four ingress units with their slots, four input arbiters
    * - Spines
      - 25 um wide
@@ -404,7 +404,7 @@ east to west. The M4 rails of the macros join the M5 straps that cross them.
    * - M7
      - 0.544 um
      - 7.168 um
-     - 19.7%
+     - 19.6%
      - 20%
 
 The straps are sized by the static drop. Fed from both ends with the load

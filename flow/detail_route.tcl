@@ -10,10 +10,10 @@ set_parasitics
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
-# Thirteen iterations: in run 006 they left 60 markers, and the fourteenth (stubborn tiles) grew past 40 GB
-# and ended the process without a database. The markers left are read from the report and repaired after.
+# Twelve iterations: the first stubborn-tile iteration after them grew past 40 GB and ended the process without a
+# database, in run 006 (14th, 60 markers left) and run 008 (13th, 58 left). The markers left are repaired after.
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -droute_end_iter 13 -or_seed 1 -verbose 1
+  -droute_end_iter 12 -or_seed 1 -verbose 1
 
 # filler
 set fill_cells {}

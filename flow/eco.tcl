@@ -70,7 +70,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 13 -or_seed 1 -verbose 1
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 12 -or_seed 1 -verbose 1
 
 set fill_cells {}
 foreach size {FILLER FILLERxp5} {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] library.tcl]
 
 read_views slow fast
-set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_3_eco"}]
+set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_2_route"}]
 read_db $build_dir/$source.odb
 set_parasitics
 set block [ord::get_db_block]
@@ -18,18 +18,21 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
 report_to $report_dir/6_final_timing.rpt {
-  puts "extracted parasitics, func mode"
-  foreach corner {slow fast} {
-    puts "\n$corner"
-    report_worst_slack -max -corner $corner
-    report_worst_slack -min -corner $corner
-    report_tns -corner $corner
-  }
-  report_clock_skew
-  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
-  report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
-  report_checks -path_delay max -corner slow -fields {fanout capacitance slew} -digits 1
+  puts "extracted parasitics, func mode, slow corner for setup, fast corner for hold"
+  report_checks -path_delay max -scenes slow -format end -group_path_count 1
+  report_checks -path_delay min -scenes fast -format end -group_path_count 1
+  report_tns -max
+  report_tns -min
+  report_clock_skew -setup -scenes slow
+  report_clock_skew -hold -scenes fast
+  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 

@@ -82,3 +82,27 @@ are beside this table.
      - 0
      - 60 after 13 iterations
      - not measured
+   * - Clock tree, current RTL (run 007)
+     - clock tree
+     - +7.1
+     - 0
+     - -23.0
+     - not run
+     - not run
+     - not measured
+   * - Global route, current RTL (run 007)
+     - global route
+     - -36.4
+     - -61
+     - -27.7
+     - 0
+     - not run
+     - not measured
+   * - Detailed route at 12 threads (run 008)
+     - detailed route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 58 after 12 iterations
+     - not measured

@@ -1,6 +1,9 @@
 include = "signoff/xpb_slice.limits.toml"
 design = "design.json"
 
+# about 120,000 instances after the tree and repair, so every tool gets three times its usual time
+patience = 3
+
 # the build folder of the flow; another run's folder can be judged with -D build=FOLDER
 [vars]
 build = "build/xpb_slice"
