@@ -44,3 +44,10 @@ report_to $report_dir/6_final_summary.rpt {
   puts "instances [llength [$block getInsts]]"
   puts "route drc violations $violations"
 }
+
+# picture of the upper routing layers; a failed picture stops nothing
+if {[catch {exec klayout -zz -r $flow_dir/layout_image.py -rd design=$build_dir/6_final.def \
+    -rd lefs=[join [list $tech_lef {*}$cell_lefs $macro_lef] ,] -rd image=$report_dir/6_final.png -rd routed=1 2>@1} \
+    message]} {
+  puts "no layout picture: $message"
+}

@@ -119,3 +119,11 @@ The worst setup endpoint is the enable of an ingress slot's clock gate,
 launched by ``in_ready`` through eleven gates. The worst hold endpoints are
 scan inputs between ingress slots whose gated branches still differ by up
 to 140 ps, which is the open clock tree item of run 004.
+
+A count on the global route database traced each hold buffer's chain to
+its sink: of 13,350 hold buffers, 11,977 end on a scan input, 278 on a
+flop's data input, 2 on a macro and the rest on gates. The chains are
+stitched by location before the tree, so neighbours in a chain often sit on
+different gated branches, and nearly all the hold work is theirs. Stitching
+again after the tree, with the flops of one leaf net kept together, is the
+next change for hold and for the cell count.
