@@ -15,10 +15,14 @@ if {![grt::have_routes]} {
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
   -droute_end_iter 12 -or_seed 1 -verbose 1
 
-# filler
+write_stage $build_dir/5_2_route_unfilled.odb
+
+# Filler of each threshold flavour, since a gap beside a cell of one flavour takes a filler with its implant.
 set fill_cells {}
 foreach size {FILLER FILLERxp5} {
-  lappend fill_cells ${size}_ASAP7_75t_R
+  foreach tag $vt_tags {
+    lappend fill_cells ${size}_ASAP7_75t_$tag
+  }
 }
 filler_placement $fill_cells
 global_connect

@@ -74,7 +74,9 @@ detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 12 -or_s
 
 set fill_cells {}
 foreach size {FILLER FILLERxp5} {
-  lappend fill_cells ${size}_ASAP7_75t_R
+  foreach tag $vt_tags {
+    lappend fill_cells ${size}_ASAP7_75t_$tag
+  }
 }
 filler_placement $fill_cells
 global_connect

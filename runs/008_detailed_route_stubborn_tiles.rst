@@ -48,3 +48,19 @@ on guide tiles gained only 31 markers after the 7th, so the router now stops
 after 12 iterations, writes the database and its marker report, and leaves
 the remaining markers to the ECO round (``flow/eco.tcl`` stops at the same
 iteration).
+
+Second try
+----------
+
+With ``-droute_end_iter 12`` the router repeated the same iterations at the
+same thread count and ended with the markers of the first try. The filler
+step after it then stopped the stage before the database was written::
+
+    [ERROR DPL-0050] No fillers found for LVTN.
+
+The stage offered only the R-flavour fillers, and a gap beside an L or SL
+cell needs a filler with that cell's implant. The fillers of all three
+flavours now go in (625,832 placed in a trial on the global route
+database), and the routed database is written as ``5_2_route_unfilled.odb``
+before filling, so that a failure after the router no longer loses its
+hour.
