@@ -413,3 +413,15 @@ I x Rs x H / (8 W), and the macros in the middle band raise it by about a
 fifth. With the block near 50 mW and M7 at its cap, M5 must carry about a
 third of its tracks, half for each rail, to leave room in the 3% limit for
 vias and rails. The sign-off IR check on the routed design is the measure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd529c5, the last commit that changed ``rtl/``.
+The clock tree and global route of the implementation runs are built from
+it, and the outline in Floorplan above is derived from its synthesized
+netlist.
+A later RTL change needs a reason from a report, a review finding or a
+failing test. One such reason stands open: the workload run of the
+testbench reaches 0.998 egress flits per cycle against a goal of 1.0,
+because each input offers one cell per priority for both outputs.

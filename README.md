@@ -15,18 +15,18 @@ ingress units in the centre column.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. RTL,
+The design is **not signed off**. RTL freeze is declared at commit fd529c5
+(the last change to `rtl/`), with the outline fixed at a die of
+270.432 x 194.400 um and a core of 266.112 x 190.080 um (1.400:1, 55.7%),
+derived in the specification from the frozen netlist's area. RTL,
 testbench, protocol models, constraints and the flow through global
-placement are in place and run in CI. The stages after placement (clock
-tree, global and detailed route, ECO, final database, GDS, hand-off views
-and `make signoff`) are written; the clock tree and global route have run
-(run 004), but the first detailed route stopped before writing a database
-(run 006), so there is no routed design, GDS or whole sign-off run yet.
+placement run in CI. The clock tree and global route of the frozen RTL have
+run (run 007); the detailed route has not yet written a database, so there
+is no routed design, GDS or whole sign-off run yet (run 008).
 
-Placement, bench and CI figures come from commit 4c292c4 (the RTL of
-fd529c5, placement in `runs/005_placement_after_crosspoint_split.rst`). The
-clock tree and global route figures are of the previous RTL (commit 2fd35ae)
-with the stage scripts of bbe4704.
+Bench, coverage and CI figures come from commit 1eba49c (clean-clone CI,
+33 minutes beside the router). Placement figures come from run 005, the
+clock tree and global route from run 007.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,24 +36,28 @@ with the stage scripts of bbe4704.
 | Coverage, lines and branches | 90% each | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 85% and 70% | pass | `signoff --only mutants` |
 | Setup at SS with 5% OCV, placed | about -47 ps or better | -8.1 ps, TNS -33 ps (ideal clocks) | run 005 |
-| Setup at SS, global route | no negative slack | -128 ps, TNS -80.8 ns (previous RTL) | run 004 |
-| Hold at FF | no negative slack | -55.1 ps at global route (previous RTL) | run 004 |
-| Starting utilization | 56% | 57% placed | run 005 |
-| Outline, about 1.4:1 | rectangle | core about 264 x 188 um (1.41:1) | `make floorplan` |
-| SLVT share of instances | at most 35% | 12.7% (placed) | run 005 |
-| M7 and M6 strap share | at most 20% and 15% | 19.7% and 8.3% | `make floorplan` |
+| Setup at SS, after the tree | no negative slack | +7.1 ps | run 007 |
+| Setup at SS, global route | no negative slack | -36.4 ps, TNS -61 ps | run 007 |
+| Hold at FF, global route | no negative slack | -27.7 ps, TNS -2.78 ns | run 007 |
+| Starting utilization | 56% | 55.7% at the floorplan | `make floorplan` |
+| Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | `make floorplan` |
+| SLVT share of instances | at most 35% | 14.1% after the tree | run 007 |
+| M7 and M6 strap share | at most 20% and 15% | 19.6% and 8.2% | `make floorplan` |
 | Static IR drop | at most 3% per rail | not run | |
-| Signal layers | M2 to M7 | global route on M2 to M7, 0 overflow; detailed route not finished | runs 004, 006 |
-| Cells | about 50,000 planned | 99,699 at synthesis | run 005 |
+| Signal layers | M2 to M7 | global route on M2 to M7, 0 overflow | run 007 |
+| Detailed route | no violation | 58 markers after 12 iterations, no database kept yet | run 008 |
+| Cells | about 50,000 planned (limit file: 100,000) | 99,691 at synthesis | run 007 |
 
 Open items:
-- No routed database: the detailed route of run 006 grew past 40 GB in its
-  stubborn-tile iterations with 60 markers left, and ended without a result.
-  The routing, GDS, views and sign-off run of `make signoff` have not run.
-- Timing after the tree: with routed clock wires the flop arrivals spread
-  from 320 to 454 ps, because the subtrees behind the ingress slot gates
-  span much of the die (run 004). About 10,500 hold buffers were needed
-  after the tree.
+- No routed database yet: the router's first stubborn-tile iteration grows
+  past 40 GB and is killed (runs 006 and 008), and the second try of run
+  008 lost its result to a missing filler flavour. The router now stops
+  after 12 iterations and keeps its database before filling.
+- Hold: 13,350 hold buffers at global route, 11,977 of them on scan inputs,
+  because the chains are stitched before the tree across gated branches
+  (run 007). The ingress flops still spread from 317 to 443 ps.
+- The ECO round (`make eco`) is written but has not run; the final stage
+  takes the routed database until it has.
 - The throughput miss, listed in `signoff/pending` with its cause. The input
   arbiter offers one cell per priority, so a cell for a blocked output holds
   back that priority's cells for the other output.
@@ -65,7 +69,7 @@ Open items:
 - The testbench's running credit check leaves terminators out and takes
   cells as leaving their slot as early as possible, so an early credit is
   caught only at settled points or by the directed checks.
-- CI takes about 28 minutes on a clean clone, against an aim of 20.
+- CI takes 26 to 33 minutes on a clean clone, against an aim of 20.
 
 ## Layout of the repository
 
@@ -93,7 +97,8 @@ protocol models.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, and `signoff run --early` on the placed design |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
-| `make cts global_route route eco final gds views` | The later stages, each restarting from the stage whose inputs changed |
+| `make cts global_route route final gds views` | The later stages, each restarting from the stage whose inputs changed |
+| `make eco`, then `make final FINAL_FROM=5_3_eco` | The ECO round on the routed database, and the final stage from its result |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts |
 | `make model` | The protocol models (outside CI, about three minutes) |
 | `signoff run signoff/xpb_slice.toml --only design,bench` | The testbench on the RTL |
