@@ -418,8 +418,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit fd529c5, the last commit that changed ``rtl/``.
-The clock tree and global route of the implementation runs are built from
-it, and the outline in Floorplan above is derived from its synthesized
+The routed design and the first whole sign-off run (run 009) were built
+from it, and the outline in Floorplan above is derived from its synthesized
 netlist.
 A later RTL change needs a reason from a report, a review finding or a
 failing test. One such reason stands open: the workload run of the

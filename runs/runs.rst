@@ -106,3 +106,11 @@ are beside this table.
      - 0
      - 58 after 12 iterations
      - not measured
+   * - First routed design and sign-off (run 009)
+     - final, GDS, whole sign-off
+     - -45.4
+     - -59
+     - -43.1
+     - 0
+     - 57 (routing check)
+     - 18,036

@@ -8,56 +8,65 @@ priority and weighted round robin, with credit flow control on both sides.
 It is built flat as `xpb_slice` on ASAP7 with M8, M9, V7 and V8 removed, at
 1.0625 GHz (941 ps).
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design of run 005: the two mirrored macro clusters, one for each egress port, with the
-ingress units in the centre column.
+The picture shows M4 (green), M5 (red), M6 (blue) and M7 (yellow) of the
+routed design of run 009. The write and read buses cross the inner macro
+column of each cluster on M6, since the macros block M1 to M4; the east
+cluster's outer column is the grey block at the right.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit fd529c5
 (the last change to `rtl/`), with the outline fixed at a die of
 270.432 x 194.400 um and a core of 266.112 x 190.080 um (1.400:1, 55.7%),
-derived in the specification from the frozen netlist's area. RTL,
-testbench, protocol models, constraints and the flow through global
-placement run in CI. The clock tree and global route of the frozen RTL have
-run (run 007); the detailed route has not yet written a database, so there
-is no routed design, GDS or whole sign-off run yet (run 008).
-
-Bench, coverage and CI figures come from commit 1eba49c (clean-clone CI,
-33 minutes beside the router). Placement figures come from run 005, the
-clock tree and global route from run 007.
+derived in the specification from the frozen netlist's area. The full-size
+slice is placed, clocked, routed on M2 to M7 and streamed to GDS, and a
+whole `make signoff` has run on it (run 009, commit 0095702): DRC, LVS,
+equivalence, crossings, gate-level simulation and power pass, while setup,
+hold, slew, clock slew, static IR drop and 57 routing markers miss, each listed in
+`signoff/pending` with its figure. CI runs the RTL checks and the flow
+through global placement (clean-clone CI of 1eba49c passed).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 0.998, open | testbench run `workload` |
 | Zero-load latency, `zero_load_latency_cycles` | at most 11 | 10 | testbench run `zero_load` |
-| Testbench runs | all pass | 12 of 12 | `signoff --only bench` |
-| Coverage, lines and branches | 90% each | 100% and 100% | `signoff --only coverage` |
-| Mutants caught | 85% and 70% | pass | `signoff --only mutants` |
-| Setup at SS with 5% OCV, placed | about -47 ps or better | -8.1 ps, TNS -33 ps (ideal clocks) | run 005 |
-| Setup at SS, after the tree | no negative slack | +7.1 ps | run 007 |
-| Setup at SS, global route | no negative slack | -36.4 ps, TNS -61 ps | run 007 |
-| Hold at FF, global route | no negative slack | -27.7 ps, TNS -2.78 ns | run 007 |
+| Testbench runs | all pass | pass (16 of 16 items) | run 009 |
+| Coverage, lines and branches | 90% each | pass | run 009 |
+| Mutants caught | 85% and 70% | pass | run 009 |
+| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 009 |
+| Equivalence, final to synthesized and to RTL | proved | pass | run 009 |
+| Setup at SS with 5% OCV, extracted | no negative slack | -45.4 ps on 2 endpoints, open | run 009 |
+| Hold at FF, extracted | no negative slack | -43.1 ps on 946 endpoints, open | run 009 |
+| Data slew | at most 0.32 ns | 129 pins over at SS, open | run 009 |
+| Clock slew | at most 60 ps | 204.9 ps on 253 pins, open | run 009 |
+| Static IR drop | at most 3% per rail | 3.66% VDD, 3.08% VSS, open | run 009 |
+| Routing | no violation | 57 markers on M3 against supply shapes, open | run 009 |
+| DRC (kit deck) and LVS | clean | pass | run 009 |
 | Starting utilization | 56% | 55.7% at the floorplan | `make floorplan` |
 | Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | `make floorplan` |
-| SLVT share of instances | at most 35% | 14.1% after the tree | run 007 |
-| M7 and M6 strap share | at most 20% and 15% | 19.6% and 8.2% | `make floorplan` |
-| Static IR drop | at most 3% per rail | not run | |
-| Signal layers | M2 to M7 | global route on M2 to M7, 0 overflow | run 007 |
-| Detailed route | no violation | 58 markers after 12 iterations, no database kept yet | run 008 |
-| Cells | about 50,000 planned (limit file: 100,000) | 99,691 at synthesis | run 007 |
+| SLVT share of instances | at most 35% | 13.9% (16,645 of 119,706) | run 009, own script |
+| M7 and M6 strap share | at most 20% and 15% | 19.6% and 8.2% | run 009, own script |
+| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 009, own script |
+| Cells | about 50,000 planned (limit file: 100,000) | 99,691 at synthesis, 119,706 after repair | run 009 |
+| Power at TT, bench workload | | 59.7 mW | run 009 |
 
 Open items:
-- No routed database yet: the router's first stubborn-tile iteration grows
-  past 40 GB and is killed (runs 006 and 008), and the second try of run
-  008 lost its result to a missing filler flavour. The router now stops
-  after 12 iterations and keeps its database before filling.
-- Hold: 13,350 hold buffers at global route, 11,977 of them on scan inputs,
-  because the chains are stitched before the tree across gated branches
-  (run 007). The ingress flops still spread from 317 to 443 ps.
-- The ECO round (`make eco`) is written but has not run; the final stage
-  takes the routed database until it has.
+- Setup misses by 45.4 ps on two ingress slot gate enables, and hold by
+  43.1 ps at FF on 946 endpoints, nearly all scan inputs between ingress
+  slots on gated branches (11,977 of 13,350 hold buffers end on scan
+  inputs, because the chains are stitched before the tree). Next: stitch
+  again after the tree, and run the ECO round (`make eco`, written but not
+  yet run) on the routed database.
+- Clock slew 204.9 ps on 253 clock pins, worst on a leaf net below one
+  ingress slot gate whose routed wire adds 68 ps, and data slew over
+  0.32 ns on 129 pins at SS; nothing repairs after detailed routing yet.
+- Static IR drop 3.66% on VDD and 3.08% on VSS, worst in the east spine at
+  mid-height between the north and south M7 supply pins.
+- 57 routing markers on M3 between signal wires and supply shapes. The
+  router stops after 12 iterations, because its first stubborn-tile
+  iteration grows past 40 GB (runs 006 and 008).
 - The throughput miss, listed in `signoff/pending` with its cause. The input
   arbiter offers one cell per priority, so a cell for a blocked output holds
   back that priority's cells for the other output.
@@ -70,6 +79,10 @@ Open items:
   cells as leaving their slot as early as possible, so an early credit is
   caught only at settled points or by the directed checks.
 - CI takes 26 to 33 minutes on a clean clone, against an aim of 20.
+- The DRC check ran the kit's deck on the command's sample of 112 of the
+  die's 560 windows, and LVS traced metal to cell pins with the macros as
+  black boxes (ASAP7 has no LVS deck). Power and IR drop rest on the
+  macros' typical-only models and are estimates.
 
 ## Layout of the repository
 
@@ -95,7 +108,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, and `signoff run --early` on the placed design |
+| `make ci` | The test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, and `signoff run --early` on the placed design |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
 | `make cts global_route route final gds views` | The later stages, each restarting from the stage whose inputs changed |
 | `make eco`, then `make final FINAL_FROM=5_3_eco` | The ECO round on the routed database, and the final stage from its result |
