@@ -47,7 +47,7 @@ final: $(BUILD)/6_final.odb
 # A stage reruns when the content of its inputs changes, since a fresh checkout gives every file a new date.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS) | sha256sum > $@.new
+	@{ sha256sum $(STAGE_INPUTS); $(if $(STAGE_SETTINGS),echo "$(STAGE_SETTINGS)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/platform.sha: STAGE_INPUTS = $(PLATFORM_INPUTS) $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -60,7 +60,9 @@ $(STAMPS)/cts_repair.sha: STAGE_INPUTS = $(CTS_REPAIR_INPUTS)
 $(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
-$(STAMPS)/final.sha: STAGE_INPUTS = $(FINAL_INPUTS) $(BUILD)/$(FINAL_FROM).odb
+# the stage also reruns when it takes another database; the database itself is a prerequisite made here
+$(STAMPS)/final.sha: STAGE_INPUTS = $(FINAL_INPUTS)
+$(STAMPS)/final.sha: STAGE_SETTINGS = FINAL_FROM=$(FINAL_FROM)
 
 $(PLATFORM)/asap7_tech_m7.lef: $(STAMPS)/platform.sha
 	@mkdir -p $(LOGS)

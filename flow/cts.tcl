@@ -45,6 +45,111 @@ foreach term [[$block findNet clk] getITerms] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# The tree builder moves a branch point that falls on a macro out of it, and in the branches whose registers lie on
+# both sides of a macro column (ingress 2's slots) it left leaf buffers up to 96 um from the registers they drive:
+# their routed leaf wires gave 205 ps of clock slew (run 009). Each tree buffer farther than the reach from the
+# centroid of the sinks below it moves onto the sink nearest that centroid, which is a placeable spot; long wires
+# that this leaves above it are buffered again. Moving buffers of the register tree above the gates as well put
+# 40 ps on every arrival, so only the gated branches are treated.
+set buffer_reach 20
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+proc tree_sinks {net} {
+  global tree_sink_memo
+  set name [$net getName]
+  if {[info exists tree_sink_memo($name)]} {
+    return $tree_sink_memo($name)
+  }
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [master_of $inst]
+    if {[string match BUF* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } elseif {![string match INV* $master]} {
+      lappend found [$inst getLocation]
+    }
+  }
+  set tree_sink_memo($name) $found
+  return $found
+}
+# the buffers of the gated branches, found from each clock gate's output; the register tree above the gates
+# keeps its buffers where the tree builder put them
+set gated_buffers {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [master_of $inst]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend pending [[$inst findITerm GCLK] getNet]
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [string match BUF* [master_of $inst]]} {
+      lappend gated_buffers $inst
+      if {[[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+set moved 0
+set moved_distance 0
+foreach inst $gated_buffers {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks [tree_sinks $net]
+  if {![llength $sinks]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign $sink x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $microns}]
+  if {$distance <= $buffer_reach} {
+    continue
+  }
+  set best {}
+  set best_cost 1e30
+  foreach sink $sinks {
+    lassign $sink sink_x sink_y
+    set cost [expr {abs($sink_x - $centre_x) + abs($sink_y - $centre_y)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $sink
+    }
+  }
+  $inst setLocation {*}$best
+  # the dummy loads that balance this buffer's net go with it
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match clkload* [[$term getInst] getName]]} {
+      [$term getInst] setLocation {*}$best
+    }
+  }
+  incr moved
+  set moved_distance [expr {$moved_distance + $distance}]
+}
+puts [format "tree buffers moved to their sinks: %d, %.0f um from them on average" $moved \
+  [expr {$moved ? $moved_distance / $moved : 0}]]
+repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -63,7 +168,6 @@ puts [format "core clock: %d flops, mean arrival %.1f ps, macro target %.1f ps" 
   [llength $flop_arrivals] $flop_mean $macro_target]
 
 # taps: the nets of the ungated register tree, found from the clock port through the tree's buffers
-set microns [expr {double([$block getDbUnitsPerMicron])}]
 set taps {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {

@@ -30,6 +30,24 @@ foreach {layer strap start} [list M5 $m5_strap $core_left M6 $m6_strap $core_bot
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
     -spacing [expr {$pitch / 2 - $width}] -offset $offset {*}$extend
 }
+# An M6 pair at the north and at the south edge of the core. Current enters only through the M7 pins at those edges,
+# and reaches the M5 straps, which carry most of it, only where M7 crosses M6. Without the pairs the first VDD
+# strap on M6 lay 8 um inside the core at the south and 10 um at the north, so M7 alone carried each column's
+# current over 10 to 12 um: the top row read 8.8 mV of drop before any other, and VDD 3.66% in all (run 009).
+set m6_width [dict get $m6_strap width]
+set m6_layer [[ord::get_db_tech] findLayer M6]
+lassign [[[ord::get_db_block] findTrackGrid $m6_layer] getGridPatternY 0] m6_origin - m6_step
+set m6_origin [expr {$m6_origin / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m6_step [expr {$m6_step / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set edge_pair_gap [expr {10 * $m6_step}]
+set edge_inset 0.6
+set south_centre [expr {ceil(($core_bottom + $edge_inset - $m6_origin) / $m6_step) * $m6_step + $m6_origin}]
+set north_centre [expr {floor(($core_top - $edge_inset - $edge_pair_gap - $m6_origin) / $m6_step) * $m6_step + $m6_origin}]
+foreach {centre first} [list $south_centre POWER $north_centre GROUND] {
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch [expr {4 * $edge_pair_gap}] \
+    -spacing [expr {$edge_pair_gap - $m6_width}] -offset [format %.3f [expr {$centre - $core_bottom}]] \
+    -number_of_straps 1 -starts_with $first
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
