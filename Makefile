@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/ma
 	flow/pins.tcl constraints/xpb_slice_func.sdc
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl constraints/xpb_slice_func.sdc
 PLACE_REPORT_INPUTS := $(FLOW_COMMON) flow/place_reports.tcl flow/layout_image.py constraints/xpb_slice_func.sdc
-CTS_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts.tcl constraints/xpb_slice_func.sdc
+CTS_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/xpb_slice_func.sdc
 CTS_REPAIR_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts_repair.tcl constraints/xpb_slice_func.sdc
 GRT_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/global_route.tcl constraints/xpb_slice_func.sdc
 ROUTE_INPUTS := $(FLOW_COMMON) flow/detail_route.tcl

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] library.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # tree settings
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -281,6 +282,10 @@ dict for {name net_name} $macro_clock_net {
     [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
   incr index
 }
+# scan chains by clock leaf, now that the leaves exist
+set chain_count [llength [concat {*}[dict values $scan_chains]]]
+puts [reorder_scan_chains $block $chain_count $synchronizer_first_stage]
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
