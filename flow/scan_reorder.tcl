@@ -3,8 +3,9 @@
 # The chains are stitched by location after global placement, before the tree exists, so neighbours on a chain
 # often sit on different leaves of the tree, and each such hop is a hold path across the skew between two
 # branches: 11,977 of the 13,350 hold buffers of run 007 ended on scan inputs. Each chain keeps its flops and its
-# ends; its flops are gathered by the leaf net that clocks them, the groups in the order of their mean position on
-# the old chain, each group's flops in their old order. A hop then changes leaf only between groups.
+# ends, and is walked again from its first flop: to the nearest flop of the same leaf while one is left, else to the
+# nearest flop of any leaf. A hop then changes leaf about once for each leaf. Gathering the leaves in the order of
+# their mean position on the old chain instead made the scan wires 3.6 times as long (300,000 um against 82,600).
 
 # the flop whose scan input a net reaches, directly or through buffers; the chain's successor
 proc scan_successor {net} {
@@ -65,6 +66,12 @@ proc remove_unloaded {net} {
   }
 }
 
+proc hop_length {from to} {
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 proc leaf_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -102,23 +109,53 @@ proc reorder_scan_chains {block chain_count synchronizer_first_stage} {
     }
     set old_last [lindex $order end]
 
-    # groups by leaf, in the order of their mean position
-    set positions [dict create]
+    # a walk from the chain's first flop: the nearest flop of the same leaf while one is left, else the nearest
+    # flop of any leaf; the old last flop stays last, beside the scan output
+    set x [dict create]
+    set y [dict create]
+    set leaf [dict create]
     set members [dict create]
-    set index 0
-    foreach inst $order {
-      set leaf [leaf_of $inst]
-      dict lappend positions $leaf $index
-      dict lappend members $leaf $inst
-      incr index
+    foreach inst [lrange $order 1 end-1] {
+      lassign [$inst getLocation] px py
+      dict set x $inst $px
+      dict set y $inst $py
+      dict set leaf $inst [leaf_of $inst]
+      dict lappend members [leaf_of $inst] $inst
     }
-    set ranked {}
-    dict for {leaf indices} $positions {
-      lappend ranked [list $leaf [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}]]
+    set current [lindex $order 0]
+    lassign [$current getLocation] cx cy
+    set current_leaf [leaf_of $current]
+    set left [dict keys $x]
+    set new_order [list $current]
+    while {[llength $left]} {
+      set candidates {}
+      if {[dict exists $members $current_leaf]} {
+        set candidates [dict get $members $current_leaf]
+      }
+      if {![llength $candidates]} {
+        set candidates $left
+      }
+      set best {}
+      set best_distance 1e30
+      foreach inst $candidates {
+        set distance [expr {abs([dict get $x $inst] - $cx) + abs([dict get $y $inst] - $cy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $inst
+        }
+      }
+      lappend new_order $best
+      set cx [dict get $x $best]
+      set cy [dict get $y $best]
+      set current_leaf [dict get $leaf $best]
+      set remaining [dict get $members $current_leaf]
+      set at [lsearch -exact $remaining $best]
+      dict set members $current_leaf [lreplace $remaining $at $at]
+      set at [lsearch -exact $left $best]
+      set left [lreplace $left $at $at]
     }
-    set new_order {}
-    foreach entry [lsort -real -index 1 $ranked] {
-      lappend new_order {*}[dict get $members [lindex $entry 0]]
+    if {[llength $order] > 1} {
+      lappend new_order [lindex $order end]
     }
 
     # no chain ends on the first stage of a synchronizer
@@ -131,10 +168,14 @@ proc reorder_scan_chains {block chain_count synchronizer_first_stage} {
         [lindex $new_order $last]]
     }
 
-    # leaf changes along the chain, before and after
+    # leaf changes and the length of the hops along the chain, before and after
     set changes_before 0
     set changes_after 0
+    set length_before 0
+    set length_after 0
     for {set k 1} {$k < [llength $order]} {incr k} {
+      set length_before [expr {$length_before + [hop_length [lindex $order [expr {$k - 1}]] [lindex $order $k]]}]
+      set length_after [expr {$length_after + [hop_length [lindex $new_order [expr {$k - 1}]] [lindex $new_order $k]]}]
       if {[leaf_of [lindex $order $k]] ne [leaf_of [lindex $order [expr {$k - 1}]]]} {
         incr changes_before
       }
@@ -165,8 +206,10 @@ proc reorder_scan_chains {block chain_count synchronizer_first_stage} {
     }
     remove_unloaded [[$old_last findITerm QN] getNet]
 
-    lappend lines [format "chain %d: %5d flops on %4d leaves, leaf changes %5d -> %5d" $chain [llength $order] \
-      [dict size $members] $changes_before $changes_after]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    lappend lines [format "chain %d: %5d flops on %4d leaves, leaf changes %5d -> %5d, hops %.0f -> %.0f um" $chain \
+      [llength $order] [dict size $members] $changes_before $changes_after [expr {$length_before / $microns}] \
+      [expr {$length_after / $microns}]]
   }
   return [join $lines \n]
 }
