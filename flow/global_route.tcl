@@ -25,9 +25,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair against the routed estimate, then route the changed nets again
+# Against extracted parasitics the routed design of run 009 read 129 pins over the 0.32 ns slew limit at SS and
+# 45 ps less setup slack than here, so slew is repaired to 80% of its limit and setup with a 10 ps margin.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 set_placement_padding -global -left $detail_padding -right $detail_padding
 detailed_placement
