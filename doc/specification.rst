@@ -321,6 +321,26 @@ mean arrival at the flops at SS. This is the early macro clock of the plan.
 The first tree measured an advance of 32 to 49 ps at SS, and hold at the
 macro inputs was met at FF before any repair, so the advance stays at 50 ps.
 
+In the branches below a clock gate whose registers lie on both sides of a
+macro column, the tree builder moved branch points off the macro and left
+leaf buffers up to 96 um from the registers they drive; in run 009 those
+leaf wires gave 205 ps of clock slew below ingress 2's slot gates. After the
+tree, every buffer below a clock gate that lies more than 20 um from the
+centroid of the registers under it moves onto the register nearest that
+centroid, with the dummy loads of its net, and long wires above it are
+buffered again. The ungated tree above the gates is left as built, since
+moving its buffers as well delayed every flop by 40 ps.
+
+The chains are stitched by location after global placement, before the
+tree exists, so a hop between neighbours often crossed two leaves of
+different arrival: 11,977 of the 13,350 hold buffers of run 007 ended on
+scan inputs. Once the leaves exist, each chain keeps its flops and its ends
+and is walked again from its first flop, to the nearest flop of the same
+leaf while one is left, else to the nearest flop of any leaf. On the current
+netlist the hops that change leaf fall from 17,085 to 4,105, the length of
+the hops from 83,888 to 79,565 um, and the hold buffers at the tree stage
+from 11,871 (run 007) to 3,707 (run 010).
+
 After the tree the constraints are read again with the tree built, so that
 the port budgets count from the measured mean arrival, and timing is
 repaired at the slow and fast corners together. The scan enable is left
@@ -398,8 +418,8 @@ east to west. The M4 rails of the macros join the M5 straps that cross them.
      -
    * - M6
      - 0.288 um
-     - 10.752 um
-     - 8.2%
+     - 10.752 um, and a pair at each edge
+     - 9.2%
      - 15%
    * - M7
      - 0.544 um
@@ -413,6 +433,15 @@ I x Rs x H / (8 W), and the macros in the middle band raise it by about a
 fifth. With the block near 50 mW and M7 at its cap, M5 must carry about a
 third of its tracks, half for each rail, to leave room in the 3% limit for
 vias and rails. The sign-off IR check on the routed design is the measure.
+
+Current enters only through the M7 pins, and reaches the M5 straps, which
+carry most of it, only where M7 crosses an M6 strap. In run 009 the first
+VDD strap on M6 lay 8 um inside the core at the south edge and 10 um at the
+north, so M7 alone carried each column's current over 10 to 12 um from its
+pin: the cells of the top row read 8.8 mV of drop, and VDD 3.66% at worst,
+against 3.08% on VSS, whose first M6 straps lay closer to the edges. A VDD
+and a VSS strap on M6 therefore run 0.6 um inside the north and the south
+edge of the core, in addition to the regular pitch.
 
 RTL freeze
 ----------
