@@ -10,10 +10,11 @@ set_parasitics
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
-# Twelve iterations: the first stubborn-tile iteration after them grew past 40 GB and ended the process without a
-# database, in run 006 (14th, 60 markers left) and run 008 (13th, 58 left). The markers left are repaired after.
+# Ten iterations: the router starts its stubborn-tile iteration once the markers stop falling, and that iteration
+# grew past 40 GB and ended the process without a database every time: run 006 (14th, 60 markers left), run 008
+# (13th, 58 left) and run 010 (11th, after 62, 61 and 61). The markers left are listed and repaired after.
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -droute_end_iter 12 -or_seed 1 -verbose 1
+  -droute_end_iter 10 -or_seed 1 -verbose 1
 
 write_stage $build_dir/5_2_route_unfilled.odb
 
