@@ -114,3 +114,11 @@ are beside this table.
      - 0
      - 57 (routing check)
      - 18,036
+   * - Clean checkout, tree by leaf, scan walk, M6 edge pairs (run 010)
+     - global route
+     - -7.7
+     - -30
+     - -21.1
+     - 0
+     - not run
+     - not measured

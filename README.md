@@ -20,13 +20,32 @@ cluster's outer column is the grey block at the right.
 The design is **not signed off**. RTL freeze is declared at commit fd529c5
 (the last change to `rtl/`), with the outline fixed at a die of
 270.432 x 194.400 um and a core of 266.112 x 190.080 um (1.400:1, 55.7%),
-derived in the specification from the frozen netlist's area. The full-size
-slice is placed, clocked, routed on M2 to M7 and streamed to GDS, and a
-whole `make signoff` has run on it (run 009, commit 0095702): DRC, LVS,
-equivalence, crossings, gate-level simulation and power pass, while setup,
-hold, slew, clock slew, static IR drop and 57 routing markers miss, each listed in
-`signoff/pending` with its figure. CI runs the RTL checks and the flow
-through global placement (clean-clone CI of 1eba49c passed).
+derived in the specification from the frozen netlist's area. The last whole
+sign-off run is run 009 (commit 0095702); its figures are in the table
+below. DRC, LVS, equivalence, crossings, gate-level simulation and power
+passed, while setup, hold, slew, clock slew, static IR drop and 57 routing
+markers missed, each listed in `signoff/pending`.
+
+Since run 009 the flow has changed where its reports pointed, and run 010
+rebuilds the slice with these changes from a clean checkout (`make route`,
+then `make signoff`; see `runs/010_clean_checkout_signoff.rst`):
+- the buffers that the tree builder left up to 96 um from their registers
+  below ingress 2's clock gates now move onto them (clock pins over 60 ps at
+  SS, placement estimate: 162 to 0);
+- the scan chains are walked again after the tree, by nearest flop and
+  finishing one clock leaf before the next (hold buffers at the tree stage:
+  11,871 to 3,707; scan hops 83,888 to 79,565 um);
+- an M6 VDD and VSS pair runs 0.6 um inside the north and south core edges,
+  where M7 alone carried each column's current for 10 to 12 um;
+- global-route repair keeps a 20% slew and 10 ps setup margin;
+- the router stops after ten iterations, since its stubborn-tile iteration
+  ran out of memory in runs 006, 008 and 010;
+- the final stage's stamp no longer needs the routed database, which had
+  stopped `make signoff` on a clean checkout at once.
+
+At global route run 010 reads setup -7.7 ps and hold -21.1 ps on the routed
+estimate (run 007: -36.4 and -27.7). CI runs the RTL checks and the flow
+through global placement (clean-clone CI of a56a55f passed).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,21 +71,23 @@ through global placement (clean-clone CI of 1eba49c passed).
 | Cells | about 50,000 planned (limit file: 100,000) | 99,691 at synthesis, 119,706 after repair | run 009 |
 | Power at TT, bench workload | | 59.7 mW | run 009 |
 
-Open items:
-- Setup misses by 45.4 ps on two ingress slot gate enables, and hold by
-  43.1 ps at FF on 946 endpoints, nearly all scan inputs between ingress
-  slots on gated branches (11,977 of 13,350 hold buffers end on scan
-  inputs, because the chains are stitched before the tree). Next: stitch
-  again after the tree, and run the ECO round (`make eco`, written but not
-  yet run) on the routed database.
-- Clock slew 204.9 ps on 253 clock pins, worst on a leaf net below one
-  ingress slot gate whose routed wire adds 68 ps, and data slew over
-  0.32 ns on 129 pins at SS; nothing repairs after detailed routing yet.
-- Static IR drop 3.66% on VDD and 3.08% on VSS, worst in the east spine at
-  mid-height between the north and south M7 supply pins.
-- 57 routing markers on M3 between signal wires and supply shapes. The
-  router stops after 12 iterations, because its first stubborn-tile
-  iteration grows past 40 GB (runs 006 and 008).
+Open items (figures from run 009 until run 010's sign-off lands):
+- Setup missed by 45.4 ps on two ingress slot gate enables, and hold by
+  43.1 ps at FF on 946 endpoints, nearly all scan inputs below ingress 2's
+  slot gates; run 010 carries the tree and scan changes above.
+- Clock slew 204.9 ps on 253 clock pins below ingress 2's slot gates, and
+  data slew over 0.32 ns on 129 pins at SS.
+- Static IR drop 3.66% on VDD and 3.08% on VSS; run 010 carries the M6
+  edge pairs.
+- 57 routing markers on M3 between signal wires and supply shapes, left by
+  the router after its last iteration.
+- The ECO round (`make eco`) repairs on extracted parasitics, but its
+  detailed route over the routed database does not converge (millions of
+  markers in each of three trials, run 010's record), so the final stage
+  takes the router's database and no repair runs after detailed routing.
+- `make signoff` from a clean checkout has run to global route in one go;
+  the detailed route was restarted once after the router ran out of memory
+  (run 010).
 - The throughput miss, listed in `signoff/pending` with its cause. The input
   arbiter offers one cell per priority, so a cell for a blocked output holds
   back that priority's cells for the other output.
@@ -78,7 +99,7 @@ Open items:
 - The testbench's running credit check leaves terminators out and takes
   cells as leaving their slot as early as possible, so an early credit is
   caught only at settled points or by the directed checks.
-- CI takes 26 to 33 minutes on a clean clone, against an aim of 20.
+- CI takes 26 to 36 minutes on a clean clone, against an aim of 20.
 - The DRC check ran the kit's deck on the command's sample of 112 of the
   die's 560 windows, and LVS traced metal to cell pins with the macros as
   black boxes (ASAP7 has no LVS deck). Power and IR drop rest on the
@@ -111,7 +132,7 @@ protocol models.
 | `make ci` | The test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, and `signoff run --early` on the placed design |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
 | `make cts global_route route final gds views` | The later stages, each restarting from the stage whose inputs changed |
-| `make eco`, then `make final FINAL_FROM=5_3_eco` | The ECO round on the routed database, and the final stage from its result |
+| `make eco`, then `make final FINAL_FROM=5_3_eco` | The ECO round on the routed database, and the final stage from its result (its detailed route does not converge yet, see run 010) |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts |
 | `make model` | The protocol models (outside CI, about three minutes) |
 | `signoff run signoff/xpb_slice.toml --only design,bench` | The testbench on the RTL |
