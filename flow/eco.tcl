@@ -35,16 +35,20 @@ proc extract_corners {spef} {
     read_spef -corner $corner $spef
   }
 }
+# worst setup at SS, hold at FF, totals and electrical misses on extracted parasitics
+proc extracted_report {report title} {
+  report_to $report {
+    puts "$title, extracted parasitics"
+    report_checks -path_delay max -scenes slow -format end -group_path_count 1
+    report_checks -path_delay min -scenes fast -format end -group_path_count 1
+    report_tns -max
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -violators
+  }
+}
 define_process_corner -ext_model_index 0 X
 extract_corners $build_dir/5_3_eco_before.spef
-report_to $report_dir/5_3_eco_before.rpt {
-  puts "routed database before the ECO, extracted parasitics"
-  report_checks -path_delay max -scenes slow -format end -group_path_count 1
-  report_checks -path_delay min -scenes fast -format end -group_path_count 1
-  report_tns -max
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators
-}
+extracted_report $report_dir/5_3_eco_before.rpt "routed database before the ECO"
 
 # the signal nets of the router's remaining markers
 set marker_nets [dict create]
@@ -176,11 +180,4 @@ write_stage $build_dir/5_3_eco.odb
 
 # timing after the round, extracted again
 extract_corners $build_dir/5_3_eco_after.spef
-report_to $report_dir/5_3_eco_after.rpt {
-  puts "database after the ECO, extracted parasitics"
-  report_checks -path_delay max -scenes slow -format end -group_path_count 1
-  report_checks -path_delay min -scenes fast -format end -group_path_count 1
-  report_tns -max
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators
-}
+extracted_report $report_dir/5_3_eco_after.rpt "database after the ECO"
