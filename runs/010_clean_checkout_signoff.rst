@@ -102,3 +102,90 @@ detailed route did not converge:
 
 The stage therefore stays outside ``make signoff``, and the final stage
 takes the router's database.
+
+A second probe, on run 010's final database with its extracted parasitics,
+ran ``repair_timing -setup`` limited to threshold swaps, which keep each
+cell's footprint and need no new routing: 7 swaps took setup at SS from
+-41.0 to +8.2 ps. That figure is the resizer's own after the swaps, not an
+extraction of a new layout, and the swaps are not in the flow yet.
+
+Detailed route and sign-off
+---------------------------
+
+The router (commit 18ecf4c, 12 threads, alone) took 62 minutes and left 61
+markers after ten iterations. ``make signoff`` then ran the final stage,
+GDS, the views, ``signoff run signoff/xpb_slice.toml -j 12 --record``
+(about 67 minutes) and the project's own scripts. The clone lay outside
+the project's usual folder, so the command found no lock to compare and
+reported ``lock`` as not applicable; CI compares it on every run.
+
+::
+
+    SIGNOFF FAIL xpb_slice (not signed off): 21 passed; failed: ir, clocks;
+    open: routing, slack, electrical, goals; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+``ir`` and ``clocks`` failed only because their rows in
+``signoff/pending`` no longer matched a miss: both checks passed, and the
+rows are removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - Run 009
+     - Run 010
+   * - setup at SS
+     - -45.4 ps, 2 endpoints
+     - -41.0 ps, 25 endpoints (TNS -453 ps)
+   * - hold at FF / TT / SS
+     - -43.1 ps (946) / -35.6 (90) / -19.9 (16)
+     - -15.3 ps (73) / -6.0 (7) / +9.3
+   * - clock slew at TT
+     - 204.9 ps on 253 pins
+     - 39.9 ps, pass
+   * - data slew at SS
+     - 129 pins over 0.32 ns
+     - 25 pins, worst 0.366 ns
+   * - static IR drop, VDD / VSS
+     - 3.66% / 3.08%
+     - 2.99% / 2.85%, pass
+   * - routing markers
+     - 57 on M3
+     - 58 on M3, signal against VSS
+   * - DRC, LVS, equiv, gatesim
+     - pass
+     - pass (gatesim 24 of 24)
+   * - power at TT
+     - 59.7 mW
+     - 59.6 mW
+   * - cell area, wire
+     - 18,036 um2, 1.03 million um
+     - 17,427 um2, 1.03 million um
+   * - port skew at SS
+     - pass
+     - 17.6 ps (at most 47)
+
+The worst setup path runs from a crosspoint admit register to an ingress
+write select; an ``AO221x1_ASAP7_75t_SL`` near its end drives a 28.8 fF
+routed wire (107 ps, 244 ps slew). The worst hold paths are scan hops
+between ingress 2's slot branches, where a chain changes leaf. The IR drop
+still peaks in the east spine at mid-height (206.1, 104.5 um), now 21.0 mV.
+
+The project's own scripts
+-------------------------
+
+All three passed on the final layout and netlist::
+
+    SCAN SHIFT PASS: 9 chains            (8 on clk of 2,986 to 2,987 flops, 1 on cfg_clk of 37)
+    XSTATE PASS: every output known for 512 ns after both resets of 40 ns
+    utilization at floorplan 55.74 %
+    SLVT share of cells      15.0 % (16662 of 111141)   at most 35 %
+    M7 tracks under straps   19.6 %, M6 9.2 %
+    signal wire layers       1276163 on M2-M7, 0 outside
+    GDS without M8, M9, V7, V8: no shapes
+    TARGETS PASS
+
+``make signoff`` took 2 hours 32 minutes from the global route, and
+returned an error because the sign-off command's verdict is FAIL.

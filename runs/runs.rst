@@ -122,3 +122,11 @@ are beside this table.
      - 0
      - not run
      - not measured
+   * - Clean-checkout rebuild and whole sign-off (run 010)
+     - final, GDS, whole sign-off
+     - -41.0
+     - -453
+     - -15.3
+     - 0
+     - 58 (routing check)
+     - 17,427

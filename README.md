@@ -11,7 +11,7 @@ It is built flat as `xpb_slice` on ASAP7 with M8, M9, V7 and V8 removed, at
 ![Routed layout](doc/layout.png)
 
 The picture shows M4 (green), M5 (red), M6 (blue) and M7 (yellow) of the
-routed design of run 009. The write and read buses cross the inner macro
+routed design of run 010. The write and read buses cross the inner macro
 column of each cluster on M6, since the macros block M1 to M4; the east
 cluster's outer column is the grey block at the right.
 
@@ -20,74 +20,61 @@ cluster's outer column is the grey block at the right.
 The design is **not signed off**. RTL freeze is declared at commit fd529c5
 (the last change to `rtl/`), with the outline fixed at a die of
 270.432 x 194.400 um and a core of 266.112 x 190.080 um (1.400:1, 55.7%),
-derived in the specification from the frozen netlist's area. The last whole
-sign-off run is run 009 (commit 0095702); its figures are in the table
-below. DRC, LVS, equivalence, crossings, gate-level simulation and power
-passed, while setup, hold, slew, clock slew, static IR drop and 57 routing
-markers missed, each listed in `signoff/pending`.
+derived in the specification from the frozen netlist's area.
 
-Since run 009 the flow has changed where its reports pointed, and run 010
-rebuilds the slice with these changes from a clean checkout (`make route`,
-then `make signoff`; see `runs/010_clean_checkout_signoff.rst`):
-- the buffers that the tree builder left up to 96 um from their registers
-  below ingress 2's clock gates now move onto them (clock pins over 60 ps at
-  SS, placement estimate: 162 to 0);
-- the scan chains are walked again after the tree, by nearest flop and
-  finishing one clock leaf before the next (hold buffers at the tree stage:
-  11,871 to 3,707; scan hops 83,888 to 79,565 um);
-- an M6 VDD and VSS pair runs 0.6 um inside the north and south core edges,
-  where M7 alone carried each column's current for 10 to 12 um;
-- global-route repair keeps a 20% slew and 10 ps setup margin;
-- the router stops after ten iterations, since its stubborn-tile iteration
-  ran out of memory in runs 006, 008 and 010;
-- the final stage's stamp no longer needs the routed database, which had
-  stopped `make signoff` on a clean checkout at once.
-
-At global route run 010 reads setup -7.7 ps and hold -21.1 ps on the routed
-estimate (run 007: -36.4 and -27.7). CI runs the RTL checks and the flow
-through global placement (clean-clone CI of a56a55f passed).
+The figures below come from run 010: a clean checkout rebuilt from the RTL
+with `make route` and then `make signoff` (flow at commit 18ecf4c; see
+`runs/010_clean_checkout_signoff.rst`). Its whole sign-off run passed DRC,
+LVS, equivalence, crossings, gate-level simulation, power, static IR drop
+and clock slew; setup, hold, data slew and 58 routing markers miss, each
+listed in `signoff/pending` with its figure. Against run 009 the flow now
+moves the tree buffers that the tree builder left far from their registers
+below ingress 2's clock gates, walks the scan chains again by clock leaf
+after the tree, runs an M6 supply pair along the north and south core
+edges, repairs with slew and setup margins at global route, and stops the
+router after ten iterations. CI runs the RTL checks and the flow through
+global placement (clean-clone CI of a56a55f passed; the later commits
+change only the stages after placement and the documents).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 0.998, open | testbench run `workload` |
 | Zero-load latency, `zero_load_latency_cycles` | at most 11 | 10 | testbench run `zero_load` |
-| Testbench runs | all pass | pass (16 of 16 items) | run 009 |
-| Coverage, lines and branches | 90% each | pass | run 009 |
-| Mutants caught | 85% and 70% | pass | run 009 |
-| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 009 |
-| Equivalence, final to synthesized and to RTL | proved | pass | run 009 |
-| Setup at SS with 5% OCV, extracted | no negative slack | -45.4 ps on 2 endpoints, open | run 009 |
-| Hold at FF, extracted | no negative slack | -43.1 ps on 946 endpoints, open | run 009 |
-| Data slew | at most 0.32 ns | 129 pins over at SS, open | run 009 |
-| Clock slew | at most 60 ps | 204.9 ps on 253 pins, open | run 009 |
-| Static IR drop | at most 3% per rail | 3.66% VDD, 3.08% VSS, open | run 009 |
-| Routing | no violation | 57 markers on M3 against supply shapes, open | run 009 |
-| DRC (kit deck) and LVS | clean | pass | run 009 |
+| Testbench runs | all pass | pass (16 of 16 items) | run 010 |
+| Coverage, lines and branches | 90% each | 100% and 100% | run 010 |
+| Mutants caught | 85% and 70% | 93.3% and 95.0% | run 010 |
+| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 010 |
+| Equivalence, final to synthesized and to RTL | proved | pass | run 010 |
+| Setup at SS with 5% OCV, extracted | no negative slack | -41.0 ps on 25 endpoints, open | run 010 |
+| Hold at FF, extracted | no negative slack | -15.3 ps on 73 endpoints (TT -6.0 ps on 7), open | run 010 |
+| Data slew | at most 0.32 ns | 25 pins over at SS, worst 0.366 ns, open | run 010 |
+| Clock slew | at most 60 ps | 39.9 ps | run 010 |
+| Static IR drop | at most 3% per rail | 2.99% VDD, 2.85% VSS | run 010 |
+| Routing | no violation | 58 markers on M3 against VSS, open | run 010 |
+| DRC (kit deck) and LVS | clean | pass | run 010 |
 | Starting utilization | 56% | 55.7% at the floorplan | `make floorplan` |
 | Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | `make floorplan` |
-| SLVT share of instances | at most 35% | 13.9% (16,645 of 119,706) | run 009, own script |
-| M7 and M6 strap share | at most 20% and 15% | 19.6% and 8.2% | run 009, own script |
-| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 009, own script |
-| Cells | about 50,000 planned (limit file: 100,000) | 99,691 at synthesis, 119,706 after repair | run 009 |
-| Power at TT, bench workload | | 59.7 mW | run 009 |
+| SLVT share of instances | at most 35% | 15.0% (16,662 of 111,141) | run 010, own script |
+| M7 and M6 strap share | at most 20% and 15% | 19.6% and 9.2% | run 010, own script |
+| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 010, own script |
+| Cells | about 50,000 planned (limit file: 100,000) | 99,691 at synthesis, 111,141 after repair | run 010 |
+| Power at TT, bench workload | | 59.6 mW | run 010 |
 
-Open items (figures from run 009 until run 010's sign-off lands):
-- Setup missed by 45.4 ps on two ingress slot gate enables, and hold by
-  43.1 ps at FF on 946 endpoints, nearly all scan inputs below ingress 2's
-  slot gates; run 010 carries the tree and scan changes above.
-- Clock slew 204.9 ps on 253 clock pins below ingress 2's slot gates, and
-  data slew over 0.32 ns on 129 pins at SS.
-- Static IR drop 3.66% on VDD and 3.08% on VSS; run 010 carries the M6
-  edge pairs.
-- 57 routing markers on M3 between signal wires and supply shapes, left by
-  the router after its last iteration.
-- The ECO round (`make eco`) repairs on extracted parasitics, but its
-  detailed route over the routed database does not converge (millions of
-  markers in each of three trials, run 010's record), so the final stage
-  takes the router's database and no repair runs after detailed routing.
-- `make signoff` from a clean checkout has run to global route in one go;
-  the detailed route was restarted once after the router ran out of memory
-  (run 010).
+Open items:
+- Setup misses by 41.0 ps on 25 endpoints and hold by 15.3 ps at FF on 73
+  scan inputs, and 25 pins exceed the data slew limit at SS, since no
+  repair runs on extracted parasitics. The ECO round (`make eco`) repairs
+  them there, but its detailed route over the routed database does not
+  converge (millions of markers in each of three trials), so the final
+  stage takes the router's database. A probe found that 7 threshold swaps,
+  which need no new routing, would take setup to +8.2 ps on the resizer's
+  own figure; they are not in the flow yet.
+- 58 routing markers on M3 between signal wires and VSS, left after the
+  router's tenth iteration; its stubborn-tile iteration grows past 40 GB.
+- `make signoff` from a clean checkout ran in run 010, restarted at each
+  flow change on the way and once after the router ran out of memory; the
+  clone lay outside the project's usual folder, so the lock was not
+  compared there (CI compares it).
 - The throughput miss, listed in `signoff/pending` with its cause. The input
   arbiter offers one cell per priority, so a cell for a blocked output holds
   back that priority's cells for the other output.
@@ -100,6 +87,8 @@ Open items (figures from run 009 until run 010's sign-off lands):
   cells as leaving their slot as early as possible, so an early credit is
   caught only at settled points or by the directed checks.
 - CI takes 26 to 36 minutes on a clean clone, against an aim of 20.
+- IR drop on VDD passes by 0.04 points; the static drop rests on the
+  macros' typical-only models.
 - The DRC check ran the kit's deck on the command's sample of 112 of the
   die's 560 windows, and LVS traced metal to cell pins with the macros as
   black boxes (ASAP7 has no LVS deck). Power and IR drop rest on the
