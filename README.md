@@ -33,8 +33,8 @@ below ingress 2's clock gates, walks the scan chains again by clock leaf
 after the tree, runs an M6 supply pair along the north and south core
 edges, repairs with slew and setup margins at global route, and stops the
 router after ten iterations. CI runs the RTL checks and the flow through
-global placement (clean-clone CI of a56a55f passed; the later commits
-change only the stages after placement and the documents).
+global placement (clean-clone CI of a68136f passed: 6 of 6 in 30
+minutes).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
