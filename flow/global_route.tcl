@@ -24,20 +24,25 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair against the routed estimate, and route every net again. In run 010 a single round left hold at +5.0 ps
-# by the resizer's figure and -21.1 ps once its 801 hold buffers were legalized and routed, so a second round
-# repairs what the first one's changes moved. Only the full route after each round may leave no overflow: the
-# incremental route of the second round's buffers left congestion (GRT-0116) that the full route removes.
+# Repair against the routed estimate. In run 010 a single round left hold at +5.0 ps by the resizer's figure and
+# -21.1 ps once its 801 hold buffers were legalized and routed, so the rounds go on until a repair has seen the
+# routes that stay.
 # Margins from the extracted parasitics of run 010 against this stage's estimate: the long nets that broke the
 # 0.32 ns slew limit at SS carried up to 43% more wire capacitance extracted (weak drivers on write buses and
 # crosspoint flags), so capacitance is repaired to 70% of its limit. Slew is repaired to 60% of its limit, since in
 # run 012, repaired to 70%, the worst write-data net into a macro still read 0.345 ns extracted, at least 1.54 times
 # the figure it was repaired to. Hold read up to 3.5 ps worse extracted, so its margin is 5 ps. Setup keeps 10 ps,
 # and the threshold swaps after routing take the rest.
-# Each full route after a round takes 13 to 38 ps of hold from the repaired scan hops, but a margin of 20 ps in the
-# second round put 17,745 endpoints under repair, against 431 at 5 ps, so the margin stays at 5 ps. The threshold
-# swaps after routing repair what is left.
-proc repair_round {} {
+#
+# A full route builds every route again, the clock trees' too. In run 014 the full route after the second round
+# took the root net of ingress 2's slot 1 gated clock (five pins, 109 um of half-perimeter) on a detour, its
+# level-2 buffer's delay rose to 98.5 ps at FF against 36 ps on the other slots, and hold went from the repaired
+# +5.0 ps to -64.7 ps (TNS -2,591 ps) on the scan hops into that slot, after every repair round had ended. So a
+# round keeps the incremental route of its changes when that route leaves no overflow, and only when it does not
+# (GRT-0116), or when the incremental update stops with GRT-0228 (an edge usage counted below zero, round 2 of
+# run 012), is every net routed again. The rounds end once a round's own routes were kept and its estimate
+# shows neither hold nor slew violations, or after the fourth round, which reports what is left.
+proc repair_round {round} {
   global detail_padding report_dir
   global_route -start_incremental
   repair_design -slew_margin 40 -cap_margin 30
@@ -46,23 +51,36 @@ proc repair_round {} {
   set_placement_padding -global -left $detail_padding -right $detail_padding
   detailed_placement
   global_connect
-  # The incremental update can stop with GRT-0228 and an edge usage of 65535, a count taken below zero (round 2
-  # of run 012, on the same inputs that had passed in run 011). The full route below builds every route again,
-  # so that one message is let through and any other stops the run.
-  if {[catch {global_route -end_incremental -allow_congestion} message]} {
-    if {![string match *GRT-0228* "$message $::errorInfo"]} {
+  set kept 1
+  if {[catch {global_route -end_incremental} message]} {
+    if {![regexp {GRT-0(116|228)} "$message $::errorInfo" code]} {
       error $message $::errorInfo
     }
-    puts "global_route: the incremental update stopped with GRT-0228; the full route follows"
+    puts "repair round $round: the incremental route stopped with $code; every net is routed again"
+    set kept 0
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+  } else {
+    puts "repair round $round: the incremental route left no overflow and is kept"
   }
-  global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  return $kept
 }
-foreach round {1 2} {
+set max_rounds 4
+for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "repair round $round"
-  repair_round
+  set kept [repair_round $round]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  puts [format "repair round %d: routes kept %d, worst hold %.2f ps, %d slew violations" \
+    $round $kept [expr {$hold * 1e12}] $slew]
+  if {$kept && $hold >= 0 && $slew == 0} {
+    break
+  }
+  if {$round == $max_rounds} {
+    puts "repair round $round: the last round, violations above are left to the swaps after routing"
+  }
 }
 
 check_constraints $report_dir/5_1_check_setup.txt

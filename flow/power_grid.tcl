@@ -65,8 +65,10 @@ pdngen
 # The via stack from a rail to an M5 strap leaves an M3 pad across the tracks under the strap. With a stack at every
 # rail the pads lay 0.54 um apart and the router left spacing markers and shorts beside them (63 in run 012). Each
 # rail is therefore joined to every other strap of its net, staggered from strap to strap, so it still reaches a
-# strap every two strap pitches and the pads under a strap lie 1.08 um apart. A rail segment cut short by a macro
-# halo keeps all its stacks where the rule would leave it none.
+# strap every two strap pitches and the pads under a strap lie 1.08 um apart. The first and the last stack of each
+# rail segment stay, so a segment's ends are no further from a stack than with a stack at every strap; on run 014's
+# layout this cut the worst VSS drop of a static probe from 56.1 to 46.7 mV (VDD 44.3 to 44.0 mV) for 888 more
+# stacks on each net.
 proc stagger_rail_stacks {block} {
   set microns [$block getDbUnitsPerMicron]
   foreach net_name {VDD VSS} {
@@ -143,15 +145,17 @@ proc stagger_rail_stacks {block} {
         error "$net_name rail at y [expr {$y / double($microns)}] um from x [expr {$left / double($microns)}] um\
           has no stack to M5"
       }
+      # The first and the last stack of a segment stay whatever their parity: in run 015 the worst VSS drop
+      # (3.22%) lay at the east end of a rail segment cut short by the east cluster's halo, up to a strap pitch
+      # from its last stack.
+      set straps [lsort -integer [lmap stack $stacks {lindex $stack 0}]]
+      set ends [list [lindex $straps 0] [lindex $straps end]]
       set kept {}
       foreach stack $stacks {
         lassign $stack strap rail
-        if {($strap + $rail) % 2 == 0} {
+        if {($strap + $rail) % 2 == 0 || $strap in $ends} {
           lappend kept $stack
         }
-      }
-      if {![llength $kept]} {
-        set kept $stacks
       }
       foreach stack $stacks {
         lassign $stack strap rail boxes
