@@ -2,7 +2,8 @@ Verification of mutant survivors
 ================================
 
 The sign-off mutant check of run 010 left three survivors, 8, 29 and 104, and
-an earlier draw one more, the reserve compare. Each is answered here by a
+an earlier draw one more, the reserve compare; 104 alone survives the
+current bench. Each is answered here by a
 testbench run that kills it, by a SymbiYosys check that compares the unit
 holding the mutant with a copy that carries it, or by the reason that neither
 can. The
@@ -27,14 +28,18 @@ Survivors
      - Result
    * - 8
      - Macro clock inverted at ``gen_input[2].gen_output[1].u_cell_ram``
-     - None that can fail: the bench may not reach inside the slice (a
-       checker bound to the macro fails sign-off's design check), and a
-       check of command timing in the macro model never fired under
-       Verilator, whose combinational blocks take the time of each
-       evaluation
-     - Survives. At zero delay the macro then samples its commands half a
-       cycle later, while its registers still hold them, so no port
-       changes; only static timing sees it
+     - The macro model (``views/fakeram7_64x256.v``) samples its command
+       (enable, write, address) a quarter and three quarters of a period
+       after each rise of its clock, and reports a change between the two
+       samples as an error. Its commands come from registers on the rising
+       edge, so they hold over that span; on the falling edge they change
+       half a period after the macro's rise. An earlier check of the time of
+       each command change never fired under Verilator, whose combinational
+       blocks take the time of each evaluation
+     - Killed by ``zero_load`` in ``signoff run --only mutants`` of the
+       sources of this change (2 of 2 items passed). A copy of the RTL with
+       every macro clock inverted fails all 12 bench runs on the check, and
+       the sources as they are pass all 16 bench items
    * - 29
      - Bit 1 of the empty-class count of
        ``gen_input[3].gen_output[1].u_crosspoint`` inverted

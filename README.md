@@ -99,9 +99,9 @@ Open items:
 - The timing models agree with flat timing within 10 ps except the setup of
   one ingress flit pin at SS (`in2_data[126]`, +10.9 ps optimistic), so
   `check_liberty` fails and `make signoff` exits with an error.
-- Mutants 8 (macro clock inverted, which no port shows at zero delay) and
-  104 (proved equivalent at the scheduler and its egress) survive; the bars
-  are met (`doc/verification.rst`). The reserve compare of an earlier draw
+- Mutant 104 (proved equivalent at the scheduler and its egress) survives;
+  the bars are met (`doc/verification.rst`). Mutant 8 (macro clock
+  inverted) is killed by the macro model's check of command timing. The reserve compare of an earlier draw
   is bounded to 98 steps and not proved.
 - The testbench's running credit check counts terminators and the exact
   cycle in which a cell leaves its slot, but falls back to a lower bound
