@@ -396,11 +396,25 @@ free for hold repair, while its setup paths are timed only in ``shift``.
 Routing and repair
 ------------------
 
-Timing is repaired against the global route's estimate in two rounds. Each
+Timing is repaired against the global route's estimate in rounds. Each
 round repairs slew, capacitance, setup and hold, legalizes the new cells and
-routes every net again, so the next round sees the routes that the changes
-produced. The margins come from run 010, where the extracted parasitics of
-the routed design were compared with this estimate endpoint by endpoint.
+routes the changed nets incrementally. Where that incremental route leaves
+overflow (GRT-0116) or stops with GRT-0228, every net is routed again and
+the next round repairs against those routes. The rounds end when a round's
+incremental routes were kept and its estimate shows no hold or slew
+violation, or after four rounds. A full route builds the clock trees'
+routes again too: in run 014, whose second round always ended with one, the
+root net of ingress 2's slot 1 gated clock took a detour, its level-2
+buffer's delay rose to 98.5 ps at FF against 36 ps on the other slots, and
+hold fell from the repaired +5.0 ps to -64.7 ps (TNS -2,591 ps) on the scan
+hops into that slot after the last repair. The legalization after a
+repair moves cells by up to 20 um, and a moved cell's nets are routed
+again: in a probe on run 014's clock tree the first round's incremental
+route was kept and hold still fell from +5.0 to -63.4 ps. The 3,030 cells
+that drive clock nets are therefore fixed in place for the rounds, so a
+clock net is routed again only where a register moved. The margins come from run 010,
+where the extracted parasitics of the routed design were compared with this
+estimate endpoint by endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -421,13 +435,14 @@ the routed design were compared with this estimate endpoint by endpoint.
      - 10 ps
      - The worst extracted endpoints read 11 to 38 ps worse than estimated;
        threshold swaps after routing take the rest.
-   * - Hold, both rounds
+   * - Hold, every round
      - 5 ps
-     - Extracted hold read at most 3.5 ps worse than estimated. The full
-       route after each round takes 13 to 38 ps of hold from the repaired
-       scan hops, since their clocks are routed again too, but a margin of
-       20 ps put 17,745 endpoints under repair (431 at 5 ps). Threshold
-       swaps after routing repair the rest.
+     - Extracted hold read at most 3.5 ps worse than estimated. A full
+       route after a round took 13 to 38 ps of hold from the repaired scan
+       hops, since their clocks are routed again too; a margin of 20 ps put
+       17,745 endpoints under repair (431 at 5 ps), so the rounds go on
+       instead until one keeps its routes. Threshold swaps after routing
+       repair the rest.
 
 The detailed router stops after ten iterations, since its stubborn-tile
 iteration grew past 40 GB. On the routed design, setup, hold and slew are
@@ -568,16 +583,20 @@ cuts (392 nm). With a stack on every rail of its net, the pads under a strap
 lie 0.54 um apart. Each rail therefore joins every other strap of its net,
 staggered from strap to strap (even straps on even rails, odd straps on odd
 rails), so it still reaches a strap every 7.3 um while the pads under a
-strap lie 1.08 um apart; a rail segment that a macro halo cuts short keeps
-all its stacks, and ``flow/power_grid.tcl`` stops if a rail segment or a
-strap is left without one. On run 012's floorplan this removes 9,087 of
-18,362 VDD stacks and 9,062 of 18,307 VSS stacks. The stacks stay at eight
-cuts. A rail carries its current at most one strap pitch further, and
+strap lie 1.08 um apart. The first and the last stack of each rail segment
+stay whatever their parity, so a segment's ends lie no further from a stack
+than with a stack at every strap, and ``flow/power_grid.tcl`` stops if a
+rail segment or a strap is left without one. On run 014's floorplan this
+removes 8,199 of 18,362 VDD stacks and 8,164 of 18,307 VSS stacks (9,087
+and 9,062 without the end stacks). The stacks stay at eight cuts.
 ``analyze_power_grid`` on run 012's layout, at about twice the workload
-power, read the worst VDD drop 3% higher with the stagger (49.4 against
-47.9 mV), at rail ends beside the macro halos. Routed on run 012's global
-route, the staggered stacks left 34 router markers (8 shorts) against 63
-(26 shorts).
+power, read the worst VDD drop 3% higher with the stagger alone (49.4
+against 47.9 mV), at rail ends beside the macro halos, and run 015 read its
+worst VSS point at such an end. The same static probe on run 014's global
+route (inputs at 20% activity, so the figures compare only with each
+other) read VSS 56.1 mV with the stagger alone and 46.7 mV with the end
+stacks, VDD 44.3 and 44.0 mV. Routed on run 012's global route, the
+staggered stacks left 34 router markers (8 shorts) against 63 (26 shorts).
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from

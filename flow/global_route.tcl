@@ -67,6 +67,25 @@ proc repair_round {round} {
   report_worst_slack -min
   return $kept
 }
+# The legalization after each repair moved cells by up to 20 um (run 014 and a probe on its clock tree), clock
+# buffers and gates among them, and a moved cell's nets are routed again. In that probe the first round's
+# incremental route was kept, and hold still fell from the repaired +5.0 ps to -63.4 ps. So the cells that drive
+# the clock nets are fixed in place for the rounds, and a clock net is routed again only where a register moved.
+set fixed_clock_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr fixed_clock_cells
+    }
+  }
+}
+puts "repair rounds: $fixed_clock_cells clock buffers and gates fixed in place"
+
 set max_rounds 4
 for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "repair round $round"
