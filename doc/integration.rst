@@ -8,9 +8,9 @@ protocol are specified in the interface document (Interface of the XPB
 slice), and the floorplan, clocking and power grid in the specification (XPB
 slice specification).
 
-Figures below come from the run 015 database (the routed layout of release
-1.0, its sign-off report and the views made from it), unless a row names
-another run. Each table says where its figures come from, so that
+Figures below come from the run 016 database (the routed layout of the
+clean-checkout run, its sign-off report and the views made from it),
+unless a row names another run. Each table says where its figures come from, so that
 it can be refreshed from a later run.
 
 Outline and abutment
@@ -59,7 +59,7 @@ LEF gives the place of each pin.
    * - Edge
      - Layer
      - Pitch
-     - Groups, in order along the edge (run 015 database)
+     - Groups, in order along the edge (run 016 database)
    * - West
      - M4 and M6
      - 0.24 um on M4, 0.256 um on M6
@@ -98,37 +98,36 @@ buffer types (SLVT ``BUFx8``, ``BUFx12f`` and ``BUFx16f``) over a similar depth.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run 015 database)
+   * - Figure (run 016 database)
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival at the registers
-     - 316.8 ps
-     - 247.2 ps
-     - 211.8 ps
+     - 313.1 ps
+     - 243.7 ps
+     - 208.3 ps
    * - ``clk`` insertion, earliest to latest register
-     - 242.5 to 412.0 ps
-     - 193.4 to 335.1 ps
-     - 166.8 to 296.3 ps
+     - 243.0 to 359.7 ps
+     - 193.0 to 282.3 ps
+     - 166.2 to 242.4 ps
    * - ``cfg_clk`` mean arrival at the registers
-     - 51.5 ps
-     - 38.7 ps
-     - 32.3 ps
+     - 51.0 ps
+     - 38.3 ps
+     - 32.1 ps
    * - ``cfg_clk`` insertion, earliest to latest register
-     - 35.9 to 38.9 ps
-     - 28.7 to 31.2 ps
-     - 25.1 to 27.4 ps
+     - 35.6 to 38.7 ps
+     - 28.5 to 31.1 ps
+     - 24.8 to 27.3 ps
 
 The mean arrivals are sign-off's (``BUFx4_ASAP7_75t_R`` driving the pin,
 propagated tree, midway between the early and late arrival). The insertion
 ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-timing models, measured from an ideal edge at the pin without the driver;
-the latest ``clk`` registers are those behind ingress 2 slot 1's first-half
-clock gate, whose root net took a long route (run 014's record).
+timing models, measured from an ideal edge at the pin without the driver.
 Sign-off's port skew, the largest distance of a port register from the
-mean at any corner, is 22.3 ps, and its clock skew figure is 149.0 ps. The
-eight macro clocks are fed ahead of the flops, 20.8 to 48.9 ps at SS (34.8
-ps on average) and 8.2 to 30.0 ps at FF, and are not gated.
+mean at any corner, is 40.4 ps (at most 47.05 ps), and its clock skew
+figure is 98.2 ps. The eight macro clocks are fed ahead of the flops, 23.9
+to 44.3 ps at SS (32.6 ps on average) and 11.0 to 27.0 ps at FF, and are
+not gated.
 
 Port budgets
 ------------
@@ -191,35 +190,35 @@ to south and M6 straps east to west.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure (run 015 database, TT, 0.70 V, bench workload)
+   * - Figure (run 016 database, TT, 0.70 V, bench workload)
      - VDD
      - VSS
    * - Power of the slice
-     - 59.9 mW
-     - 59.9 mW
+     - 59.6 mW
+     - 59.6 mW
    * - Current through the rail
-     - 85.6 mA
-     - 85.6 mA
+     - 85.2 mA
+     - 85.2 mA
    * - Static drop inside the slice, ideal supply at its pins
-     - 19.84 mV (2.83%)
-     - 22.5 mV (3.22%)
+     - 17.92 mV (2.56%)
+     - 19.66 mV (2.81%)
    * - Limit per rail
      - 21 mV (3%)
      - 21 mV (3%)
    * - Left for the array's grid up to the slice's pins
-     - 1.16 mV (0.17%)
-     - none (-1.5 mV)
+     - 3.08 mV (0.44%)
+     - 1.34 mV (0.19%)
 
 The drops of the two levels add at every cell of the slice. The 3% limit is
 the only one that the specification gives, so with the slice's drop as it
-stands the array's grid may drop at most 1.16 mV on VDD between its source
-and the slice's pins, and the slice alone exceeds the limit on VSS. The
-array's budget therefore has to be set with the slice's share taken out:
-the slice needs its own 2.83% and 3.22% at least. The VSS figure is set by
-the rail ends beside the macro halos that the staggered rail stacks leave
-far from a stack, which a later grid is to remove. The macros draw 24.0 mW
-of the 59.9 mW, and their model is typical only, so the power, the current
-and the drop are estimates.
+stands the array's grid may drop at most 3.08 mV on VDD and 1.34 mV on VSS
+between its source and the slice's pins. The array's budget therefore has
+to be set with the slice's share taken out: the slice needs its own 2.56%
+and 2.81% at least. The worst VSS point lies at a leaf clock buffer of the
+register file's tree (211.3, 96.1 um), the worst VDD point at another
+(167.5, 105.0 um), both in the east half of the macro band. The macros draw
+24.0 mW of the 59.6 mW, and their model is typical only, so the power, the
+current and the drop are estimates.
 
 Resets and link bring-up
 ------------------------
@@ -263,7 +262,7 @@ flops.
    :header-rows: 1
    :widths: 16 18 22 44
 
-   * - Chains (run 015 database)
+   * - Chains (run 016 database)
      - Clock
      - Flops
      - Data at ``scan_out``
@@ -340,7 +339,7 @@ figure is an estimate.
 the LEF, both netlists and the six models, every LEF pin where the final
 database has it, on its edge, layer, band and cluster, the supply pins on
 M7 at the north and south edges only, and no shape of the abstract on M8,
-M9, V7 or V8. On the run 015 database it passes.
+M9, V7 or V8. On the run 016 database it passes.
 
 Timing model
 ------------
@@ -360,9 +359,9 @@ loads each net with the low end of the range in min analysis and with the
 high end in max analysis (0.48 and 0.99 fF for a rising edge at input ``B``
 of ``NAND2x1_ASAP7_75t_SL`` at SS). The slice's clock and data paths are
 therefore faster in min analysis even without derates, and the earliest
-nominal arrival at an output lies before the latest by up to 45.1 ps at SS
-(``cfg_ack``), 32.9 ps at TT and 27.2 ps at FF, as the view flow prints them
-for run 015's layout. A Liberty arc carries one delay, so each corner has
+nominal arrival at an output lies before the latest by up to 45.3 ps at SS
+(``cfg_ack``), 33.2 ps at TT and 27.5 ps at FF, as the view flow prints them
+for run 016's layout. A Liberty arc carries one delay, so each corner has
 two models, which differ only in their output delay tables.
 
 .. list-table::
@@ -387,10 +386,11 @@ The array reads both models of a corner, in OpenSTA as follows:
    read_liberty -min xpb_slice_SS_min.lib
 
 A model read without ``-max`` or ``-min`` serves both analyses, and hold at
-the slice's outputs is then up to 40.4 ps optimistic at SS and 25.8 ps at
-FF (``scripts/check_liberty`` with the first model of each corner given for
-both, run 012's layout). Note that OpenSTA keeps only the first of two timing groups with the
-same pins and type, so the two arrivals cannot share one file.
+the slice's outputs is then up to 39.3 ps optimistic at SS and 24.9 ps at
+FF (``scripts/compare_port_timing.tcl`` with the first model of each corner
+given for both, run 016's layout). Note that OpenSTA keeps only the first of
+two timing groups with the same pins and type, so the two arrivals cannot
+share one file.
 
 ``make check_liberty`` times each pair of models in a wrapper that only
 connects its ports, with the ``func`` constraints (budgets, driving cells,
@@ -400,15 +400,15 @@ of the final netlist and SPEF in OpenSTA, one corner in each session. The
 model's slack is taken with the array's registers clocked where the layout
 has them, so the difference is the model's own error, positive where the
 model is optimistic. The tolerance is 10 ps. It covers what any Liberty
-model of the slice loses: the wrapper's driver sees the 8.5 fF clock pin as
+model of the slice loses: the wrapper's driver sees the 8.7 fF clock pin as
 a lumped load where the layout has an RC net (4.7 ps at SS), the model is
-written for an ideal edge at the clock pin where the layout sees 44 ps from
+written for an ideal edge at the clock pin where the layout sees 45 ps from
 ``BUFx4`` (about 5 ps through the tree), and the scalar setup and hold
 values ignore the 15 ps slew at the data pins (about 1 ps).
 
 The table gives, for each group of ports, the worst slack in the layout and
 in the model and the range of the difference over its ports and edges, all
-in ps. It was made by ``scripts/check_liberty`` in the sign-off of run 015.
+in ps. It was made by ``scripts/check_liberty`` in the sign-off of run 016.
 
 .. list-table::
    :header-rows: 1
@@ -424,116 +424,116 @@ in ps. It was made by ``scripts/check_liberty`` in the sign-off of run 015.
      - Result
    * - Ingress flits
      - setup
-     - 21.0
-     - 24.7
-     - -5.1 to +10.9
-     - 196.1
-     - 198.9
-     - -3.8 to +3.7
-     - fail
+     - 43.2
+     - 44.6
+     - -4.8 to +9.7
+     - 230.0
+     - 232.7
+     - -3.5 to +4.4
+     - pass
    * - Ingress flits
      - hold
-     - 29.9
-     - 29.7
-     - -8.4 to +5.9
-     - 13.4
-     - 11.2
-     - -3.2 to +3.5
+     - 27.5
+     - 26.9
+     - -7.2 to +5.8
+     - 12.2
+     - 10.0
+     - -3.8 to +3.3
      - pass
    * - Ingress credits
      - setup
-     - 148.1
-     - 152.3
-     - +4.1 to +4.1
-     - 318.0
-     - 317.8
-     - -0.2 to -0.2
+     - 160.5
+     - 164.6
+     - +4.2 to +4.2
+     - 328.0
+     - 327.8
+     - -0.1 to -0.1
      - pass
    * - Ingress credits
      - hold
-     - 110.5
-     - 107.3
+     - 106.9
+     - 103.7
      - -3.2 to -3.2
-     - 58.8
-     - 59.1
+     - 54.8
+     - 55.0
      - +0.3 to +0.3
      - pass
    * - Egress flits
      - setup
-     - 125.0
-     - 129.2
-     - +4.1 to +4.1
-     - 287.5
-     - 287.3
-     - -0.2 to -0.2
+     - 123.7
+     - 127.9
+     - +4.2 to +4.2
+     - 286.4
+     - 286.3
+     - -0.1 to -0.1
      - pass
    * - Egress flits
      - hold
-     - 108.8
      - 105.6
+     - 102.5
      - -3.2 to -3.2
-     - 53.9
-     - 54.2
+     - 52.0
+     - 52.3
      - +0.3 to +0.3
      - pass
    * - Downstream credits
      - setup
-     - 294.6
-     - 296.8
-     - +1.1 to +4.1
-     - 406.4
-     - 408.5
-     - +0.0 to +2.6
+     - 289.0
+     - 290.2
+     - +1.1 to +4.2
+     - 405.0
+     - 407.2
+     - +0.1 to +2.6
      - pass
    * - Downstream credits
      - hold
-     - 49.5
-     - 49.8
-     - -2.3 to +0.6
-     - 14.9
-     - 13.2
-     - -2.1 to +0.1
+     - 50.0
+     - 50.4
+     - -2.4 to +0.6
+     - 12.4
+     - 10.4
+     - -2.1 to +0.0
      - pass
    * - Register outputs
      - setup
-     - 4522.1
-     - 4527.8
-     - +5.7 to +5.7
-     - 4631.1
-     - 4633.0
+     - 4520.1
+     - 4525.7
+     - +5.6 to +5.6
+     - 4629.7
+     - 4631.6
      - +1.9 to +1.9
      - pass
    * - Register outputs
      - hold
-     - 96.6
-     - 92.8
-     - -3.8 to -3.8
-     - 46.0
+     - 96.7
+     - 93.0
+     - -3.7 to -3.7
+     - 45.9
      - 44.7
      - -1.2 to -1.2
      - pass
    * - Scan chains
      - setup
-     - 148.7
-     - 151.3
-     - +0.5 to +5.7
-     - 289.8
-     - 292.0
+     - 199.8
+     - 203.0
+     - +0.5 to +5.6
+     - 293.0
+     - 295.2
      - -0.3 to +2.8
      - pass
    * - Scan chains
      - hold
-     - 19.2
-     - 21.2
-     - -3.8 to +2.2
-     - 4.2
-     - 4.6
+     - 20.3
+     - 22.2
+     - -3.7 to +2.2
+     - 5.1
+     - 5.5
      - -2.3 to +0.6
      - pass
 
-Setup and hold agree within the tolerance at every port and edge but one:
-the setup of ``in2_data[126]`` at SS, where the model is 10.9 ps optimistic
-against the tolerance of 10 ps, so ``check_liberty`` fails. The
+Setup and hold agree within the tolerance at every port and edge, and
+``check_liberty`` passes; the largest difference is the ingress flit setup
+at SS, where the model is up to 9.7 ps optimistic (10.9 ps in run 015). The
 resets and the register inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` and are left out of the comparison,
 since a model cannot hold that bound, and ``scan_en`` is held at 0.

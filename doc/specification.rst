@@ -412,7 +412,10 @@ repair moves cells by up to 20 um, and a moved cell's nets are routed
 again: in a probe on run 014's clock tree the first round's incremental
 route was kept and hold still fell from +5.0 to -63.4 ps. The 3,030 cells
 that drive clock nets are therefore fixed in place for the rounds, so a
-clock net is routed again only where a register moved. The margins come from run 010,
+clock net is routed again only where a register moved. In run 016 both
+rounds kept their routes, hold read +5.00 ps and setup +11.37 ps on the
+estimate after the second, and the stage took 36 minutes (59 in run 014).
+The margins come from run 010,
 where the extracted parasitics of the routed design were compared with this
 estimate endpoint by endpoint.
 
@@ -564,7 +567,8 @@ Wider M6 straps (0.544 um) gave only 2.86%, and would take M6 tracks from
 the write buses. With the staggered rail stacks below, run 015 read 2.83% on
 VDD and 3.22% on VSS, whose worst point is the east end of a rail segment
 at the halo of the east cluster, left up to a strap pitch from its last
-stack.
+stack. With each segment's end stacks kept, run 016 read 2.56% on VDD and
+2.81% on VSS.
 
 Current enters only through the M7 pins, and reaches the M5 straps, which
 carry most of it, only where M7 crosses an M6 strap. In run 009 the first

@@ -186,3 +186,11 @@ are beside this table.
      - 0
      - 61 (router); DRC pass; LVS 2 shorts
      - 17,799
+   * - Clock cells fixed in the repair rounds, kept incremental routes, end stacks; clean checkout (run 016)
+     - final, whole sign-off
+     - +6.62 (sign-off)
+     - 0
+     - +3.00
+     - 0
+     - 40 (router); DRC pass; LVS 2 shorts
+     - 17,634

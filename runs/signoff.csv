@@ -6,16 +6,16 @@ xpb_slice,bench_one_priority_restored_flits_per_cycle,1
 xpb_slice,bench_workload_end_ns,4525.3
 xpb_slice,bench_workload_start_ns,1702.3
 xpb_slice,bench_zero_load_latency_cycles,10
-xpb_slice,cell_area_um2,17799.1
+xpb_slice,cell_area_um2,17634.2
 xpb_slice,core_area_um2,50582.6
 xpb_slice,die_area_um2,52572
 xpb_slice,excepted_endpoints,308
 xpb_slice,exceptions,16
-xpb_slice,hold_slack_ns,-0.038197
+xpb_slice,hold_slack_ns,0.003003
 xpb_slice,max_delays_ns,35.082
 xpb_slice,period_ns,0.941
-xpb_slice,power_mw,59.9381
-xpb_slice,setup_slack_ns,0.005651
+xpb_slice,power_mw,59.6467
+xpb_slice,setup_slack_ns,0.006617
 xpb_slice,synth_cells,99691
 xpb_slice,timed_endpoints,100912
-xpb_slice,wire_length_um,1.04021e+06
+xpb_slice,wire_length_um,1.02685e+06

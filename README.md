@@ -10,7 +10,7 @@ It is built flat as `xpb_slice` on ASAP7 with M8, M9, V7 and V8 removed, at
 
 ![Placement by unit](doc/floorplan.png)
 
-The picture shows the routed design of run 015 by unit: the eight macros
+The picture shows the routed design of run 016 by unit: the eight macros
 (dark grey) in two clusters, ingress units and input arbiters (orange),
 crosspoint managers (blue), output schedulers (green), egress units
 (purple), register file and bridge (red), and clock, repair and port
@@ -21,74 +21,60 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the layout of run 015
-(`runs/015_release_1.0.rst`), built from commit d62793e. Its sign-off run
-ends SIGNOFF OPEN (22 passed; open: routing, IR, LVS, slack, electrical,
-goals), with every miss in `signoff/pending`, and the release bars
-(`signoff run signoff/xpb_slice.toml --release`) end SIGNOFF FAIL with the
-same six checks failed, since an open item fails there. RTL freeze is
-declared at commit fd529c5 (the last change to `rtl/`), with the outline
-fixed at a die of 270.432 x 194.400 um and a core of 266.112 x 190.080 um
-(1.400:1, 55.7%).
+The design is **not signed off**. Run 016 (`runs/016_clean_checkout_closure.rst`)
+is one uninterrupted `make signoff` of a fresh clone of commit c62a967 with
+an empty build folder and HOME; before its sign-off step the clone was
+advanced to d20c614, which changes only `signoff/pending`. Its sign-off run
+ends SIGNOFF OPEN (25 passed; open: routing, LVS, goals), with every miss in
+`signoff/pending`: setup, hold at every corner, data and clock slew and the
+static IR drop now pass, and every own script passes (`make signoff` exits
+0). Release 1.0 remains the layout of run 015
+(`runs/015_release_1.0.rst`, commit d62793e). RTL freeze is declared at
+commit fd529c5 (the last change to `rtl/`), with the outline fixed at a die
+of 270.432 x 194.400 um and a core of 266.112 x 190.080 um (1.400:1,
+55.7%).
 
-Run 014 built a clean checkout of 6a3aa54 with `make signoff`. It stopped
-once at the GDS stream on a fault of the stream's own via count (fixed in
-c2e25f5) and went on in the same checkout; its sign-off run then found
-27,580 via enclosure errors, because the swap stage had written its database
-after an extraction that rewrites every wire. Run 015 took run 014's routed
-database through the corrected swap stage (dbf34f7) and the later stages at
-d62793e, whose flow files are those of this commit. The figures below
-are run 015's unless a row says otherwise. CI runs the RTL checks and the
-flow through placement (a clean-clone CI of 7869cc7, whose code is this
-commit's, passed 6 of 6 in 19.1 minutes).
+The figures below are run 016's; its flow files are those of this commit.
+CI runs the RTL checks and the flow through placement (a clean-clone CI of
+3b8ebb1, whose CI inputs are this commit's, passed 6 of 6 in 21.7 minutes
+beside other work).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 0.998, open | testbench run `workload`, run 015 |
-| Zero-load latency, `zero_load_latency_cycles` | at most 11 | 10 | testbench run `zero_load`, run 015 |
-| Testbench runs | all pass | pass (16 of 16 items) | run 015 |
-| Coverage, lines and branches | 90% each | 100% and 100% | run 015 |
-| Mutants caught | 85% and 70% | 96.7% and 95.0% | run 015 |
-| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 015 |
-| Equivalence, final to synthesized and to RTL | proved | pass | run 015 |
-| Setup at SS with 5% OCV, extracted | no negative slack | +5.65 ps; +133.4 ps at TT, +194.6 ps at FF | run 015 |
-| Hold, extracted | no negative slack | -38.2 ps at FF on 30 endpoints, -24.7 ps at TT on 9, -0.13 ps at SS on 1, open | run 015 |
-| Data slew | at most 0.32 ns | 3 pins over at SS, worst 0.393 ns, open | run 015 |
-| Clock slew | at most 60 ps | CLK3 pins over at SS, worst 0.393 ns, open | run 015 |
-| Static IR drop | at most 3% per rail | VDD 2.83%; VSS 3.22%, open | run 015 |
-| Routing | no violation | 61 markers on M3 beside the rail stacks (30 spacing, 29 shorts, 2 corner spacing), open | run 015 |
-| Power at TT, bench workload | | 59.9 mW (macros about 24 mW, estimate) | run 015 |
-| DRC (kit deck) and LVS | clean | DRC pass; LVS 2 shorts, open | run 015 |
-| Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 015 |
-| Starting utilization | 56% | 55.7% at the floorplan, 60.2% after repair | run 015 |
+| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 0.998, open | testbench run `workload`, run 016 |
+| Zero-load latency, `zero_load_latency_cycles` | at most 11 | 10 | testbench run `zero_load`, run 016 |
+| Testbench runs | all pass | pass (16 of 16 items) | run 016 |
+| Coverage, lines and branches | 90% each | 100% and 100% | run 016 |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | run 016 |
+| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 016 |
+| Equivalence, final to synthesized and to RTL | proved | pass | run 016 |
+| Setup at SS with 5% OCV, extracted | no negative slack | +6.62 ps; +164.1 ps at TT, +229.9 ps at FF | run 016 |
+| Hold, extracted | no negative slack | +3.00 ps at FF, +8.00 ps at TT, +9.81 ps at SS | run 016 |
+| Data slew | at most 0.32 ns | 0 pins over, worst 0.257 ns at SS | run 016 |
+| Clock slew | at most 60 ps | 44.7 ps at TT; port skew 40.4 ps at SS (at most 47.05) | run 016 |
+| Static IR drop | at most 3% per rail | VDD 2.56%, VSS 2.81% | run 016 |
+| Routing | no violation | 40 markers on M3 beside the rail stacks (23 spacing, 16 shorts, 1 corner spacing), open | run 016 |
+| Power at TT, bench workload | | 59.6 mW (macros 24.0 mW, estimate) | run 016 |
+| DRC (kit deck) and LVS | clean | DRC pass; LVS 2 shorts, open | run 016 |
+| Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 016 |
+| Starting utilization | 56% | 55.7% at the floorplan, 59.8% after repair | run 016 |
 | Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | `make floorplan` |
-| SLVT share of instances | at most 35% | 14.7% (16,843 of 114,298) | run 015, own script |
-| M7 and M6 strap share | at most 20% and 15% | 19.6% and 9.2% (M5 39.5%) | run 015, own script |
-| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 015, own script |
-| Four-state reset simulation of the final netlist | no unknown output | pass | run 015, own script |
-| Hand-off views against the layout | all agree | pass (970 ports) | run 015, own script |
-| Timing models against flat timing | within 10 ps | 1 port beyond 10 ps (setup at `in2_data[126]`, +10.9 ps at SS), open | run 015, own script |
-| Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside; no shape on M8, M9, V7, V8 | run 015, own script |
-| Cells | about 50,000 planned, about 100,000 measured | 99,691 at synthesis, 114,298 after repair | run 015 |
+| SLVT share of instances | at most 35% | 14.9% (16,810 of 112,456) | run 016, own script |
+| M7 and M6 strap share | at most 20% and 15% | 19.6% and 9.2% (M5 39.5%) | run 016, own script |
+| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 016, own script |
+| Four-state reset simulation of the final netlist | no unknown output | pass | run 016, own script |
+| Hand-off views against the layout | all agree | pass (970 ports) | run 016, own script |
+| Timing models against flat timing | within 10 ps | pass; worst +9.7 ps (ingress flit setup at SS) | run 016, own script |
+| Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside; no shape on M8, M9, V7, V8 | run 016, own script |
+| Cells | about 50,000 planned, about 100,000 measured | 99,691 at synthesis, 109,426 after repair | run 016 |
 
 Open items:
-- Hold misses at every corner, all at scan hops into ingress 2 slot 1
-  (-38.2 ps at FF on 30 endpoints in run 014). The second repair round's full
-  global route took the root of that slot's first-half clock from 159.6 to
-  347.7 um, so its registers are clocked up to 60 ps late; threshold swaps
-  after routing took the worst from -46.0 ps and have no slower flavour left
-  on those paths. Nothing yet bounds a clock root's route in the repair
-  rounds (`runs/014_clean_checkout_signoff.rst`).
-- Three pins exceed the slew limit (worst 0.393 ns at SS), although slew is
-  now repaired to 60% of its limit at the global route.
-- The static drop on VSS is 3.22% against 3% (VDD 2.83%), at the east end of
-  a rail segment by the east cluster's halo, which the staggered rail stacks
-  leave up to a strap pitch from its last stack. Keeping each segment's end
-  stacks is the next grid change; it has not been routed.
-- The router leaves 61 markers on M3 beside the rail via stacks (29 shorts),
-  and LVS finds 2 shorts from them. On run 012's global route the staggered
-  stacks left 34 (8 shorts); on run 014's they did not help. Its
-  stubborn-tile iteration grows past 40 GB, so it stops after ten.
+- The router leaves 40 markers on M3 beside the rail via stacks (16
+  shorts), and LVS finds 2 shorts from them (VDD and VSS each to three
+  signal nets). 22 of the markers lie between and beside the west cluster's
+  southern macros, among ingress 2's slot registers and their clock trees.
+  The router's stubborn-tile iteration grows past 40 GB, so it stops after
+  ten iterations.
 - A repair that adds cells after detailed routing costs a second full
   detailed route (run 013), so the flow repairs the routed design by
   threshold swaps only.
@@ -96,13 +82,13 @@ Open items:
   A third design, a start preference for whole packets, reached 1.0 in the
   bench but was not timed or routed and was not landed (design review,
   third throughput design).
-- The timing models agree with flat timing within 10 ps except the setup of
-  one ingress flit pin at SS (`in2_data[126]`, +10.9 ps optimistic), so
-  `check_liberty` fails and `make signoff` exits with an error.
-- Mutant 104 (proved equivalent at the scheduler and its egress) survives;
-  the bars are met (`doc/verification.rst`). Mutant 8 (macro clock
-  inverted) is killed by the macro model's check of command timing. The reserve compare of an earlier draw
-  is bounded to 98 steps and not proved.
+- Mutant 104 of the control draw survives; a formal check of the project
+  proves it equivalent at the scheduler and its egress
+  (`doc/verification.rst`). The sign-off mutant check of run 016 caught all
+  30 mutants of its draw and 19 of 20 control mutants; mutant 8 (macro
+  clock inverted) is now killed by the macro model's check of command
+  timing. The reserve compare of an earlier draw is bounded to 98
+  steps and not proved.
 - The testbench's running credit check counts terminators and the exact
   cycle in which a cell leaves its slot, but falls back to a lower bound
   while a threshold write settles or where the unspecified round robin below
@@ -110,14 +96,11 @@ Open items:
   by run).
 - The GDS stream's via count has no bad-input test of its own for stacks
   written back to back; it was checked against run 012's and run 014's DEF.
-- Neither run 014 nor run 015 is one uninterrupted `make signoff` of a
-  single commit (see their records).
 - The DRC check runs the kit's deck on the command's sample of the die's
   windows, and LVS traces metal to cell pins with the macros as black boxes
   (ASAP7 has no LVS deck). Power and IR drop rest on the macros'
   typical-only models and are estimates. The integration notes' figures
-  come from run 015's database except the single-model hold comparison
-  (run 012).
+  come from run 016's database.
 
 ## Layout of the repository
 
