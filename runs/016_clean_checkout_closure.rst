@@ -17,6 +17,11 @@ three flow changes and one model change:
   each clock period (3b8ebb1); sign-off's simulations and the own scripts
   read it, no flow stage does.
 
+A first clone of 226ee70 started ``make signoff`` at 21:26 and was stopped
+at 22:05 in its global route's first repair round, when the probe below
+with free clock cells showed that keeping the incremental routes alone did
+not hold the repaired hold; the run recorded here started afresh at 22:11.
+
 Probes on run 014's clock tree
 ------------------------------
 
