@@ -18,7 +18,7 @@ three flow changes and one model change:
   read it, no flow stage does.
 
 A first clone of 226ee70 started ``make signoff`` at 21:26 and was stopped
-at 22:05 in its global route's first repair round, when the probe below
+at 22:10 in its global route's first repair round, when the probe below
 with free clock cells showed that keeping the incremental routes alone did
 not hold the repaired hold; the run recorded here started afresh at 22:11.
 
