@@ -53,8 +53,9 @@ nets were then routed again, took the hold, not the full route alone. With
 those cells fixed the first round's estimate read -4.38 ps (43 endpoints,
 TNS -12.3 ps), and the second round (71 slew buffers, 43 hold buffers,
 3.3 um of movement at most) ended with its routes kept and no violation,
-so the stage stopped there with no overflow, 110,507 cells against
-114,298 in run 014. The probe with free clock cells was stopped in its
+so the stage stopped there with no overflow, with 110,507 cells counted
+by the legalizer, which leaves out the 3,030 fixed clock cells (113,537 in
+all, against 114,298 in run 014). The probe with free clock cells was stopped in its
 second round.
 
 The static grid probe (``analyze_power_grid`` with inputs at 20% activity,
@@ -88,7 +89,8 @@ Stages
        19.0 um at most, its incremental route kept, setup -6.12 ps, hold
        -2.56 ps, no slew violation; round 2: 65 slew buffers on 48 nets,
        69 hold buffers, 3.3 um at most, kept, setup +11.37 ps, hold
-       +5.00 ps, no slew violation, no overflow; 109,426 cells
+       +5.00 ps, no slew violation, no overflow; 112,456 cells (109,426
+       counted by the legalizer and 3,030 fixed clock cells)
    * - Detailed route, ten iterations
      - 57 min, 20.2 GB peak
      - markers 72,372, 21,373, 20,252, 2,183, 367, 149, 105, 75, 52, 51,

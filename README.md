@@ -66,7 +66,7 @@ beside other work).
 | Hand-off views against the layout | all agree | pass (970 ports) | run 016, own script |
 | Timing models against flat timing | within 10 ps | pass; worst +9.7 ps (ingress flit setup at SS) | run 016, own script |
 | Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside; no shape on M8, M9, V7, V8 | run 016, own script |
-| Cells | about 50,000 planned, about 100,000 measured | 99,691 at synthesis, 109,426 after repair | run 016 |
+| Cells | about 50,000 planned, about 100,000 measured | 99,691 at synthesis, 112,456 after repair | run 016 |
 
 Open items:
 - The router leaves 40 markers on M3 beside the rail via stacks (16
