@@ -187,3 +187,23 @@ wire shapes on M2 to M7 and none outside, no M8, M9, V7 or V8 in the GDS),
 views (970 ports) and the timing models (worst difference +9.7 ps, ingress
 flit setup at SS, against 10 ps; run 015 had +10.9 ps).
 
+Release bars and release 1.1
+----------------------------
+
+``signoff run signoff/xpb_slice.toml --release -j 8`` ran in the same
+clone on the same layout after the sign-off run, beside the own scripts,
+and gave, as it came::
+
+    SIGNOFF FAIL xpb_slice (not signed off): 26 passed; failed: routing, lvs, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the three checks that the
+sign-off run left open fail here; the record check, which compares the
+figures with ``runs/signoff.csv`` of this run, passed 22 of 22. Release 1.1
+is this layout: built from commit c62a967 with the pending list of
+d20c614. It supersedes release 1.0 (run 015), whose layout came from run
+014's routing and failed hold, slew and IR drop as well. It is not signed
+off: the router's 40 markers, the 2 LVS shorts and the throughput goal
+stand in ``signoff/pending`` with their figures and causes.
+
+A clean-clone CI of ad711d3 (this run's documents) passed 6 of 6 in 18.9
+minutes beside the release run.

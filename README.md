@@ -28,16 +28,19 @@ advanced to d20c614, which changes only `signoff/pending`. Its sign-off run
 ends SIGNOFF OPEN (25 passed; open: routing, LVS, goals), with every miss in
 `signoff/pending`: setup, hold at every corner, data and clock slew and the
 static IR drop now pass, and every own script passes (`make signoff` exits
-0). Release 1.0 remains the layout of run 015
-(`runs/015_release_1.0.rst`, commit d62793e). RTL freeze is declared at
+0). **Release 1.1** is run 016's layout (commit c62a967, pending list of
+d20c614); the release bars (`signoff run signoff/xpb_slice.toml --release`)
+on it end SIGNOFF FAIL with routing, LVS and goals failed (26 passed), since
+an open item fails there. It supersedes release 1.0 (run 015,
+`runs/015_release_1.0.rst`). RTL freeze is declared at
 commit fd529c5 (the last change to `rtl/`), with the outline fixed at a die
 of 270.432 x 194.400 um and a core of 266.112 x 190.080 um (1.400:1,
 55.7%).
 
 The figures below are run 016's; its flow files are those of this commit.
 CI runs the RTL checks and the flow through placement (a clean-clone CI of
-3b8ebb1, whose CI inputs are this commit's, passed 6 of 6 in 21.7 minutes
-beside other work).
+ad711d3, whose code is this commit's, passed 6 of 6 in 18.9 minutes beside
+the release run).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
