@@ -222,15 +222,17 @@ the RTL with directed benches of their own.
        3, 7 and 20 with and without the change (random destinations), so
        the requirement holds at the goal's seed, not at every seed.
      - serious
-     - Stays a limit of the design and of the goal's single seed.
-     - ``workload`` at seeds 1 to 30
+     - A miss of the requirement at those seeds, from head-of-line
+       blocking in the ingress queues (below). Listed as a weakness.
+     - ``workload`` at seeds 1 to 30 with the idle causes of the mixed
+       window
    * - T4
      - No bench run checked the start order: a mutant without the refused
        term passed every run yet never delivered a packet longer than its
        crosspoint's share while other inputs were backlogged.
      - serious
-     - A start-order case was added to the bench's ``interleave`` run; the
-       refused term stayed uncovered.
+     - Two start-order cases were added to the bench's ``interleave``
+       run, one for the whole packet and one for the refused class.
      - directed case, one 64-cell packet on ``in0`` against three
        backlogged inputs
    * - T5
@@ -251,11 +253,74 @@ the RTL with directed benches of their own.
      - serious
      - The bench's stated latency was changed with the design.
      - ``zero_load``
+   * - T8
+     - The earlier offer compared the queue count in front of the input
+       arbiter, on the path from the ingress queue through the grant to the
+       crosspoint's write flags: placed setup at SS went from -8.1 ps on 5
+       endpoints (frozen RTL) to -55.4 ps on 3.
+     - serious
+     - The offer is registered from the next count, so it equals the
+       compare without delaying the grant.
+     - ``make place``, timing report of the placement
 
-In its last form the design gave 1.0000 flit per cycle in the workload run,
-16 of 16 bench items and 100% line and branch coverage, with a zero-load
-latency of 9 cycles, and 101,659 cells against 99,699, which leaves about
-60 um2 of standard-cell area before the outline derived at RTL freeze would
-have to grow. Its timing at 941 ps and its mutants were never run, and the
-routed build of this work was already running on the frozen RTL when it was
-ready, so it was not landed. The RTL stays frozen and the goal open.
+The design was landed as the change after RTL freeze (RTL freeze in the
+specification). It gives 1.0000 flit per cycle in the workload run at the
+goal's seed, 12 of 12 bench runs, a zero-load latency of 9 cycles and
+101,275 cells at synthesis against 99,699 (with the macros). The outline
+derived at RTL freeze is kept, at 56.2% utilization at the floorplan. With
+the offer registered from the next count (T8) the placed design meets setup
+at SS with ideal clocks, worst slack +11.1 ps, where the frozen RTL's
+placement of run 016 read -8.1 ps on 5 ingress endpoints.
+
+Idle read slots of the mixed window
+-----------------------------------
+
+The bench puts every idle egress cycle of the mixed window down to its
+cause, as it does in the one-priority windows. In the mixed window every
+input is backlogged with even-length packets of random priority and output,
+and no idle cycle at any seed from 1 to 30 lacked a downstream credit, so
+the condition of the throughput requirement holds there. 25 of the 30 seeds
+give 1.0000 flit per cycle. The others are listed below (``workload`` with
+``+seed=N``, the RTL of this change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 60
+
+   * - Seed
+     - Flits per cycle
+     - Idle cycles
+     - Causes
+   * - 2
+     - 0.9793
+     - 62 on ``out0``
+     - 58 behind an older cell for ``out1``, 3 buffered but not sent, 1
+       class held by a packet with no cell ready
+   * - 3
+     - 0.9640
+     - 108 on ``out0``
+     - 80 behind an older cell for ``out1``, 21 buffered but not sent, 5
+       still arriving, 2 held
+   * - 7
+     - 0.9800
+     - 60 on ``out0``
+     - 58 behind an older cell for ``out1``, 2 buffered but not sent
+   * - 20
+     - 0.9293
+     - 212 on ``out1``
+     - 212 behind an older cell for ``out0``
+   * - 28
+     - 0.9273
+     - 218 on ``out1``
+     - 218 behind an older cell for ``out0``
+
+At seed 2 the 58 idle cycles of ``out0`` are cycles in which every cell for
+``out0`` that had arrived whole stood behind an older cell of the same input
+and priority for ``out1``. Each ingress port keeps one queue of cells for
+each priority, shared by both outputs, and offers only its head, so a head
+whose crosspoint for ``out1`` refuses it holds back the cells for ``out0``
+behind it. This is head-of-line blocking in the design, not in the bench.
+Removing it takes a queue per priority and output at each ingress port,
+which changes the slot pool and the credit loop, and it is left as a
+weakness of this design. The cycles counted as buffered but not sent had a
+whole cell with a credit and a free class, and are not explained further.

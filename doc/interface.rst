@@ -190,9 +190,11 @@ priorities may get a private credit in the same cycle. At most one shared
 credit is issued in a cycle, to the highest priority that may take one.
 
 A cell leaves its slot when the input arbiter grants it to its crosspoint,
-which lowers outstanding[p] in the next cycle. From the credit pulse to the
-cell's grant the loop is 8 cycles with a sender that answers in one cycle, so
-a single priority with five credits can fill the port at one flit each cycle.
+which lowers outstanding[p] in the next cycle. With a sender that answers in
+one cycle, a credit pulsed in cycle k brings a cell that is granted in cycle
+k+4 or k+5, by the parity of the grant, and the next credit of that slot can
+pulse in cycle k+6 or k+7. A single priority with four credits can therefore
+fill the port at one flit each cycle.
 Credits that the sender holds for an idle priority keep their slots. After
 traffic of several priorities each idle priority can keep one shared
 credit, so a priority that then runs alone may be left with fewer than the
@@ -274,13 +276,35 @@ of the round robin keeps its turn for ``WEIGHT[c]`` + 1 cells, or until it
 is no longer eligible, and the turn then passes to the next eligible class
 below it, wrapping from 0 to 5.
 
-Within a class the four inputs are served round robin, cell by cell, except
-that a packet once started holds its class on that output. After the first
-cell of a packet that does not end in that cell, class c of output o serves
-only that packet's input until the packet's last cell has been read. The
-downstream column therefore receives the packets of each class whole, one at
-a time, and other classes may interleave with them. A slowly arriving packet
-limits only its own class on that output.
+Within a class the inputs are served round robin, and a packet once started
+holds its class on that output. After the first cell of a packet that does
+not end in that cell, class c of output o serves only that packet's input
+until the packet's last cell has been read. The downstream column therefore
+receives the packets of each class whole, one at a time, and other classes
+may interleave with them.
+
+When class c of output o is not held, its next cell comes from the first
+input after the one served last, in the order 0, 1, 2, 3, among the inputs
+that are ready for it. Only when no input is ready is the choice made among
+all inputs that hold a cell of class c. Input i is ready when X(i,o) holds a
+cell of class c that has not been picked and either of these holds:
+
+* the last cell of the oldest such packet is in X(i,o), or
+* X(i,o) does not admit class c (Crosspoint buffers and admission), as a
+  grant in the same cycle would see it.
+
+A decision in odd cycle T sees the cells granted in cycle T-2 or earlier and
+leaves out the cells picked before T. The slice counts the last cells of
+each class in each crosspoint up to seven. Once seven are counted, every
+input with cells of that class in that crosspoint counts as ready until the
+class there is empty, so only after seven whole packets in a row can a
+packet that is still arriving be taken for a whole one. A whole packet is
+never reported late.
+
+A packet that starts while other inputs are ready thus has all its cells at
+hand, or fills its share of the crosspoint. When no input is ready, a packet
+that arrives slowly limits its own class on that output to its arrival rate,
+as does one that fills its share and then waits for the rest.
 
 When ``CLASSES`` is below 8, priorities share classes. A crosspoint then
 admits the first cell of a packet into a class only while no packet of
@@ -340,7 +364,7 @@ Latency
 -------
 
 With no contention a flit that is in the ingress register in cycle 0 is on
-the egress pins in cycle 9, or 10 when it missed a write slot by parity. The
+the egress pins in cycle 8, or 9 when it missed a write slot by parity. The
 last flit of an odd-length packet, which fills a cell alone, can leave one
 cycle earlier. The limit is 11 cycles.
 

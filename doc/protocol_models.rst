@@ -29,7 +29,10 @@ threshold compare and the reservation of one free cell for each empty class.
 When priorities share a class, a first cell is held back while a packet of
 another priority is open in that class of the crosspoint. The egress port
 reads the head cell of any class that holds a downstream credit, and a
-started packet holds its class for its input until its last cell. The
+started packet holds its class for its input until its last cell. A class
+that is not held starts its next packet from an input that is ready, whose
+crosspoint holds the last cell of its oldest packet of the class or does not
+admit the class, and from any input only when none is ready. The
 downstream column keeps a buffer of two cells for each class, returns a
 credit for each cell it forwards, and forwards only whole packets.
 
@@ -86,6 +89,9 @@ The checks are these:
 * The column accepts a cell only as the first cell of a packet while no
   packet of its class is open, or as the next cell of the open packet.
 * Downstream credits plus the cells in the column equal the column's buffer.
+* A held packet leaves the egress port waiting for its next cell only if it
+  started when no input was ready, or when its crosspoint did not admit its
+  class. A packet that started whole never leaves the port waiting.
 * Deadlock is checked by letting the senders stop starting packets at any
   point. From then on every step makes progress, so a state in which nothing
   can move while a cell, a started packet or a terminator is still in the
@@ -101,20 +107,20 @@ The checks are these:
      - Time (s)
    * - ``message_shared_class``
      - 2 inputs, 2 priorities in 1 class, 3 cells
-     - 749,736
-     - 25
+     - 1,078,272
+     - 32
    * - ``message_two_classes``
      - 2 inputs, 2 priorities in 2 classes, 2 cells
      - 1,116,864
-     - 44
+     - 39
    * - ``message_reset_shared_class``
      - 1 input, 1 class, 3 cells, sender resets, ``SHARED_LIMIT`` writes
-     - 81,320
-     - 1
+     - 115,560
+     - 2
    * - ``message_reset_two_classes``
      - 1 input, 2 classes, 3 cells, sender resets, ``SHARED_LIMIT`` writes
-     - 712,488
-     - 14
+     - 1,819,016
+     - 32
 
 In the two traffic runs the port issues a credit and the sender spends it in
 one step, so a sender never holds an unspent credit. This cuts the states by
@@ -133,11 +139,12 @@ The pipeline model holds the tables of one crosspoint manager as it keeps
 them in flops: the free-cell map and the free count, the registered address
 of the next free cell, the next-pointer array of the class lists with the
 flags carried by each link, and for each class its head, tail, head flags,
-occupancy and the listed and waiting flags. It also holds the registered
+occupancy, the listed, waiting and ready flags and the count of queued
+last cells. It also holds the registered
 admit flags, the grant registers, the scheduler's read request, the release
-registers and the contents of the macro. A cell is its class and its place
-in that class, which stand for its flags, so a flag register that holds the
-flags of another cell is found.
+registers and the contents of the macro. A cell is its class, its place in that class and whether it is the last
+cell of its packet, which stand for its flags, so a flag register that holds
+the flags of another cell is found. Each grant may carry a last cell or not.
 
 Each step of the model is one clock cycle, from the even cycle that follows
 the core reset. In an odd cycle the input arbiter may grant one class whose
@@ -147,21 +154,28 @@ The cell whose read was registered in the even cycle before is read from
 the macro in the same odd cycle, leaves the head of its list and returns to
 the map. In an even cycle the granted cell is written to the macro, taken
 out of the map, linked behind the tail of its class and charged to the
-counters. The read of the head of the picked class is registered, and the
-admit flags, the waiting flags and the next free cell are registered with
-the pending grant counted. The next free cell is the lowest free address, as
+counters. The read of the head of the picked class is registered, the count
+of last cells takes the written cell and the picked one, and the admit,
+waiting and ready flags and the next free cell are registered with the
+pending grant counted. The next free cell is the lowest free address, as
 in the encoder. ``THRESHOLD`` of a class can be rewritten between any two
 cycles. No other stall or bypass is modelled. The admit flags, waiting flags
 and free cell that the slice registers in an odd cycle are never used, so
 the model leaves them undefined, which also checks that nothing reads them.
 
 The run ``pipeline`` has 4 cells, 3 classes and thresholds of 0 to 2. It has
-78,948 states and passes in 3 s. The third class lets the reservation rule
+679,482 states and passes in 35 s (78,948 states before cells carried their
+last flag). The third class lets the reservation rule
 change decisions, and four cells let a class at threshold 0 hold two. Runs
 with 4 cells and 4 classes (239,274 states, 16 s), with 5 cells and 3
 classes (491,886 states, 33 s) and with 6 cells and 3 classes (2,912,814
-states, 272 s) also passed, and are not part of ``make model``. A run with
-5 cells and 4 classes did not finish in five minutes.
+states, 272 s) also passed without the last flags, and are not part of
+``make model``. A run with 5 cells and 4 classes did not finish in five
+minutes. With 4 cells a class that holds two cells is never admitted, so a
+count that falls only at the release instead of at the pick differs from
+the slice's only in cycles where the admission term makes the class ready
+anyway. That fault is not visible at this size and is left to the RTL
+assertion that a ready class is waiting and to the testbench.
 
 The checks are these:
 
@@ -178,6 +192,8 @@ The checks are these:
   the cell pointed to. The data read is the cell whose flags the scheduler
   was given, and the cells of a class are read in order.
 * The read of a picked class never finds the class empty.
+* A class whose ready flag is used holds an unpicked last cell, or is not
+  admitted, and is waiting.
 * No table entry that holds no live value is ever read. Such entries are left
   undefined in the model, and reading one stands for the stale pointer or
   flags that the hardware would follow.
@@ -218,8 +234,14 @@ Runs that remove a rule
    * - ``pipeline_picked_still_waiting``
      - The picked cell left out of the waiting flags
      - ``pick of an empty class``
+   * - ``message_no_start_rule``
+     - The start of a new packet from a ready input when there is one
+     - ``port waits on a packet that was passed over``
+   * - ``pipeline_pick_not_counted``
+     - The pick of a last cell lowering the count of last cells
+     - ``ready flag on a class whose oldest packet is not whole``
 
-Each of these fails within 40,000 states and two seconds. With two threads
+Each of these fails within 140,000 states and two seconds. With two threads
 the checker may report a different trace from one run to the next.
 
 Findings
@@ -344,6 +366,30 @@ Cycle 0 below is the first even cycle after the core reset.
   cell, and an RTL assertion requires every read request to name a waiting
   class.
 
+Start of a packet behind one still arriving
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the start rule the message model finds a port that waits on a held
+packet while a whole packet of another input is queued, in 7 steps:
+
+#. Input 1 sends one-cell packets of priorities 0 and 1 (three steps), and
+   the input arbiter grants one of priority 0, so its crosspoint holds a
+   whole packet.
+#. Input 0 sends the first cell of a two-cell packet of the same class, and
+   the input arbiter grants it.
+#. The egress port reads input 0's first cell, which holds the class for
+   input 0, whose crosspoint is now empty.
+
+With the rule the read in the last step is not enabled, because input 1 is
+ready and input 0 is not. The model decides readiness from the queue itself,
+which is what the slice's count of last cells gives below seven. A first
+form of the slice kept one flag that was cleared when a last cell was picked
+ahead of a packet still arriving. In the model that form passed the traffic
+runs, because the waiting whole packet leaves no port idle and the models
+check no bound on a wait, but a directed testbench case with three packets on
+one input showed a whole packet waiting until the partial one behind it
+completed. The count replaced it.
+
 Other results
 ~~~~~~~~~~~~~
 
@@ -384,6 +430,9 @@ Decisions
 
 What the models leave out
 -------------------------
+
+* The saturation of the count of last cells at seven, which no model reaches
+  with at most 4 cells, and the round robin order among ready inputs.
 
 * Strict priority and weighted round robin at the egress, and the priority
   order of the input arbiter. Both models choose among all eligible

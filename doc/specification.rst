@@ -47,7 +47,8 @@ Units
      - ``xpb_output_scheduler``
      - 2
      - Strict priority for classes 7 and 6, weighted round robin below,
-       round robin over inputs, packet hold per class, downstream credits
+       round robin over ready inputs, packet hold per class, downstream
+       credits
    * - Egress
      - ``xpb_egress``
      - 2
@@ -139,28 +140,32 @@ Latency with no contention:
    * - 1
      - First flit in its slot, second flit in the ingress register
    * - 2
-     - Second flit in its slot, cell complete
-   * - 3
-     - Input arbiter grants (odd cycle), grant, write command and slot
+     - Second flit in its slot, cell complete and offered to the input
+       arbiter, which grants (odd cycle), grant, write command and slot
        select registered
-   * - 4
+   * - 3
      - Slot multiplexed onto the write bus, macro write (even cycle), free
        cell taken, cell linked to its class, occupancy and free count
-       charged, admit flags registered
-   * - 5
+       charged, admit and ready flags registered
+   * - 4
      - Output scheduler picks (odd cycle), read request registered
-   * - 6
+   * - 5
      - Crosspoint registers the macro read command and the release of the
        head of the picked class
-   * - 7
+   * - 6
      - Macro read (odd cycle), cell unlinked from its class and freed
-   * - 8
+   * - 7
      - ``rd_out`` through the 4:1 multiplexer into the egress register
-   * - 9
+   * - 8
      - First flit on the egress pins
 
-A cell that completes in an odd cycle waits one cycle for the grant, which
-gives 10 cycles against the limit of 11. No stage can be added between
+A cell that completes in an even cycle waits one cycle for the grant, which
+gives 9 cycles against the limit of 11. The head of each priority's queue is
+offered in the cycle in which it is queued. An earlier design registered
+that offer from the queue count, which cost a cycle of latency and of the
+credit loop in half of the grant parities. The offer is now a flop loaded
+from the next count, so the compare does not lie in front of the input
+arbiter's grant. No stage can be added between
 ``rd_out`` and the egress register, so the read buses must be short, which
 the floorplan arranges.
 
@@ -170,9 +175,10 @@ Credits and slots
 The credit loop sets the number of slots. A credit that leaves the slice in
 cycle k reaches a sender that answers in one cycle, whose flit is in the
 ingress register in cycle k+2. The cell completes in cycle k+4, is granted
-by k+6 and frees its count in k+7, and the next credit of its slot leaves in
-cycle k+8. One priority therefore needs four credits to send one flit each
-cycle, and five with one cycle of row-bus margin.
+by k+5 and frees its count in k+6, and the next credit of its slot leaves in
+cycle k+7. One priority therefore needs four credits to send one flit each
+cycle, even with one cycle of row-bus margin, and a priority held to two
+credits sends about 0.6 flit per cycle.
 
 A pool of eight slots with limits that sum to eight gives each priority one
 credit after reset, or 0.25 flit per cycle for traffic of one priority.
@@ -241,6 +247,33 @@ three packets while the fourth still lacks cells, and no credit would ever
 return. Holding the class per packet avoids that. The cost is that a slowly
 arriving packet limits its own class on that port to its arrival rate, while
 other classes still use the port.
+
+To keep that cost to the cases where nothing better waits, a class that is
+not held starts its next packet from an input that is ready for it, and only
+when no input is ready from any input with a cell of the class. An input is
+ready when its crosspoint holds the oldest packet of the class whole, or no
+longer admits the class, so that a packet longer than the class's share of a
+crosspoint still starts. The measured case is traffic of one priority after
+mixed traffic. The idle priorities keep shared credits at the senders, so the
+busy priority has two credits on some inputs and those inputs deliver about
+half a flit per cycle. A packet of theirs that started while other inputs
+had whole packets queued stalled the port for two cycles at a time.
+
+Each class in each crosspoint counts its queued last cells for this, beside
+the waiting flag. The count rises with the write of a last cell and falls
+with the pick of one, and is cleared when no unpicked cell is left. It stops
+at seven and then stays there until the class empties, which can only make a
+partial packet look whole. A count of six bits would be exact, but 64 of
+them take the synthesized standard cells from 15,746.5 to 16,113.6 um2 and
+widen the derived core to 267.840 um, past the frozen outline, which holds
+below about 16,038 um2. With three bits the cells are 15,956.3 um2 and the
+outline is unchanged. An earlier form with one flag for a whole oldest packet
+cleared it when a last cell was picked ahead of a packet still arriving, so
+a whole packet behind it waited until that packet completed. The ready flag
+is registered in the even cycle with the picked cell left out, as the
+waiting flag is, and includes the admission compare of that cycle. The
+scheduler takes the ready flags of the four inputs ahead of its round robin,
+a 4-bit select beside the class choice.
 
 The read select reaches the crosspoint late in the even cycle after the
 pick, so there it only loads the macro read command and the release
@@ -616,6 +649,9 @@ The routed design and the first whole sign-off run (run 009) were built
 from it, and the outline in Floorplan above is derived from its synthesized
 netlist.
 A later RTL change needs a reason from a report, a review finding or a
-failing test. One such reason stands open: the workload run of the
-testbench reaches 0.998 egress flits per cycle against a goal of 1.0,
-because each input offers one cell per priority for both outputs.
+failing test. The workload run of the testbench reached 0.998 egress flits
+per cycle against a goal of 1.0 at fd529c5. The start preference of Output
+scheduling and the earlier offer of a queued cell (Data path) were made for
+that reason, and the design review records the measurement behind them. The
+outline stays as derived above only while the synthesized standard cells
+stay below about 16,038 um2.

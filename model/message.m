@@ -39,6 +39,8 @@ type
     cell : array [0 .. CAPACITY - 1] of cell_t;
   end;
 
+  start_t : enum { START_WHOLE, START_REFUSED, START_FALLBACK, START_PASSED };
+
   column_t : record
     count : 0 .. COLUMN;
     complete : 0 .. COLUMN;
@@ -54,6 +56,7 @@ var
   packet_open : array [input_t] of array [priority_t] of boolean;
   held : array [class_t] of boolean;
   holder : array [class_t] of input_t;
+  started : array [class_t] of start_t;
   draining : boolean;
   downstream_credits : array [class_t] of 0 .. COLUMN;
   column : array [class_t] of column_t;
@@ -200,6 +203,45 @@ begin
   return true;
 end;
 
+-- start of a packet at the egress port
+
+-- the slice counts the last cells queued, so its oldest packet is whole
+-- exactly when one is queued
+function whole(i : input_t; c : class_t) : boolean;
+begin
+  return exists k : 0 .. CAPACITY - 1 do
+    k < crosspoint[i][c].count & crosspoint[i][c].cell[k].last
+  end;
+end;
+
+function ready(i : input_t; c : class_t) : boolean;
+begin
+  return crosspoint[i][c].count > 0 & (whole(i, c) | !admits(i, c));
+end;
+
+function any_ready(c : class_t) : boolean;
+begin
+  return exists j : input_t do ready(j, c) end;
+end;
+
+function may_start(i : input_t; c : class_t) : boolean;
+begin
+  return !START_RULE | ready(i, c) | !any_ready(c);
+end;
+
+function start_kind(i : input_t; c : class_t) : start_t;
+begin
+  if whole(i, c) then
+    return START_WHOLE;
+  elsif !admits(i, c) then
+    return START_REFUSED;
+  elsif !any_ready(c) then
+    return START_FALLBACK;
+  else
+    return START_PASSED;
+  end;
+end;
+
 function other_packet_open(i : input_t; p : priority_t) : boolean;
 begin
   for q : priority_t do
@@ -308,6 +350,7 @@ begin
   for c : class_t do
     held[c] := false;
     undefine holder[c];
+    undefine started[c];
     downstream_credits[c] := COLUMN;
     column[c].count := 0;
     column[c].complete := 0;
@@ -422,9 +465,12 @@ ruleset i : input_t; c : class_t do
     crosspoint[i][c].count > 0
     & downstream_credits[c] > 0
     & (!EGRESS_HOLD | !held[c] | holder[c] = i)
+    & (!EGRESS_HOLD | held[c] | may_start(i, c))
   ==>
   var cell : cell_t;
+      kind : start_t;
   begin
+    kind := start_kind(i, c);
     cell := crosspoint[i][c].cell[0];
     for k : 0 .. CAPACITY - 2 do
       crosspoint[i][c].cell[k] := crosspoint[i][c].cell[k + 1];
@@ -439,6 +485,11 @@ ruleset i : input_t; c : class_t do
     end;
 
     if EGRESS_HOLD then
+      if !held[c] & !cell.last then
+        started[c] := kind;
+      elsif cell.last then
+        undefine started[c];
+      end;
       held[c] := !cell.last;
       if cell.last then
         undefine holder[c];
@@ -525,4 +576,12 @@ invariant "no cell lost or duplicated"
 invariant "downstream credits match the column"
   forall c : class_t do
     downstream_credits[c] + column[c].count = COLUMN
+  end;
+
+-- a held packet may leave the port waiting for its next cell only when it
+-- started as the only choice or because its crosspoint held its share
+invariant "port waits on a packet that was passed over"
+  forall c : class_t do
+    (held[c] & crosspoint[holder[c]][c].count = 0)
+    -> (started[c] = START_REFUSED | started[c] = START_FALLBACK)
   end;

@@ -1,17 +1,18 @@
 MODEL_OUT := build/model
 
 message_traffic := INPUTS=2 PRIORITIES=2 SHARED=1 COLUMN=2 THRESHOLD=0 RESERVATION=true \
-  SENDER_RESET=false LIMIT_WRITES=false CREDITS_HELD=false TERMINATOR_BY_CREDIT=true
+  SENDER_RESET=false LIMIT_WRITES=false CREDITS_HELD=false TERMINATOR_BY_CREDIT=true START_RULE=true
 message_reset := INPUTS=1 PRIORITIES=2 SHARED=1 COLUMN=2 CAPACITY=3 THRESHOLD=0 RESERVATION=true \
-  SENDER_RESET=true LIMIT_WRITES=true CREDITS_HELD=true OPEN_PACKET_RULE=true EGRESS_HOLD=true
+  SENDER_RESET=true LIMIT_WRITES=true CREDITS_HELD=true OPEN_PACKET_RULE=true EGRESS_HOLD=true START_RULE=true
 
-pipeline_rules := CAPACITY=4 CLASSES=3 FREE_BYPASS=true PENDING_GRANT=true WAITING_LEAVES_PICK=true
+pipeline_rules := CAPACITY=4 CLASSES=3 FREE_BYPASS=true PENDING_GRANT=true WAITING_LEAVES_PICK=true PICK_COUNTED=true
 
 model_runs := \
   message_shared_class message_two_classes message_reset_shared_class message_reset_two_classes \
   pipeline \
   message_no_open_packet_rule message_no_egress_hold message_short_column message_terminator_any_slot \
-  pipeline_no_bypass pipeline_charge_at_write pipeline_picked_still_waiting
+  message_no_start_rule \
+  pipeline_no_bypass pipeline_charge_at_write pipeline_picked_still_waiting pipeline_pick_not_counted
 
 .PHONY: model
 model: $(addprefix $(MODEL_OUT)/,$(addsuffix .ok,$(model_runs)))
@@ -57,6 +58,11 @@ $(MODEL_OUT)/message_terminator_any_slot.ok:
 	model/check.sh model/message.m $(basename $@) "slots within the port" $(message_reset) \
 	  CLASSES=1 TERMINATOR_BY_CREDIT=false
 
+$(MODEL_OUT)/message_no_start_rule.ok:
+	model/check.sh model/message.m $(basename $@) "port waits on a packet that was passed over" \
+	  $(filter-out START_RULE=%,$(message_traffic)) CLASSES=1 CAPACITY=3 OPEN_PACKET_RULE=true EGRESS_HOLD=true \
+	  START_RULE=false
+
 $(MODEL_OUT)/pipeline_no_bypass.ok:
 	model/check.sh model/pipeline.m $(basename $@) "grant of a cell in use" \
 	  $(filter-out FREE_BYPASS=%,$(pipeline_rules)) FREE_BYPASS=false
@@ -68,3 +74,7 @@ $(MODEL_OUT)/pipeline_charge_at_write.ok:
 $(MODEL_OUT)/pipeline_picked_still_waiting.ok:
 	model/check.sh model/pipeline.m $(basename $@) "pick of an empty class" \
 	  $(filter-out WAITING_LEAVES_PICK=%,$(pipeline_rules)) WAITING_LEAVES_PICK=false
+
+$(MODEL_OUT)/pipeline_pick_not_counted.ok:
+	model/check.sh model/pipeline.m $(basename $@) "ready flag on a class whose oldest packet is not whole" \
+	  $(filter-out PICK_COUNTED=%,$(pipeline_rules)) PICK_COUNTED=false

@@ -13,6 +13,7 @@ type
   cell_t : record
     class : class_t;
     sequence : sequence_t;
+    last : boolean;
   end;
 
   command_t : record
@@ -39,6 +40,8 @@ var
   head_flags : array [class_t] of cell_t;
   tail : array [class_t] of address_t;
   admit : array [class_t] of boolean;
+  last_cells : array [class_t] of 0 .. 7;
+  ready : array [class_t] of boolean;
 
   grant : command_t;
   pick : choice_t;
@@ -128,6 +131,8 @@ begin
     undefine head_flags[c];
     undefine tail[c];
     undefine admit[c];
+    last_cells[c] := 0;
+    undefine ready[c];
   end;
   for a : address_t do
     free_map[a] := true;
@@ -152,11 +157,12 @@ ruleset c : class_t; value : 0 .. 2 do
 end;
 
 -- odd cycle, grant and pick
-ruleset g : choice_t; p : choice_t do
+ruleset g : choice_t; p : choice_t; l : boolean do
   rule "odd cycle"
     odd
     & (g = NONE | admit[g])
     & (p = NONE | waiting[p])
+    & (g != NONE | l)
   ==>
   var c : class_t;
       address : address_t;
@@ -196,6 +202,7 @@ ruleset g : choice_t; p : choice_t do
     if g != NONE then
       grant.cell.class := g;
       grant.cell.sequence := occupancy[g];
+      grant.cell.last := l;
     end;
 
     pick := p;
@@ -206,6 +213,7 @@ ruleset g : choice_t; p : choice_t do
       listed[k] := occupancy[k] != 0;
       undefine waiting[k];
       undefine admit[k];
+      undefine ready[k];
     end;
     undefine allocate;
 
@@ -219,9 +227,13 @@ rule "even cycle"
 ==>
 var c : class_t;
     address : address_t;
+    last_picked : boolean;
+    remaining : boolean;
 begin
+  last_picked := false;
   if pick != NONE then
     assert listed[pick] "pick of an empty class";
+    last_picked := head_flags[pick].last;
     release.valid := true;
     release.class := pick;
     release.address := head[pick];
@@ -252,6 +264,22 @@ begin
     occupancy[c] := occupancy[c] + 1;
   end;
 
+  -- last cells queued, the picked cell left out; a count of seven stays until
+  -- the class empties, which four cells never reach
+  for k : class_t do
+    remaining := occupancy[k] != 0 & !(pick = k & occupancy[k] = 1);
+    if !remaining then
+      last_cells[k] := 0;
+    elsif last_cells[k] != 7 then
+      if grant.valid & grant.class = k & grant.cell.last then
+        last_cells[k] := last_cells[k] + 1;
+      end;
+      if pick = k & last_picked & PICK_COUNTED then
+        last_cells[k] := last_cells[k] - 1;
+      end;
+    end;
+  end;
+
   if PENDING_GRANT then
     register_admit();
   end;
@@ -265,6 +293,7 @@ begin
   for k : class_t do
     listed[k] := occupancy[k] != 0;
     waiting[k] := occupancy[k] != 0 & (WAITING_LEAVES_PICK -> !(pick = k & occupancy[k] = 1));
+    ready[k] := occupancy[k] != 0 & !(pick = k & occupancy[k] = 1) & (last_cells[k] != 0 | !admit[k]);
   end;
 
   cancel(grant);
@@ -366,3 +395,30 @@ end;
 
 invariant "lists hold the admitted unread cells in order"
   forall c : class_t do in_order(c) end;
+
+-- a class reported ready holds a whole packet that is not picked, or is not
+-- admitted; the flags registered in an even cycle are used in the odd one
+function unpicked_last(c : class_t) : boolean;
+var walk : address_t;
+begin
+  if occupancy[c] = 0 then
+    return false;
+  end;
+  walk := head[c];
+  for k : 1 .. CAPACITY do
+    if k <= occupancy[c] then
+      if memory[walk].last & !(k = 1 & release.valid & release.class = c) then
+        return true;
+      end;
+      if k < occupancy[c] then
+        walk := next[walk];
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "ready flag on a class whose oldest packet is not whole"
+  odd -> forall c : class_t do
+    ready[c] -> (waiting[c] & (unpicked_last(c) | !admit[c]))
+  end;

@@ -14,6 +14,7 @@ module xpb_crosspoint #(
     input read_valid,
     input [CLASSES-1:0] read_class,
     output [CLASSES-1:0] nonempty,
+    output [CLASSES-1:0] startable,
     output [2:0] read_prio,
     output read_sop,
     output read_eop,
@@ -168,6 +169,8 @@ module xpb_crosspoint #(
       reg [2:0] head_flags;
       reg [5:0] tail;
       reg [7:0] class_priorities;
+      reg [2:0] last_cells;
+      reg ready;
       integer m;
 
       always @(*) begin
@@ -184,6 +187,7 @@ module xpb_crosspoint #(
       assign write_class_select[c] = |(write_select & class_priorities);
       assign occupied[c] = listed;
       assign nonempty[c] = waiting;
+      assign startable[c] = ready;
       assign heads[6*c +: 6] = head;
       assign tails[6*c +: 6] = tail;
       assign head_flag_bits[3*c +: 3] = head_flags;
@@ -200,6 +204,8 @@ module xpb_crosspoint #(
 
       // a cell picked now leaves the list only in the next cycle, so the scheduler is shown the
       // class without it from then on
+      wire remaining = occupancy_next != 7'd0 && !(picked && occupancy_next == 7'd1);
+
       always @(posedge clk) begin
         if (reset) begin
           occupancy <= 7'd0;
@@ -208,7 +214,39 @@ module xpb_crosspoint #(
         end else begin
           occupancy <= occupancy_next;
           listed <= occupancy_next != 7'd0;
-          waiting <= occupancy_next != 7'd0 && !(picked && occupancy_next == 7'd1);
+          waiting <= remaining;
+        end
+      end
+
+      // whole packets queued
+      // counted at the write of a last cell and at the pick of one, up to seven. a count of
+      // seven stays until the class empties, so the flag never reports a whole packet late and
+      // only after seven whole packets in a row can it report a partial one as whole
+      wire last_written = write_here && grant_flags[1];
+      wire last_picked = picked && head_flags[1];
+      wire saturated = last_cells == 3'd7;
+      reg [2:0] last_cells_next;
+
+      always @(*) begin
+        if (!remaining)
+          last_cells_next = 3'd0;
+        else if (saturated || last_written == last_picked)
+          last_cells_next = last_cells;
+        else if (last_written)
+          last_cells_next = last_cells + 3'd1;
+        else
+          last_cells_next = last_cells - 3'd1;
+      end
+
+      // a class that is no longer admitted is startable as well, because its packet cannot
+      // complete here until the port reads it
+      always @(posedge clk) begin
+        if (reset) begin
+          last_cells <= 3'd0;
+          ready <= 1'b0;
+        end else begin
+          last_cells <= last_cells_next;
+          ready <= remaining && (last_cells_next != 3'd0 || !class_admit[c]);
         end
       end
 
@@ -238,6 +276,8 @@ module xpb_crosspoint #(
         if (!reset) begin
           assert (listed == (occupancy != 7'd0));
           assert (grant_valid || waiting == (occupancy != {6'd0, release_here}));
+          assert (last_cells == 3'd0 || listed);
+          assert (!ready || waiting);
         end
       end
     end

@@ -320,6 +320,7 @@ module xpb_ingress (
       reg terminator;
       reg [2:0] queued;
       reg [44:0] queue;
+      wire [2:0] queued_next;
 
       wire flit_mine = flit_here && flit_prio == p;
       wire second = flit_mine && open && !flit_sop;
@@ -448,11 +449,18 @@ module xpb_ingress (
       wire [8:0] push_entry = {push_terminator, second, push_eop, push_sop, cell_dest, push_slot};
       wire [2:0] position = queued - {2'd0, pop};
 
+      assign queued_next = queued + {2'd0, push} - {2'd0, pop};
+
+      // the offer is registered from the next count, so it equals queued != 0 without putting the
+      // compare in front of the input arbiter's grant
       always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
           queued <= 3'd0;
-        else
-          queued <= queued + {2'd0, push} - {2'd0, pop};
+          head_ready[p] <= 1'b0;
+        end else begin
+          queued <= queued_next;
+          head_ready[p] <= queued_next != 3'd0;
+        end
       end
 
       always @(posedge clk) begin
@@ -470,14 +478,6 @@ module xpb_ingress (
         end
       end
 
-      // a head is offered from the cycle after it is queued
-      always @(posedge clk) begin
-        if (reset)
-          head_ready[p] <= 1'b0;
-        else
-          head_ready[p] <= queued != 3'd0;
-      end
-
       assign head_slots[4*p +: 4] = queue[3:0];
       assign head_dest[p] = queue[4];
       assign head_sop[p] = queue[5];
@@ -491,6 +491,7 @@ module xpb_ingress (
           assert (outstanding <= 3'd5);
           assert (!port_up || shared_released[3*p +: 3] == 3'd0 || flit_prio == p);
           assert (!pop || queued != 3'd0);
+          assert (head_ready[p] == (queued != 3'd0));
           assert (!push || queued != 3'd5 || pop);
           assert (!(push && (one_flit || second) && (convert[p] || terminator_go[p])));
         end

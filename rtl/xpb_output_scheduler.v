@@ -9,6 +9,7 @@ module xpb_output_scheduler #(
     output reg out_ready,
     input [31:0] weight,
     input [4*CLASSES-1:0] nonempty,
+    input [4*CLASSES-1:0] startable,
     output reg [3:0] read_valid,
     output reg [CLASSES-1:0] read_class,
     input [11:0] read_prio,
@@ -75,8 +76,12 @@ module xpb_output_scheduler #(
       reg [1:0] last;
 
       wire [3:0] inputs = {nonempty[3*CLASSES+c], nonempty[2*CLASSES+c], nonempty[CLASSES+c], nonempty[c]};
-      wire [3:0] above_last = inputs & ~((4'd2 << last) - 4'd1);
-      wire [3:0] candidates = |above_last ? above_last : inputs;
+      wire [3:0] ready = {startable[3*CLASSES+c], startable[2*CLASSES+c], startable[CLASSES+c], startable[c]};
+
+      // a new packet starts from an input that can feed it at the port rate when there is one
+      wire [3:0] starters = |ready ? ready : inputs;
+      wire [3:0] above_last = starters & ~((4'd2 << last) - 4'd1);
+      wire [3:0] candidates = |above_last ? above_last : starters;
       wire [3:0] round_input = candidates & (~candidates + 4'd1);
       wire finished = cell_valid && read_class[c];
       wire holding = finished ? !cell_eop && (cell_sop || hold_active) : hold_active;

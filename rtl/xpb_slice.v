@@ -202,6 +202,7 @@ module xpb_slice #(
   // crosspoint X(i,o) sits at index 2i+o
   wire [8*8-1:0] admit;
   wire [8*CLASSES-1:0] nonempty;
+  wire [8*CLASSES-1:0] startable;
   wire [8*3-1:0] read_prio;
   wire [7:0] read_sop;
   wire [7:0] read_eop;
@@ -210,6 +211,7 @@ module xpb_slice #(
   wire [2*CLASSES-1:0] read_class;
   wire [8*256-1:0] read_data_bus;
   wire [2*4*CLASSES-1:0] output_nonempty;
+  wire [2*4*CLASSES-1:0] output_startable;
   wire [2*4*3-1:0] output_read_prio;
   wire [7:0] output_read_sop;
   wire [7:0] output_read_eop;
@@ -298,6 +300,7 @@ module xpb_slice #(
             .read_valid(read_valid[4*o+i]),
             .read_class(read_class[CLASSES*o +: CLASSES]),
             .nonempty(nonempty[CLASSES*(2*i+o) +: CLASSES]),
+            .startable(startable[CLASSES*(2*i+o) +: CLASSES]),
             .read_prio(read_prio[3*(2*i+o) +: 3]),
             .read_sop(read_sop[2*i+o]),
             .read_eop(read_eop[2*i+o]),
@@ -318,6 +321,7 @@ module xpb_slice #(
         );
 
         assign output_nonempty[4*CLASSES*o+CLASSES*i +: CLASSES] = nonempty[CLASSES*(2*i+o) +: CLASSES];
+        assign output_startable[4*CLASSES*o+CLASSES*i +: CLASSES] = startable[CLASSES*(2*i+o) +: CLASSES];
         assign output_read_prio[12*o+3*i +: 3] = read_prio[3*(2*i+o) +: 3];
         assign output_read_sop[4*o+i] = read_sop[2*i+o];
         assign output_read_eop[4*o+i] = read_eop[2*i+o];
@@ -345,6 +349,7 @@ module xpb_slice #(
           .out_ready(out_ready[o]),
           .weight(weight),
           .nonempty(output_nonempty[4*CLASSES*o +: 4*CLASSES]),
+          .startable(output_startable[4*CLASSES*o +: 4*CLASSES]),
           .read_valid(read_valid[4*o +: 4]),
           .read_class(read_class[CLASSES*o +: CLASSES]),
           .read_prio(output_read_prio[12*o +: 12]),

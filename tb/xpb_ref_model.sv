@@ -124,6 +124,10 @@ package xpb_ref_model_pkg;
     int down_count[OUTPUTS][CLASSES];
     longint flits_out[OUTPUTS];
     longint flits_from[INPUTS];
+    bit record_cells[OUTPUTS];
+    int recorded_src[OUTPUTS][$];
+    int recorded_class[OUTPUTS][$];
+    longint recorded_cycle[OUTPUTS][$];
     longint cells_sent_out[OUTPUTS][CLASSES];
     int max_latency;
     int min_latency;
@@ -577,7 +581,7 @@ package xpb_ref_model_pkg;
             return;
           end
           if (outstanding[p] == 0 || shared < SHARED_SLOTS) begin
-            slot_cells[i][p][$].ready = decision + 2;
+            slot_cells[i][p][$].ready = decision + 1;
             slot_cells[i][p][$].counted = decision + 2;
             return;
           end
@@ -671,7 +675,7 @@ package xpb_ref_model_pkg;
         expected[i][p][o].push_back(second);
       pool[i][p].push_back(o);
       slot_ready[i][p].push_back(cycle + 1);
-      track_cell(i, p, o, cycle + 3, 0);
+      track_cell(i, p, o, cycle + 2, 0);
       cells_in[i][p]++;
       open_cells[i][p]++;
     endfunction
@@ -892,6 +896,11 @@ package xpb_ref_model_pkg;
           second_prio[o] = p;
         end
         cells_sent_out[o][p]++;
+        if (record_cells[o]) begin
+          recorded_src[o].push_back(src);
+          recorded_class[o].push_back(p);
+          recorded_cycle[o].push_back(cycle);
+        end
         track_egress(src, p, o, head.ingress_cycle < 0);
         cell_left(src, p, o);
         if (head.ingress_cycle < 0 && terminators_inside[src] > 0)
@@ -907,11 +916,11 @@ package xpb_ref_model_pkg;
         if (latency < min_latency)
           min_latency = latency;
         if (zero_load) begin
-          int low = (head.first && head.last) ? 8 : 9;
+          int low = (head.first && head.last) ? 7 : 8;
           if (latency > 11)
             fail($sformatf("out%0d: latency %0d cycles with no contention, limit 11", o, latency));
-          else if (latency_exact && (latency < low || latency > 10))
-            fail($sformatf("out%0d: latency %0d cycles with no contention, stated 9 or 10", o, latency));
+          else if (latency_exact && (latency < low || latency > 9))
+            fail($sformatf("out%0d: latency %0d cycles with no contention, stated 8 or 9", o, latency));
         end
       end
     endfunction

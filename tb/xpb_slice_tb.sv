@@ -251,6 +251,7 @@ module xpb_slice_tb;
   localparam int WAIT_NOT_SENT = 5;
   localparam int WAIT_KINDS = 6;
   localparam int PICK_AHEAD = 4;
+  localparam int PICK_AFTER_ENTRY = 3;
   bit diagnose = 0;
   int wait_kind [OUTPUTS][8];
   bit wait_ready [OUTPUTS][8][CLASSES][INPUTS];
@@ -449,7 +450,7 @@ module xpb_slice_tb;
       diagnose_output(o, c);
   endtask
 
-  // A cell whose last flit entered the ingress register in cycle L can be picked from cycle L+4 on,
+  // A cell whose last flit entered the ingress register in cycle L can be picked from cycle L+3 on,
   // and a flit leaves 4 cycles after its pick, so an idle cycle is put down to the queues 4 cycles earlier.
   task automatic diagnose_output(int o, longint c);
     int slot = int'(c % 8);
@@ -468,7 +469,7 @@ module xpb_slice_tb;
           continue;
         any = 1;
         done = model.expected[i][k][o][0].last || size < 2 ? model.expected[i][k][o][0].ingress_cycle : model.expected[i][k][o][1].ingress_cycle;
-        if (done > c - PICK_AHEAD)
+        if (done > c - PICK_AFTER_ENTRY)
           continue;
         ready = 1;
         if (model.down_count[o][k] == 0)
@@ -1217,7 +1218,11 @@ module xpb_slice_tb;
       sender_stick[i] = 60;
       add_random(i, 320, 2, 16, 1);
     end
+    clear_idle_causes();
+    diagnose = 1;
     measure_window("mixed", 600, 3000, lower);
+    diagnose = 0;
+    report_idle_causes("mixed", 3000);
     mixed_start = window_start;
     mixed_end = window_end;
     for (int i = 0; i < INPUTS; i++)
@@ -1912,14 +1917,47 @@ module xpb_slice_tb;
   endfunction
 
   // one priority on every input, both outputs alike, with every idle cycle put down to its cause
+  function automatic void clear_idle_causes();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int k = 0; k < WAIT_KINDS; k++)
+        idle_by_kind[o][k] = 0;
+      for (int c = 0; c < CLASSES; c++)
+        for (int i = 0; i < INPUTS; i++)
+          idle_by_cell[o][c][i] = 0;
+      for (int i = 0; i < INPUTS; i++)
+        window_src_flits[o][i] = 0;
+    end
+  endfunction
+
+  // every idle cycle of the window by its cause, which must account for the whole window
+  function automatic void report_idle_causes(string name, int length);
+    longint idle;
+    string text;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      idle = 0;
+      for (int k = 0; k < WAIT_KINDS; k++)
+        idle += idle_by_kind[o][k];
+      $display("%s: out%0d idle %0d cycles: no cell buffered %0d, cells still arriving %0d, no downstream credit %0d, class held by a packet with no cell ready %0d, cells behind an older cell of their input and priority for the other output %0d, cells buffered but not sent %0d",
+               name, o, idle, idle_by_kind[o][WAIT_NO_CELL], idle_by_kind[o][WAIT_ARRIVING], idle_by_kind[o][WAIT_NO_CREDIT],
+               idle_by_kind[o][WAIT_HELD], idle_by_kind[o][WAIT_BEHIND], idle_by_kind[o][WAIT_NOT_SENT]);
+      if (idle + window_flits[o] != length)
+        model.fail($sformatf("bench: out%0d counted %0d idle and %0d busy cycles in a window of %0d", o, idle, window_flits[o], length));
+      text = "";
+      for (int c = 0; c < CLASSES; c++)
+        for (int i = 0; i < INPUTS; i++)
+          if (idle_by_cell[o][c][i] > 0)
+            text = {text, $sformatf(" class %0d in%0d %0d,", c, i, idle_by_cell[o][c][i])};
+      if (text != "")
+        $display("%s: out%0d idle cycles with a cell ready and a downstream credit, by class and input:%s", name, o, text);
+    end
+  endfunction
+
   task automatic one_priority_window(string name, int p, int warmup, int length, ref real lower);
     longint sent [INPUTS];
     longint delivered [INPUTS];
     longint starved [INPUTS];
     longint held_sum [INPUTS];
     longint held_low [INPUTS];
-    longint idle;
-    string text;
     int packets = 120;
     for (int i = 0; i < INPUTS; i++) begin
       $display("%s: in%0d credits held by priority 0 to 7:%s", name, i, credits_held(i));
@@ -1934,15 +1972,7 @@ module xpb_slice_tb;
       held_sum[i] = 0;
       held_low[i] = 100;
     end
-    for (int o = 0; o < OUTPUTS; o++) begin
-      for (int k = 0; k < WAIT_KINDS; k++)
-        idle_by_kind[o][k] = 0;
-      for (int c = 0; c < CLASSES; c++)
-        for (int i = 0; i < INPUTS; i++)
-          idle_by_cell[o][c][i] = 0;
-      for (int i = 0; i < INPUTS; i++)
-        window_src_flits[o][i] = 0;
-    end
+    clear_idle_causes();
     diagnose = 1;
     fork
       measure_window(name, warmup, length, lower);
@@ -1966,23 +1996,7 @@ module xpb_slice_tb;
     for (int i = 0; i < INPUTS; i++)
       $display("%s: in%0d delivered %0d flits to out0 and %0d to out1, held %.2f credits of priority %0d on average (least %0d), %0d cycles with a cell due and no credit",
                name, i, window_src_flits[0][i], window_src_flits[1][i], real'(held_sum[i]) / real'(length), p, held_low[i], starved[i]);
-    for (int o = 0; o < OUTPUTS; o++) begin
-      idle = 0;
-      for (int k = 0; k < WAIT_KINDS; k++)
-        idle += idle_by_kind[o][k];
-      $display("%s: out%0d idle %0d cycles: no cell buffered %0d, cells still arriving %0d, no downstream credit %0d, class held by a packet with no cell ready %0d, cells behind an older cell of their input and priority for the other output %0d, cells buffered but not sent %0d",
-               name, o, idle, idle_by_kind[o][WAIT_NO_CELL], idle_by_kind[o][WAIT_ARRIVING], idle_by_kind[o][WAIT_NO_CREDIT],
-               idle_by_kind[o][WAIT_HELD], idle_by_kind[o][WAIT_BEHIND], idle_by_kind[o][WAIT_NOT_SENT]);
-      if (idle + window_flits[o] != length)
-        model.fail($sformatf("bench: out%0d counted %0d idle and %0d busy cycles in a window of %0d", o, idle, window_flits[o], length));
-      text = "";
-      for (int c = 0; c < CLASSES; c++)
-        for (int i = 0; i < INPUTS; i++)
-          if (idle_by_cell[o][c][i] > 0)
-            text = {text, $sformatf(" class %0d in%0d %0d,", c, i, idle_by_cell[o][c][i])};
-      if (text != "")
-        $display("%s: out%0d idle cycles with a cell ready and a downstream credit, by class and input:%s", name, o, text);
-    end
+    report_idle_causes(name, length);
 
     // every flit sent in the window is delivered once and in order
     for (int i = 0; i < INPUTS; i++)
@@ -1992,6 +2006,84 @@ module xpb_slice_tb;
       if (model.flits_from[i] - delivered[i] != in_flits_sent[i] - sent[i])
         model.fail($sformatf("in%0d: %0d flits sent and %0d delivered in the %s run", i, in_flits_sent[i] - sent[i],
                              model.flits_from[i] - delivered[i], name));
+  endtask
+
+  // A class that no packet holds starts its next packet from an input whose crosspoint holds that
+  // packet whole, ahead of an input whose packet is still arriving, and from the arriving one only
+  // when no input is ready. In0's packet sends one cell and then a flit every 41 cycles.
+  task automatic start_preference();
+    string text = "";
+    int expected [$] = '{1, 1, 1, 1, 0, 0, 0, 0, 0, 0};
+    downstream_pause[0][3] = 1;
+    bounce_output(0);
+    add_packet(3, 3, 0, 2);
+    wait_sent();
+    wait_quiet();
+    release_cells(0, 3, 1);
+    if (model.expected_class(0, 3) != 0)
+      model.fail("bench: the cell of in3 that sets the round robin did not leave");
+
+    add_packet(0, 3, 0, 12, 0, 0, 40, 0, 2);
+    add_packet(1, 3, 0, 4);
+    add_packet(1, 3, 0, 4);
+    wait_cycles(30);
+    if (!sender_open[0][3] || sender_sent[0][3] != 2 || pending[1][3].size() != 0 || sender_open[1][3])
+      model.fail("bench: the packets for the start preference were not sent as planned");
+    wait_cycles(10);
+    model.recorded_src[0].delete();
+    model.recorded_class[0].delete();
+    model.recorded_cycle[0].delete();
+    model.record_cells[0] = 1;
+    downstream_pause[0][3] = 0;
+    wait_sent();
+    wait_delivered();
+    model.record_cells[0] = 0;
+    foreach (model.recorded_src[0][k])
+      text = {text, k > 0 ? "," : "", $sformatf(" in%0d at %0d", model.recorded_src[0][k], model.recorded_cycle[0][k])};
+    $display("start preference: class 3 cells on out0:%s", text);
+    if (model.recorded_src[0] != expected)
+      model.fail($sformatf("out0: class 3 cells came from%s, expected the two whole packets of in1 before the arriving packet of in0", text));
+    settled_checks(0, 0);
+  endtask
+
+  // A packet longer than its class's share of X(0,0) never lies whole there, so in0 is ready once
+  // X(0,0) stops admitting class 3 and starts after in1's first packet, though in1 has more whole.
+  // In1 sends one-cell packets, so its newest cell is always a last cell.
+  task automatic start_when_refused();
+    string text = "";
+    bit as_planned;
+    int expected [2] = '{1, 0};
+    register_write(REG_THRESHOLD, (THRESHOLD_RESET & ~32'h7000) | 32'h2000);
+    downstream_pause[0][3] = 1;
+    bounce_output(0);
+    add_packet(0, 3, 0, 2);
+    wait_sent();
+    wait_quiet();
+    release_cells(0, 3, 1);
+    add_packet(0, 3, 0, 40);
+    for (int k = 0; k < 8; k++)
+      add_packet(1, 3, 0, 2);
+    wait_quiet();
+    if (!sender_open[0][3] || sender_sent[0][3] < 26)
+      model.fail($sformatf("bench: in0 sent %0d flits of its long packet, planned more than its share", sender_sent[0][3]));
+    model.recorded_src[0].delete();
+    model.recorded_cycle[0].delete();
+    model.record_cells[0] = 1;
+    downstream_pause[0][3] = 0;
+    wait_sent();
+    wait_delivered();
+    model.record_cells[0] = 0;
+    as_planned = model.recorded_src[0].size() >= 2;
+    for (int k = 0; k < 2 && k < model.recorded_src[0].size(); k++) begin
+      text = {text, k > 0 ? "," : "", $sformatf(" in%0d at %0d", model.recorded_src[0][k], model.recorded_cycle[0][k])};
+      if (model.recorded_src[0][k] != expected[k])
+        as_planned = 0;
+    end
+    $display("start when refused: first class 3 cells on out0:%s", text);
+    if (!as_planned)
+      model.fail($sformatf("out0: first class 3 cells came from%s, expected in1 and then in0, whose crosspoint refuses class 3", text));
+    register_write(REG_THRESHOLD, THRESHOLD_RESET);
+    settled_checks(0, 0);
   endtask
 
   // an idle priority keeps at most one shared credit
@@ -2089,6 +2181,8 @@ module xpb_slice_tb;
       model.fail("bench: the slow packet ended before the busy window");
     wait_delivered();
     settled_checks(0, 1);
+    start_preference();
+    start_when_refused();
     run_one_priority();
     drain_and_close();
   endtask
