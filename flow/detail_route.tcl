@@ -16,6 +16,25 @@ if {![grt::have_routes]} {
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
   -droute_end_iter 10 -or_seed 1 -verbose 1
 
+# A marker on M3 between a signal wire and the M3 pad of a rail stack is cleared by taking out that whole
+# stack. Splitting the stack into single cuts and taking out only those at the marker, as -repair_pdn_vias
+# does, left separate pads that broke end-of-line and corner spacing on run 016's layout (83 markers from
+# 40); taking out its 39 whole stacks left none.
+source $flow_dir/rail_stacks.tcl
+lassign [clear_stacks_at_markers $report_dir/5_2_route_drc.rpt] marker_count cleared kept
+report_to $report_dir/5_2_route_stacks.rpt {
+  puts "$marker_count markers on M3 against VDD or VSS, [llength $cleared] rail stacks taken out,\
+    [llength $kept] kept as the last of their rail segment"
+  puts "net x_um y_um vias"
+  foreach line $cleared {
+    puts "$line taken out"
+  }
+  foreach line $kept {
+    puts "$line kept"
+  }
+}
+puts "rail stacks at $marker_count supply markers on M3: [llength $cleared] taken out, [llength $kept] kept"
+
 write_stage $build_dir/5_2_route_unfilled.odb
 
 # Filler of each threshold flavour, since a gap beside a cell of one flavour takes a filler with its implant.
