@@ -635,6 +635,20 @@ other) read VSS 56.1 mV with the stagger alone and 46.7 mV with the end
 stacks, VDD 44.3 and 44.0 mV. Routed on run 012's global route, the
 staggered stacks left 34 router markers (8 shorts) against 63 (26 shorts).
 
+The pads still met signal wires at a few places in every routed run (40
+markers in run 016, all on M3 and all against VDD or VSS). After the
+detailed router, each rail stack whose M3 pad touches one of the router's
+markers against VDD or VSS is therefore taken out whole, its V2, V3 and V4
+vias at that strap crossing, unless it is the last stack of its rail
+segment (``flow/rail_stacks.tcl``, listed in ``5_2_route_stacks.rpt``). The
+wire beside it stays as routed. On run 016's layout this took out 39 stacks,
+and sign-off's routing check then found no marker, open or short, its grid
+check passed, and the static probe read the same worst drop on both rails
+(44.0 mV VDD, 46.5 mV VSS). Splitting such a stack into single cuts and
+taking out only the cuts at the marker, which is what the router's
+``-repair_pdn_vias`` does, left separate pads whose ends broke end-of-line
+and corner spacing on the same layout (83 markers).
+
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from
 the power check of run 010), so no power is added for the macros in the
