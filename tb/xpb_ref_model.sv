@@ -30,7 +30,16 @@ package xpb_ref_model_pkg;
     longint counted;
     bit terminator;
     bit egressed;
+    longint number;
   } slot_cell_t;
+
+  // a cell of one crosspoint and class, from its entry to its pick, with bounds on its grant cycle
+  typedef struct {
+    bit last;
+    longint earliest;
+    longint latest;
+    longint picked;
+  } xp_cell_t;
 
   typedef struct {
     longint at;
@@ -142,6 +151,18 @@ package xpb_ref_model_pkg;
     bit wrr_first_turn[OUTPUTS];
     longint order_checked[OUTPUTS];
 
+    // start order
+    xp_cell_t xp_cells[INPUTS][OUTPUTS][CLASSES][$];
+    longint xp_first[INPUTS][OUTPUTS][CLASSES];
+    bit saturating[INPUTS][OUTPUTS][CLASSES];
+    longint saturating_seen[INPUTS][OUTPUTS][CLASSES];
+    int served_last[OUTPUTS][CLASSES];
+    longint threshold_stable_from;
+    longint starts_judged;
+    longint starts_exact;
+    longint starts_skipped;
+    longint starts_judged_by[OUTPUTS][CLASSES];
+
     function new();
       errors = 0;
       first_error_cycle = 0;
@@ -165,6 +186,9 @@ package xpb_ref_model_pkg;
       threshold_changing = 0;
       tracked_cycles = 0;
       exact_cycles = 0;
+      starts_judged = 0;
+      starts_exact = 0;
+      starts_skipped = 0;
     endfunction
 
     function void fail(string message);
@@ -182,6 +206,7 @@ package xpb_ref_model_pkg;
       shared_limit_reg = SHARED_LIMIT_RESET;
       shared_limit_previous = SHARED_LIMIT_RESET;
       shared_limit_changing = 0;
+      threshold_stable_from = now;
       status = 0;
       for (int i = 0; i < INPUTS; i++) begin
         terminators_inside[i] = 0;
@@ -238,6 +263,8 @@ package xpb_ref_model_pkg;
     endfunction
 
     function void register_settled();
+      if (threshold_changing)
+        threshold_stable_from = now;
       threshold_changing = 0;
       shared_limit_changing = 0;
       shared_limit_previous = shared_limit_reg;
@@ -324,6 +351,14 @@ package xpb_ref_model_pkg;
         hold_src[o][c] = 0;
         down_count[o][c] = 0;
         cells_sent_out[o][c] = 0;
+        served_last[o][c] = -1;
+        starts_judged_by[o][c] = 0;
+        for (int i = 0; i < INPUTS; i++) begin
+          xp_cells[i][o][c].delete();
+          xp_first[i][o][c] = 0;
+          saturating[i][o][c] = 0;
+          saturating_seen[i][o][c] = -100;
+        end
       end
       second_due[o] = 0;
       parity_known[o] = 0;
@@ -429,8 +464,16 @@ package xpb_ref_model_pkg;
 
     // exact slot tracking
 
-    function void track_cell(int i, int p, int dest, longint ready, bit terminator);
+    function void track_cell(int i, int p, int dest, longint ready, bit terminator, bit last);
       slot_cell_t entry;
+      xp_cell_t entered;
+      // a terminator takes its slot two cycles after the cut at the earliest
+      entered.last = last;
+      entered.earliest = terminator ? now + 1 : ready;
+      entered.latest = NEVER;
+      entered.picked = NEVER;
+      xp_cells[i][dest][p].push_back(entered);
+      entry.number = xp_first[i][dest][p] + xp_cells[i][dest][p].size() - 1;
       entry.dest = dest;
       entry.ready = ready;
       entry.counted = terminator ? NEVER : 0;
@@ -549,14 +592,17 @@ package xpb_ref_model_pkg;
         if (!tracking[i] || least == 16)
           continue;
         repeat (least)
-          grant_front(i, p);
+          grant_front(i, p, tracked_until[i]);
         foreach (guesses[i][g])
           guesses[i][g][4*p +: 4] = guesses[i][g][4*p +: 4] - 4'(least);
       end
     endfunction
 
-    function void grant_front(int i, int p);
+    function void grant_front(int i, int p, longint by);
       slot_cell_t entry = slot_cells[i][p].pop_front();
+      int k = xp_index(i, entry.dest, p, entry.number);
+      if (k >= 0 && xp_cells[i][entry.dest][p][k].latest > by)
+        xp_cells[i][entry.dest][p][k].latest = by;
       xp_occupancy[i][entry.dest][p]++;
       if (!entry.egressed)
         granted_unsent[i][p][entry.dest]++;
@@ -617,6 +663,8 @@ package xpb_ref_model_pkg;
             if (slot_cells[i][p].size() > 0 && slot_cells[i][p][0].ready <= grant)
               stop_tracking(i, "grant cycles not known yet");
         settle_guesses(i);
+        if (tracking[i])
+          not_granted_by(i, grant);
       end
       if (tracking[i])
         place_terminators(i, cycle - 1);
@@ -660,7 +708,7 @@ package xpb_ref_model_pkg;
       end
       if (!tracking[i]) begin
         repeat (position + 1)
-          grant_front(i, p);
+          grant_front(i, p, now - 6);
         return;
       end
       settle_guesses(i);
@@ -675,7 +723,7 @@ package xpb_ref_model_pkg;
         expected[i][p][o].push_back(second);
       pool[i][p].push_back(o);
       slot_ready[i][p].push_back(cycle + 1);
-      track_cell(i, p, o, cycle + 2, 0);
+      track_cell(i, p, o, cycle + 2, 0, two ? second.eop : first.eop);
       cells_in[i][p]++;
       open_cells[i][p]++;
     endfunction
@@ -693,7 +741,7 @@ package xpb_ref_model_pkg;
         terminator.ingress_cycle = -1;
         expected[i][p][o].push_back(terminator);
         pool[i][p].push_back(o + 2);
-        track_cell(i, p, o, NEVER, 1);
+        track_cell(i, p, o, NEVER, 1, 1);
         terminator_from[i][p] = now + 2;
         cells_in[i][p]++;
         status[4 + i] = 1;
@@ -877,6 +925,9 @@ package xpb_ref_model_pkg;
         last_cell_start[o] = cycle;
         if (hold_open[o][p] && hold_src[o][p] != src)
           fail($sformatf("out%0d: class %0d held by in%0d, but a cell of in%0d was sent", o, p, hold_src[o][p], src));
+        if (mark_picked(src, o, p) && !hold_open[o][p])
+          judge_start(o, p, src, sop);
+        served_last[o][p] = src;
         if (order_active[o])
           check_order(o, p, src);
         if (credit_check) begin
@@ -1031,6 +1082,208 @@ package xpb_ref_model_pkg;
       if (class_cells(o, 0) + class_cells(o, 1) + class_cells(o, 2) + class_cells(o, 3) + class_cells(o, 4)
           + class_cells(o, 5) + class_cells(o, 6) + class_cells(o, 7) == 0)
         order_active[o] = 0;
+    endfunction
+
+    // start order
+
+    function int xp_index(int i, int o, int c, longint number);
+      longint k = number - xp_first[i][o][c];
+      if (k < 0 || k >= xp_cells[i][o][c].size())
+        return -1;
+      return int'(k);
+    endfunction
+
+    // after every guess is extended to grant cycle `grant`, a cell that no guess has granted comes later
+    function void not_granted_by(int i, longint grant);
+      for (int p = 0; p < PRIORITIES; p++) begin
+        int most = 0;
+        foreach (guesses[i][g])
+          if (guessed(guesses[i][g], p) > most)
+            most = guessed(guesses[i][g], p);
+        for (int k = most; k < slot_cells[i][p].size(); k++) begin
+          int n = xp_index(i, slot_cells[i][p][k].dest, p, slot_cells[i][p][k].number);
+          if (n >= 0 && xp_cells[i][slot_cells[i][p][k].dest][p][n].earliest <= grant)
+            xp_cells[i][slot_cells[i][p][k].dest][p][n].earliest = grant + 1;
+        end
+      end
+    endfunction
+
+    // A cell on the egress pins now was picked 4 cycles ago, so it was granted 2 cycles before that.
+    function bit mark_picked(int i, int o, int c);
+      foreach (xp_cells[i][o][c][k])
+        if (xp_cells[i][o][c][k].picked == NEVER) begin
+          xp_cells[i][o][c][k].picked = now - 4;
+          if (xp_cells[i][o][c][k].latest > now - 6)
+            xp_cells[i][o][c][k].latest = now - 6;
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    // ready flags in three values, with 2 where the model cannot tell
+    function int and3(int a, int b);
+      if (a == 0 || b == 0)
+        return 0;
+      return a == 1 && b == 1 ? 1 : 2;
+    endfunction
+
+    function int or3(int a, int b);
+      if (a == 1 || b == 1)
+        return 1;
+      return a == 0 && b == 0 ? 0 : 2;
+    endfunction
+
+    // Cells are granted in order, so a later cell granted by the cycle means an earlier one was too.
+    function int granted_from(int i, int o, int c, int first, longint grant);
+      bit unknown = 0;
+      for (int k = first; k < xp_cells[i][o][c].size(); k++) begin
+        if (xp_cells[i][o][c][k].latest <= grant)
+          return 1;
+        if (xp_cells[i][o][c][k].earliest <= grant && k == first)
+          unknown = 1;
+      end
+      return unknown ? 2 : 0;
+    endfunction
+
+    // first cell of X(i,o) class c still unpicked at the decision, or its first last cell
+    function int first_unpicked(int i, int o, int c, longint decision, bit last);
+      foreach (xp_cells[i][o][c][k])
+        if ((xp_cells[i][o][c][k].picked == NEVER || xp_cells[i][o][c][k].picked > decision - 2)
+            && (!last || xp_cells[i][o][c][k].last))
+          return k;
+      return -1;
+    endfunction
+
+    function bit admits_counts(int occupancy_seen[CLASSES], int c);
+      int free = CELLS;
+      int empty = 0;
+      for (int k = 0; k < CLASSES; k++) begin
+        free -= occupancy_seen[k];
+        if (occupancy_seen[k] == 0)
+          empty++;
+      end
+      if (free <= 0)
+        return 0;
+      if ((longint'(occupancy_seen[c]) << threshold(c)) >= longint'(free))
+        return 0;
+      return occupancy_seen[c] == 0 || free > empty;
+    endfunction
+
+    // The flag registered before decision T counts grants up to T-2 and releases of picks up to T-4.
+    // Admission falls as any occupancy rises, so the bounds on the grant cycles bound the answer.
+    function int refuses(int i, int o, int c, longint decision);
+      int least[CLASSES];
+      int most[CLASSES];
+      if (threshold_changing || threshold_stable_from > decision - 1)
+        return 2;
+      for (int k = 0; k < CLASSES; k++) begin
+        least[k] = 0;
+        most[k] = 0;
+        foreach (xp_cells[i][o][k][n]) begin
+          if (xp_cells[i][o][k][n].picked <= decision - 4)
+            continue;
+          if (xp_cells[i][o][k][n].latest <= decision - 2)
+            least[k]++;
+          if (xp_cells[i][o][k][n].earliest <= decision - 2)
+            most[k]++;
+        end
+      end
+      if (admits_counts(most, c))
+        return 0;
+      if (!admits_counts(least, c))
+        return 1;
+      return 2;
+    endfunction
+
+    function string ready_text(int value);
+      return value == 1 ? "ready" : value == 0 ? "not ready" : "unknown";
+    endfunction
+
+    // A class that no packet holds starts from the first ready input after the one served last, and
+    // from the first input with a cell only when none is ready.
+    function void judge_start(int o, int c, int src, bit sop);
+      longint decision = now - 4;
+      int remaining[INPUTS];
+      int ready[INPUTS];
+      bit any_ready = 0;
+      bit ready_known = 1;
+      bit remaining_known = 1;
+      bit none_other = 1;
+      string text = "";
+      if (!sop) begin
+        starts_skipped++;
+        return;
+      end
+      for (int j = 0; j < INPUTS; j++) begin
+        int head = first_unpicked(j, o, c, decision, 0);
+        int last = first_unpicked(j, o, c, decision, 1);
+        int whole = last < 0 ? 0 : granted_from(j, o, c, last, decision - 2);
+        int saturated = saturating_seen[j][o][c] >= now - 2 ? 2 : 0;
+        remaining[j] = head < 0 ? 0 : granted_from(j, o, c, head, decision - 2);
+        ready[j] = and3(remaining[j], or3(or3(whole, saturated), refuses(j, o, c, decision)));
+        any_ready |= ready[j] == 1;
+        ready_known &= ready[j] != 2;
+        remaining_known &= remaining[j] != 2;
+        if (j != src && ready[j] != 0)
+          none_other = 0;
+        text = {text, $sformatf(" in%0d %s,", j, ready_text(ready[j]))};
+      end
+      if (ready[src] == 0 && any_ready) begin
+        fail($sformatf("out%0d: class %0d started a packet of in%0d, whose crosspoint held its oldest packet neither whole nor refused the class, while another input was ready (%s served last in%0d)",
+                       o, c, src, text, served_last[o][c]));
+        starts_judged++;
+        starts_judged_by[o][c]++;
+        return;
+      end
+      if (ready_known && served_last[o][c] >= 0 && (any_ready || remaining_known)) begin
+        int due = -1;
+        for (int k = 1; k <= INPUTS && due < 0; k++) begin
+          int j = (served_last[o][c] + k) % INPUTS;
+          if (any_ready ? ready[j] == 1 : remaining[j] == 1)
+            due = j;
+        end
+        if (due != src)
+          fail($sformatf("out%0d: class %0d started a packet of in%0d where in%0d was due (%s served last in%0d)",
+                         o, c, src, due, text, served_last[o][c]));
+        starts_exact++;
+        starts_judged++;
+        starts_judged_by[o][c]++;
+        return;
+      end
+      if (ready[src] == 1 || (ready[src] == 0 && none_other)) begin
+        starts_judged++;
+        starts_judged_by[o][c]++;
+      end else
+        starts_skipped++;
+    endfunction
+
+    // The 3-bit count of last cells stays at seven until its class empties. A class here may have
+    // saturated while seven last cells are unpicked, and has surely emptied once every cell that may
+    // have been granted two cycles ago is picked.
+    function void start_tick();
+      for (int i = 0; i < INPUTS; i++)
+        for (int o = 0; o < OUTPUTS; o++)
+          for (int c = 0; c < CLASSES; c++) begin
+            int unpicked_last = 0;
+            bit emptied = 1;
+            while (xp_cells[i][o][c].size() > 0 && xp_cells[i][o][c][0].picked <= now - 16) begin
+              void'(xp_cells[i][o][c].pop_front());
+              xp_first[i][o][c]++;
+            end
+            foreach (xp_cells[i][o][c][k])
+              if (xp_cells[i][o][c][k].picked == NEVER) begin
+                if (xp_cells[i][o][c][k].last)
+                  unpicked_last++;
+                if (xp_cells[i][o][c][k].earliest <= now - 2)
+                  emptied = 0;
+              end
+            if (emptied)
+              saturating[i][o][c] = 0;
+            if (unpicked_last >= 7)
+              saturating[i][o][c] = 1;
+            if (saturating[i][o][c])
+              saturating_seen[i][o][c] = now;
+          end
     endfunction
 
     // settled state: admit what the thresholds allow, as the input arbiters will when nothing moves

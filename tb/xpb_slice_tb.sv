@@ -628,6 +628,7 @@ module xpb_slice_tb;
       monitor_input(i, c);
     for (int o = 0; o < OUTPUTS; o++)
       monitor_output(o, c);
+    model.start_tick();
     for (int i = 0; i < INPUTS; i++)
       drive_input(i);
     for (int o = 0; o < OUTPUTS; o++)
@@ -989,6 +990,8 @@ module xpb_slice_tb;
       return;
     finished = 1;
     $display("credit check on exact slot counts in %0d of %0d port cycles", model.exact_cycles, model.tracked_cycles);
+    $display("start order check judged %0d of %0d packet starts, %0d of them with the round robin, and skipped %0d",
+             model.starts_judged, model.starts_judged + model.starts_skipped, model.starts_exact, model.starts_skipped);
     foreach (figures[k])
       $display("%s", figures[k]);
     if (model.errors == 0)
@@ -2086,6 +2089,84 @@ module xpb_slice_tb;
     settled_checks(0, 0);
   endtask
 
+  // exactly count credits of each class in classes, on both outputs at once
+  task automatic release_classes(bit [CLASSES-1:0] classes, int count);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      downstream_burst_mask[o] = classes;
+      downstream_burst[o] = count;
+    end
+    wait (downstream_burst[0] == 0 && downstream_burst[1] == 0);
+  endtask
+
+  // Every crosspoint and class takes both sides of the start order, four classes of both outputs at
+  // a time. In step x, input x holds the first cell of a packet that pauses and input x+1 holds eight
+  // one-cell packets (x+2 and x+3 on out1), with x due first in the round robin. The whole packets
+  // must start first, which the start order check judges. Eight last cells pass the saturation of
+  // the crosspoint's 3-bit count.
+  task automatic start_order_sweep();
+    for (int group = 0; group < 2; group++) begin
+      bit [CLASSES-1:0] classes = group == 0 ? 8'h0F : 8'hF0;
+      longint judged [OUTPUTS][CLASSES];
+
+      // the round robin of each class starts behind in3 on out0 and behind in1 on out1
+      for (int o = 0; o < OUTPUTS; o++) begin
+        downstream_pause[o] = classes;
+        bounce_output(o);
+      end
+      for (int i = 0; i < INPUTS; i++)
+        bounce_input(i, 4);
+      for (int c = 0; c < CLASSES; c++)
+        if (classes[c]) begin
+          add_packet(3, c, 0, 1);
+          add_packet(1, c, 1, 1);
+        end
+      wait_sent();
+      wait_cycles(24);
+      release_classes(classes, 1);
+      wait_delivered();
+
+      for (int x = 0; x < INPUTS; x++) begin
+        // one class at a time, so that each grant has one candidate and the model knows its cycle
+        for (int c = 0; c < CLASSES; c++)
+          if (classes[c]) begin
+            for (int o = 0; o < OUTPUTS; o++)
+              repeat (8)
+                add_packet((x + 1 + 2 * o) % INPUTS, c, o, 1);
+            wait_sent();
+            wait_cycles(24);
+          end
+        for (int o = 0; o < OUTPUTS; o++)
+          for (int c = 0; c < CLASSES; c++)
+            if (classes[c])
+              add_packet((x + 2 * o) % INPUTS, c, o, 3, 0, 0, 200, 0, 2);
+        wait_cycles(40);
+        for (int o = 0; o < OUTPUTS; o++)
+          for (int c = 0; c < CLASSES; c++)
+            if (classes[c]) begin
+              int arriving = (x + 2 * o) % INPUTS;
+              if (!sender_open[arriving][c] || sender_sent[arriving][c] != 2 || model.down_count[o][c] != 0
+                  || model.served_last[o][c] != (arriving + INPUTS - 1) % INPUTS)
+                model.fail($sformatf("bench: class %0d of out%0d in step %0d of the start order sweep not set up as planned", c, o, x));
+              judged[o][c] = model.starts_judged_by[o][c];
+            end
+        release_classes(classes, 1);
+        wait_cycles(30);
+        for (int o = 0; o < OUTPUTS; o++)
+          for (int c = 0; c < CLASSES; c++)
+            if (classes[c] && model.starts_judged_by[o][c] != judged[o][c] + 1)
+              model.fail($sformatf("bench: the start of class %0d on out%0d in step %0d of the start order sweep was not judged", c, o, x));
+
+        // the rest of the whole packets, then the paused packet, which the next step finds served last
+        release_classes(classes, 7);
+        wait_cycles(80);
+        release_classes(classes, 2);
+        wait_delivered();
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++)
+      downstream_pause[o] = 0;
+  endtask
+
   // an idle priority keeps at most one shared credit
   function automatic void check_idle_credits();
     int shared_idle;
@@ -2184,6 +2265,7 @@ module xpb_slice_tb;
     start_preference();
     start_when_refused();
     run_one_priority();
+    start_order_sweep();
     drain_and_close();
   endtask
 
