@@ -66,6 +66,145 @@ of ``gen_class[0].reserve_ok`` in ``gen_input[3].gen_output[1]``, now line
 234. That mutant is the one checked below, and the killed mutant 14 serves as
 the bad input of its harness.
 
+Start order
+-----------
+
+The reference model judges every packet start on every egress port, class
+and input against the start order (Interface of the XPB slice, Scheduling).
+For each cell it keeps the earliest and the latest cycle in which the cell
+can have been granted. The earliest follows from the arrival of the cell's
+last flit and is raised while no grant sequence that the specification
+allows has granted the cell. The latest is the grant cycle by which every
+such sequence has granted it, or two cycles before its pick. A cell that
+starts on the egress pins in cycle E was picked in cycle E-4, so each input
+is taken as ready, not ready or unknown at that decision from the grants up
+to E-6, the picks before E-4, and the admission compare with the releases of
+picks up to E-8. An input whose class may have counted seven last cells since
+it last emptied is unknown unless its oldest packet is whole, because the
+count then stays at seven.
+
+A start fails when the started input was not ready while another input was.
+Where every input and the input served last are known, it also fails unless
+it comes from the first ready input after the one served last, or from the
+first input with a cell when none is ready. Any other start is skipped, and
+each run prints how many starts were judged, how many of these with the
+round robin, and how many were skipped.
+
+The ``interleave`` run ends with a sweep over both egress ports, every class
+and every input. In each step one input queues eight one-cell packets of a
+class, another holds the first cell of a three-flit packet whose last flit
+follows 200 cycles later, and the second input is due first in the round
+robin, so the whole packets must start first. Every crosspoint and class
+takes both sides once, and the eight last cells take its count past seven.
+
+The counts below are those of ``signoff run signoff/xpb_slice.toml --only
+design,bench,coverage`` on commit 70d29dd, which passed 12 of 12 runs with
+the figures unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Starts judged
+     - With the round robin
+     - Skipped
+   * - ``workload``
+     - 885
+     - 660
+     - 489
+   * - ``zero_load``
+     - 48
+     - 32
+     - 0
+   * - ``reset_alone``
+     - 488
+     - 292
+     - 389
+   * - ``reset_both``
+     - 462
+     - 241
+     - 181
+   * - ``pause``
+     - 206
+     - 159
+     - 116
+   * - ``odd``
+     - 1,779
+     - 1,661
+     - 69
+   * - ``regs``
+     - 5,066
+     - 1,164
+     - 1
+   * - ``violation``
+     - 846
+     - 829
+     - 64
+   * - ``interleave``
+     - 2,133
+     - 2,050
+     - 169
+   * - ``peer``
+     - 392
+     - 323
+     - 104
+   * - ``threshold0``
+     - 694
+     - 606
+     - 174
+   * - ``random``
+     - 688
+     - 614
+     - 116
+
+Most skipped starts fall where the grant order of an ingress port is not
+tracked, in heavy mixed traffic and around resets.
+
+The sign-off mutant check of the start-order RTL left four mutants that
+degrade the start order of one crosspoint and class without corrupting
+data. With the check, ``signoff run signoff/xpb_slice.toml --only mutants``
+on commit 70d29dd caught 30 of 30 mutants of the draw and 19 of 20 control
+mutants, with 108 of the output scheduler left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 14 28
+
+   * - Mutant
+     - Change
+     - Caught by
+     - Failure
+   * - 19
+     - ``!class_admit[c]`` inverted in the ready flag of
+       ``gen_input[2].gen_output[1]``, class 0
+     - ``random``
+     - in2 started while in0 was ready, cycle 3173
+   * - 91
+     - Bit 0 of the increment of the last-cell count inverted in
+       ``gen_input[3].gen_output[1]``, class 7
+     - ``random``
+     - in2 started where in3 was due, cycle 2203
+   * - 97
+     - ``saturated`` stuck at 0 in ``gen_input[1].gen_output[0]``, class 6
+     - ``interleave``
+     - in0 started while in1 was ready, cycle 12877, in the sweep
+   * - 110
+     - Bit 1 of the incremented last-cell count stuck at 0 in
+       ``gen_input[2].gen_output[0]``, class 0
+     - ``random``
+     - in0 started where in2 was due, cycle 4721
+
+Copies of the RTL with each of the four applied to its one instance fail
+``interleave`` as well, and a copy of the bench that runs the sweep first in
+``interleave`` fails on each in the sweep, by a start from an input that was
+not ready while another was.
+
+The refused side of the rule, an input whose packet is longer than the
+class's share, is driven only in X(0,0) class 3 (``interleave``) and where
+random traffic fills a share. A mutant that drops the refusal from another
+crosspoint's ready flag may therefore survive.
+
 Mutant 104
 ----------
 
