@@ -1169,6 +1169,7 @@ module xpb_slice_tb;
           register_access(0, address, 0, result, aborted);
           while (aborted)
             register_access(0, address, 0, result, aborted);
+          overlap |= resets != core_reset_count || !rst_n;
           if (result !== stored_value(address, value) && result !== old && !(overlap && result === reset_value(address)))
             model.fail($sformatf("register %h reads %h after a write cut by a reset, expected %h or %h%s", address, result,
                                  old, stored_value(address, value), overlap ? " or the reset value" : ""));
