@@ -324,3 +324,43 @@ Removing it takes a queue per priority and output at each ingress port,
 which changes the slot pool and the credit loop, and it is left as a
 weakness of this design. The cycles counted as buffered but not sent had a
 whole cell with a credit and a free class, and are not explained further.
+
+Bench runs at other seeds
+-------------------------
+
+The bench's runs were repeated at seeds 1 to 50 on the RTL of the start
+order, outside sign-off, which runs each at one seed. Two causes were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Shown by
+   * - B1
+     - A register write cut by ``cfg_rst_n`` returned before ``rst_n``
+       fell, so the bench did not count the core reset, and the re-read
+       found the register's reset value, which the resets require.
+     - minor
+     - Bench fixed: the overlap is read again after the re-read.
+     - ``reset_both`` at seeds 7, 9, 11, 14, 21, 30, 41 and 42
+   * - B2
+     - When ``in<i>_peer_ready`` falls, or a violation closes a packet,
+       while the second flit of a later cell is due, the ingress turns
+       that partly received cell into the terminator in its own slot, in
+       that cycle and ahead of the other terminators. The interface
+       discards the partial cell and lets one terminator take a slot in a
+       cycle, the highest priority first, so the credit that the port
+       issues next can be shared where a private one is due (seed 13: two
+       shared credits in one cycle; seed 29: five shared credits in use).
+     - serious
+     - Open. The change that passes seeds 1 to 50 and the 12 runs discards
+       every partial cell and queues its terminator as any other
+       (``discard`` without ``open_sop``, no ``convert`` push). It is an
+       RTL change that needs timing and a closure run of its own, so it
+       is not in this RTL.
+     - ``random`` at seeds 5, 13, 29 and 45
+
