@@ -348,8 +348,9 @@ order, outside sign-off, which runs each at one seed. Two causes were found.
      - Bench fixed: the overlap is read again after the re-read.
      - ``reset_both`` at seeds 7, 9, 11, 14, 21, 30, 41 and 42
    * - B2
-     - When ``in<i>_peer_ready`` falls, or a violation closes a packet,
-       while the second flit of a later cell is due, the ingress turns
+     - When ``in<i>_peer_ready`` falls, or a flit with ``sop`` breaks the
+       packet order, while the second flit of a later cell is due, the
+       ingress turns
        that partly received cell into the terminator in its own slot, in
        that cycle and ahead of the other terminators. The interface
        discards the partial cell and lets one terminator take a slot in a
@@ -362,5 +363,6 @@ order, outside sign-off, which runs each at one seed. Two causes were found.
        (``discard`` without ``open_sop``, no ``convert`` push). It is an
        RTL change that needs timing and a closure run of its own, so it
        is not in this RTL.
-     - ``random`` at seeds 5, 13, 29 and 45
+     - ``random`` at seeds 13 and 29, traced; seeds 5 and 45 fail after
+       such a drop too and pass with the change, not traced
 
