@@ -3,14 +3,14 @@
 FORMAL := build/formal
 FORMAL_SBY = sby -f -d $(FORMAL)/$(1)_$(2) tests/formal/$(1).sby $(2) > $(FORMAL)/$(1)_$(2).log 2>&1
 
-.PHONY: formal formal_104 formal_reserve_invariants formal_reserve_invariants_bmc formal_reserve_follow formal_reserve_bmc \
+.PHONY: formal formal_108 formal_reserve_invariants formal_reserve_invariants_bmc formal_reserve_follow formal_reserve_bmc \
 	formal_reserve_bmc_long \
-	formal_reserve_pdr formal_bad formal_bad_3 formal_bad_14 formal_bad_14_follow formal_104_scheduler
+	formal_reserve_pdr formal_bad formal_bad_3 formal_bad_14 formal_bad_14_follow formal_108_scheduler
 
 # formal_reserve_invariants does not close within its time limit yet, so this target fails
-formal: formal_104 formal_reserve_invariants formal_reserve_invariants_bmc formal_reserve_follow formal_reserve_bmc
+formal: formal_108 formal_reserve_invariants formal_reserve_invariants_bmc formal_reserve_follow formal_reserve_bmc
 
-formal_bad: formal_bad_3 formal_bad_14 formal_bad_14_follow formal_104_scheduler
+formal_bad: formal_bad_3 formal_bad_14 formal_bad_14_follow formal_108_scheduler
 
 $(FORMAL)/%.v: tests/formal/mutate.py rtl/xpb_output_scheduler.v rtl/xpb_crosspoint.v
 	@mkdir -p $(@D)
@@ -39,8 +39,8 @@ define formal_counterexample
 	fi
 endef
 
-formal_104: $(FORMAL)/mutant_104.v
-	$(call formal_pass,egress_pair,prove_104)
+formal_108: $(FORMAL)/mutant_108.v
+	$(call formal_pass,egress_pair,prove_108)
 
 formal_reserve_invariants: $(FORMAL)/reserve_compare.v
 	$(call formal_pass,crosspoint,invariants_reserve)
@@ -70,5 +70,5 @@ formal_bad_14: $(FORMAL)/mutant_14.v
 formal_bad_14_follow: $(FORMAL)/mutant_14.v
 	$(call formal_counterexample,crosspoint,bad_14_follow)
 
-formal_104_scheduler: $(FORMAL)/mutant_104.v
-	$(call formal_counterexample,scheduler,mutant_104)
+formal_108_scheduler: $(FORMAL)/mutant_108.v
+	$(call formal_counterexample,scheduler,mutant_108)

@@ -5,7 +5,7 @@ import sys
 
 # each mutant is one exact edit of its unit's source, renamed to <module>_mutant
 MUTANTS = {
-    "mutant_104": {
+    "mutant_108": {
         "file": "rtl/xpb_output_scheduler.v",
         "module": "xpb_output_scheduler",
         "text": "      cell_two <= cell_two_next;\n    end\n",
