@@ -22,6 +22,7 @@ module crosspoint_induction #(
     input out_peer_ready,
     input [31:0] weight,
     input [31:0] nonempty_other,
+    input [31:0] startable_other,
     input [11:0] read_prio_other,
     input [3:0] read_sop_other,
     input [3:0] read_eop_other,
@@ -42,6 +43,7 @@ module crosspoint_induction #(
       .out_peer_ready(out_peer_ready),
       .weight(weight),
       .nonempty_other(nonempty_other),
+      .startable_other(startable_other),
       .read_prio_other(read_prio_other),
       .read_sop_other(read_sop_other),
       .read_eop_other(read_eop_other),
@@ -85,6 +87,7 @@ module crosspoint_induction #(
   endfunction
 
   wire [7:0] nonempty = u_miter.nonempty;
+  wire [7:0] startable = u_miter.startable;
   wire [3:0] empty = 4'd8 - count_ones(listed);
   wire [9:0] total = {3'd0, free_cells} + sum_of(occupancy, 8'hff);
 
@@ -131,6 +134,7 @@ module crosspoint_induction #(
       for (m = 0; m < 8; m = m + 1) begin
         `INVARIANT(listed[m] == (occupancy[7*m +: 7] != 7'd0));
         `INVARIANT(nonempty[m] == (occupancy[7*m +: 7] != {6'd0, release_class[m]}));
+        `INVARIANT(!startable[m] || nonempty[m]);
       end
 
       // counts
@@ -181,6 +185,8 @@ module crosspoint_induction #(
         assert (u_miter.u_mutant.gen_class[c].head == u_miter.u_original.gen_class[c].head);
         assert (u_miter.u_mutant.gen_class[c].head_flags == u_miter.u_original.gen_class[c].head_flags);
         assert (u_miter.u_mutant.gen_class[c].tail == u_miter.u_original.gen_class[c].tail);
+        assert (u_miter.u_mutant.gen_class[c].last_cells == u_miter.u_original.gen_class[c].last_cells);
+        assert (u_miter.u_mutant.gen_class[c].ready == u_miter.u_original.gen_class[c].ready);
       end
     end
   endgenerate

@@ -18,6 +18,7 @@ module crosspoint_miter #(
     input out_peer_ready,
     input [31:0] weight,
     input [31:0] nonempty_other,
+    input [31:0] startable_other,
     input [11:0] read_prio_other,
     input [3:0] read_sop_other,
     input [3:0] read_eop_other,
@@ -66,6 +67,7 @@ module crosspoint_miter #(
 
   // output scheduler
   wire [7:0] nonempty;
+  wire [7:0] startable;
   wire [2:0] read_prio;
   wire read_sop;
   wire read_eop;
@@ -73,6 +75,7 @@ module crosspoint_miter #(
   wire [3:0] read_valid;
   wire [7:0] read_class;
   wire [31:0] scheduler_nonempty;
+  wire [31:0] scheduler_startable;
   wire [11:0] scheduler_read_prio;
   wire [3:0] scheduler_read_sop;
   wire [3:0] scheduler_read_eop;
@@ -82,6 +85,7 @@ module crosspoint_miter #(
   generate
     for (n = 0; n < 4; n = n + 1) begin : gen_input
       assign scheduler_nonempty[8*n +: 8] = n == INPUT ? nonempty : nonempty_other[8*n +: 8];
+      assign scheduler_startable[8*n +: 8] = n == INPUT ? startable : startable_other[8*n +: 8];
       assign scheduler_read_prio[3*n +: 3] = n == INPUT ? read_prio : read_prio_other[3*n +: 3];
       assign scheduler_read_sop[n] = n == INPUT ? read_sop : read_sop_other[n];
       assign scheduler_read_eop[n] = n == INPUT ? read_eop : read_eop_other[n];
@@ -107,6 +111,7 @@ module crosspoint_miter #(
       .out_ready(out_ready),
       .weight(weight),
       .nonempty(scheduler_nonempty),
+      .startable(scheduler_startable),
       .read_valid(read_valid),
       .read_class(read_class),
       .read_prio(scheduler_read_prio),
@@ -142,6 +147,7 @@ module crosspoint_miter #(
       .read_valid(read_valid[INPUT]),
       .read_class(read_class),
       .nonempty(nonempty),
+      .startable(startable),
       .read_prio(read_prio),
       .read_sop(read_sop),
       .read_eop(read_eop),
@@ -157,6 +163,7 @@ module crosspoint_miter #(
   // and drive it with the same inputs, so equal outputs here in every reachable state mean equal outputs there
   wire [7:0] mutant_admit;
   wire [7:0] mutant_nonempty;
+  wire [7:0] mutant_startable;
   wire [2:0] mutant_read_prio;
   wire mutant_read_sop;
   wire mutant_read_eop;
@@ -180,6 +187,7 @@ module crosspoint_miter #(
       .read_valid(read_valid[INPUT]),
       .read_class(read_class),
       .nonempty(mutant_nonempty),
+      .startable(mutant_startable),
       .read_prio(mutant_read_prio),
       .read_sop(mutant_read_sop),
       .read_eop(mutant_read_eop),
@@ -190,10 +198,10 @@ module crosspoint_miter #(
       .free_count(mutant_free_count)
   );
 
-  wire [36:0] original = {admit, nonempty, read_prio, read_sop, read_eop, read_two, ram_enable, ram_write,
-                          ram_address, free_count};
-  wire [36:0] mutant = {mutant_admit, mutant_nonempty, mutant_read_prio, mutant_read_sop, mutant_read_eop,
-                        mutant_read_two, mutant_ram_enable, mutant_ram_write, mutant_ram_address,
+  wire [44:0] original = {admit, nonempty, startable, read_prio, read_sop, read_eop, read_two, ram_enable,
+                          ram_write, ram_address, free_count};
+  wire [44:0] mutant = {mutant_admit, mutant_nonempty, mutant_startable, mutant_read_prio, mutant_read_sop,
+                        mutant_read_eop, mutant_read_two, mutant_ram_enable, mutant_ram_write, mutant_ram_address,
                         mutant_free_count};
 
   // reset in the first cycle, every input free after it
