@@ -5,12 +5,13 @@ FORMAL_SBY = sby -f -d $(FORMAL)/$(1)_$(2) tests/formal/$(1).sby $(2) > $(FORMAL
 
 .PHONY: formal formal_108 formal_reserve_invariants formal_reserve_invariants_bmc formal_reserve_follow formal_reserve_bmc \
 	formal_reserve_bmc_long \
-	formal_reserve_pdr formal_bad formal_bad_3 formal_bad_14 formal_bad_14_follow formal_108_scheduler
+	formal_reserve_pdr formal_bad formal_bad_3 formal_bad_14 formal_bad_14_follow formal_108_scheduler \
+	formal_bad_ports formal_bad_text
 
 # formal_reserve_invariants does not close within its time limit yet, so this target fails
 formal: formal_108 formal_reserve_invariants formal_reserve_invariants_bmc formal_reserve_follow formal_reserve_bmc
 
-formal_bad: formal_bad_3 formal_bad_14 formal_bad_14_follow formal_108_scheduler
+formal_bad: formal_bad_3 formal_bad_14 formal_bad_14_follow formal_108_scheduler formal_bad_ports formal_bad_text
 
 $(FORMAL)/%.v: tests/formal/mutate.py rtl/xpb_output_scheduler.v rtl/xpb_crosspoint.v
 	@mkdir -p $(@D)
@@ -72,3 +73,33 @@ formal_bad_14_follow: $(FORMAL)/mutant_14.v
 
 formal_108_scheduler: $(FORMAL)/mutant_108.v
 	$(call formal_counterexample,scheduler,mutant_108)
+
+# the scheduler harness with startable left unconnected must stop at the check of its ports
+formal_bad_ports: $(FORMAL)/mutant_108.v
+	@mkdir -p $(FORMAL)/bad_ports
+	@sed '/\.startable(startable),/d' tests/formal/scheduler_miter.sv > $(FORMAL)/bad_ports/scheduler_miter.sv
+	@sed 's|tests/formal/scheduler_miter.sv|$(FORMAL)/bad_ports/scheduler_miter.sv|' tests/formal/scheduler.sby \
+	  > $(FORMAL)/bad_ports/scheduler.sby
+	@sby -f -d $(FORMAL)/scheduler_bad_ports $(FORMAL)/bad_ports/scheduler.sby mutant_108 > $(FORMAL)/scheduler_bad_ports.log 2>&1; \
+	if grep -q "problems in 'check -assert'" $(FORMAL)/scheduler_bad_ports.log; then \
+	  echo "PASS scheduler bad_ports: $$(grep -m 1 -o "Found [0-9]* problems in 'check -assert'" $(FORMAL)/scheduler_bad_ports.log)"; \
+	else \
+	  echo "FAIL scheduler bad_ports: no unconnected port found, see $(FORMAL)/scheduler_bad_ports.log"; \
+	  exit 1; \
+	fi
+
+# a mutant text that no longer matches its unit must stop mutate.py
+formal_bad_text:
+	@mkdir -p $(FORMAL)/bad_text/rtl
+	@sed 's/cell_two <= cell_two_next;/cell_two <= cell_two_next ;/' rtl/xpb_output_scheduler.v \
+	  > $(FORMAL)/bad_text/rtl/xpb_output_scheduler.v
+	@if (cd $(FORMAL)/bad_text && python3 $(CURDIR)/tests/formal/mutate.py mutant_108 mutant_108.v) \
+	  > $(FORMAL)/bad_text.log 2>&1; then \
+	  echo "FAIL mutate.py bad_text: the edit was applied, see $(FORMAL)/bad_text.log"; \
+	  exit 1; \
+	elif grep -q 'holds its text 0 times' $(FORMAL)/bad_text.log; then \
+	  echo "PASS mutate.py bad_text: $$(cat $(FORMAL)/bad_text.log)"; \
+	else \
+	  echo "FAIL mutate.py bad_text: stopped for another reason, see $(FORMAL)/bad_text.log"; \
+	  exit 1; \
+	fi
