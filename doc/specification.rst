@@ -647,7 +647,10 @@ check passed, and the static probe read the same worst drop on both rails
 (44.0 mV VDD, 46.5 mV VSS). Splitting such a stack into single cuts and
 taking out only the cuts at the marker, which is what the router's
 ``-repair_pdn_vias`` does, left separate pads whose ends broke end-of-line
-and corner spacing on the same layout (83 markers).
+and corner spacing on the same layout (83 markers). In run 018 the router
+left 66 markers, 53 of them against the grid, and their 53 stacks were
+taken out; sign-off found no marker against VDD or VSS, and VDD read 2.58%
+and VSS 2.73% of static drop.
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from

@@ -194,3 +194,19 @@ are beside this table.
      - 0
      - 40 (router); DRC pass; LVS 2 shorts
      - 17,634
+   * - Start-order design at placement; rail stacks taken out at run 016's markers (run 017)
+     - placement; run 016's final layout
+     - +11.1 (placement, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - 0 (sign-off's routing check, 39 stacks out); 83 with split stacks
+     - 16,525
+   * - Start-order design, rail stacks at the markers; clean checkout (run 018)
+     - final, whole sign-off
+     - +12.72 (sign-off)
+     - 0
+     - +3.03
+     - 0
+     - 2 (sign-off); DRC 1 (V4); LVS 1 short
+     - 17,777
