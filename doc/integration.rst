@@ -8,7 +8,7 @@ protocol are specified in the interface document (Interface of the XPB
 slice), and the floorplan, clocking and power grid in the specification (XPB
 slice specification).
 
-Figures below come from the run 016 database (the routed layout of the
+Figures below come from the run 018 database (the routed layout of the
 clean-checkout run, its sign-off report and the views made from it),
 unless a row names another run. Each table says where its figures come from, so that
 it can be refreshed from a later run.
@@ -59,7 +59,7 @@ LEF gives the place of each pin.
    * - Edge
      - Layer
      - Pitch
-     - Groups, in order along the edge (run 016 database)
+     - Groups, in order along the edge (run 018 database)
    * - West
      - M4 and M6
      - 0.24 um on M4, 0.256 um on M6
@@ -77,7 +77,7 @@ LEF gives the place of each pin.
      - M5
      - 0.24 um
      - register port, ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n`` and
-       ``scan_en`` at x = 118.81 to 170.17 um (above the centre column).
+       ``scan_en`` at x = 118.57 to 170.17 um (above the centre column).
        ``scan_in[k]`` and ``scan_out[k]`` of chains 0 to 7 above the span of
        the die that each chain covers, from x = 35.05 to 267.37 um, and
        those of chain 8 beside the register port.
@@ -89,7 +89,7 @@ Clocks
 The port budgets of the specification count from the mean clock arrival at
 the slice's registers, so the array must clock the registers that send to
 and receive from the slice at the time when ``clk`` reaches the slice's
-``clk`` pin plus the mean arrival below. That offset shrinks by 105 ps from
+``clk`` pin plus the mean arrival below. That offset shrinks by 111 ps from
 SS to FF, so the branch of the array's tree that feeds those registers must
 track the slice's own tree over the corners, which is easiest with the same
 buffer types (SLVT ``BUFx8``, ``BUFx12f`` and ``BUFx16f``) over a similar depth.
@@ -98,25 +98,25 @@ buffer types (SLVT ``BUFx8``, ``BUFx12f`` and ``BUFx16f``) over a similar depth.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run 016 database)
+   * - Figure (run 018 database)
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival at the registers
-     - 313.1 ps
-     - 243.7 ps
-     - 208.3 ps
+     - 321.4 ps
+     - 247.6 ps
+     - 210.6 ps
    * - ``clk`` insertion, earliest to latest register
-     - 243.0 to 359.7 ps
-     - 193.0 to 282.3 ps
-     - 166.2 to 242.4 ps
+     - 233.3 to 333.0 ps
+     - 187.8 to 267.8 ps
+     - 164.5 to 238.0 ps
    * - ``cfg_clk`` mean arrival at the registers
-     - 51.0 ps
-     - 38.3 ps
-     - 32.1 ps
+     - 50.4 ps
+     - 38.0 ps
+     - 31.9 ps
    * - ``cfg_clk`` insertion, earliest to latest register
-     - 35.6 to 38.7 ps
-     - 28.5 to 31.1 ps
+     - 35.4 to 38.6 ps
+     - 28.3 to 31.0 ps
      - 24.8 to 27.3 ps
 
 The mean arrivals are sign-off's (``BUFx4_ASAP7_75t_R`` driving the pin,
@@ -124,9 +124,9 @@ propagated tree, midway between the early and late arrival). The insertion
 ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 timing models, measured from an ideal edge at the pin without the driver.
 Sign-off's port skew, the largest distance of a port register from the
-mean at any corner, is 40.4 ps (at most 47.05 ps), and its clock skew
-figure is 98.2 ps. The eight macro clocks are fed ahead of the flops, 23.9
-to 44.3 ps at SS (32.6 ps on average) and 11.0 to 27.0 ps at FF, and are
+mean at any corner, is 22.9 ps (at most 47.05 ps), and its clock skew
+figure is 77.7 ps. The eight macro clocks are fed ahead of the flops, 12.9
+to 47.6 ps at SS (34.6 ps on average) and 3.9 to 31.3 ps at FF, and are
 not gated.
 
 Port budgets
@@ -190,34 +190,34 @@ to south and M6 straps east to west.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure (run 016 database, TT, 0.70 V, bench workload)
+   * - Figure (run 018 database, TT, 0.70 V, bench workload)
      - VDD
      - VSS
    * - Power of the slice
-     - 59.6 mW
-     - 59.6 mW
+     - 60.5 mW
+     - 60.5 mW
    * - Current through the rail
-     - 85.2 mA
-     - 85.2 mA
+     - 86.4 mA
+     - 86.4 mA
    * - Static drop inside the slice, ideal supply at its pins
-     - 17.92 mV (2.56%)
-     - 19.66 mV (2.81%)
+     - 18.04 mV (2.58%)
+     - 19.14 mV (2.73%)
    * - Limit per rail
      - 21 mV (3%)
      - 21 mV (3%)
    * - Left for the array's grid up to the slice's pins
-     - 3.08 mV (0.44%)
-     - 1.34 mV (0.19%)
+     - 2.96 mV (0.42%)
+     - 1.86 mV (0.27%)
 
 The drops of the two levels add at every cell of the slice. The 3% limit is
 the only one that the specification gives, so with the slice's drop as it
-stands the array's grid may drop at most 3.08 mV on VDD and 1.34 mV on VSS
+stands the array's grid may drop at most 2.96 mV on VDD and 1.86 mV on VSS
 between its source and the slice's pins. The array's budget therefore has
-to be set with the slice's share taken out: the slice needs its own 2.56%
-and 2.81% at least. The worst VSS point lies at a leaf clock buffer of the
-register file's tree (211.3, 96.1 um), the worst VDD point at another
-(167.5, 105.0 um), both in the east half of the macro band. The macros draw
-24.0 mW of the 59.6 mW, and their model is typical only, so the power, the
+to be set with the slice's share taken out: the slice needs its own 2.58%
+and 2.73% at least. The worst VSS point lies at a clock load cell of the
+register file's tree (211.0, 104.8 um), the worst VDD point at a clock
+buffer of the same tree (167.6, 132.0 um), both in the east half of the
+macro band. The macros draw 24.0 mW of the 60.5 mW, and their model is typical only, so the power, the
 current and the drop are estimates.
 
 Resets and link bring-up
@@ -262,17 +262,17 @@ flops.
    :header-rows: 1
    :widths: 16 18 22 44
 
-   * - Chains (run 016 database)
+   * - Chains (run 018 database)
      - Clock
      - Flops
      - Data at ``scan_out``
    * - 0, 2, 4, 6
      - ``clk``
-     - 2,986 each
+     - 3,018 each
      - as shifted in
    * - 1, 3, 5, 7
      - ``clk``
-     - 2,987 each
+     - 3,019 each
      - inverted
    * - 8
      - ``cfg_clk``
@@ -339,7 +339,7 @@ figure is an estimate.
 the LEF, both netlists and the six models, every LEF pin where the final
 database has it, on its edge, layer, band and cluster, the supply pins on
 M7 at the north and south edges only, and no shape of the abstract on M8,
-M9, V7 or V8. On the run 016 database it passes.
+M9, V7 or V8. On the run 018 database it passes.
 
 Timing model
 ------------
@@ -359,9 +359,9 @@ loads each net with the low end of the range in min analysis and with the
 high end in max analysis (0.48 and 0.99 fF for a rising edge at input ``B``
 of ``NAND2x1_ASAP7_75t_SL`` at SS). The slice's clock and data paths are
 therefore faster in min analysis even without derates, and the earliest
-nominal arrival at an output lies before the latest by up to 45.3 ps at SS
-(``cfg_ack``), 33.2 ps at TT and 27.5 ps at FF, as the view flow prints them
-for run 016's layout. A Liberty arc carries one delay, so each corner has
+nominal arrival at an output lies before the latest by up to 42.7 ps at SS
+(``in1_ready``), 29.2 ps at TT and 23.1 ps at FF (``in3_ready``), as the
+view flow prints them for run 018's layout. A Liberty arc carries one delay, so each corner has
 two models, which differ only in their output delay tables.
 
 .. list-table::
@@ -386,9 +386,9 @@ The array reads both models of a corner, in OpenSTA as follows:
    read_liberty -min xpb_slice_SS_min.lib
 
 A model read without ``-max`` or ``-min`` serves both analyses, and hold at
-the slice's outputs is then up to 39.3 ps optimistic at SS and 24.9 ps at
-FF (``scripts/compare_port_timing.tcl`` with the first model of each corner
-given for both, run 016's layout). Note that OpenSTA keeps only the first of
+the slice's outputs is then up to 41.1 ps optimistic at SS and 26.3 ps at
+FF, at the ingress credits (``scripts/compare_port_timing.tcl`` with the
+first model of each corner given for both, run 018's layout). Note that OpenSTA keeps only the first of
 two timing groups with the same pins and type, so the two arrivals cannot
 share one file.
 
@@ -400,15 +400,19 @@ of the final netlist and SPEF in OpenSTA, one corner in each session. The
 model's slack is taken with the array's registers clocked where the layout
 has them, so the difference is the model's own error, positive where the
 model is optimistic. The tolerance is 10 ps. It covers what any Liberty
-model of the slice loses: the wrapper's driver sees the 8.7 fF clock pin as
-a lumped load where the layout has an RC net (4.7 ps at SS), the model is
-written for an ideal edge at the clock pin where the layout sees 45 ps from
-``BUFx4`` (about 5 ps through the tree), and the scalar setup and hold
-values ignore the 15 ps slew at the data pins (about 1 ps).
+model of the slice loses: the wrapper's driver sees the clock pin as a
+lumped load where the layout has an RC net, the model is written for an
+ideal edge at the clock pin where the layout sees the slew from ``BUFx4``,
+and the scalar setup and hold values ignore the slew at the data pins
+(15 ps in the median, about 1 ps). In run 018's layout the ``clk`` pin
+drives two tree buffers, the root of the register tree and the first of the
+delay chain of the macro clocks, so the pin carries 19.8 fF against 8.7 fF
+in run 016, the slew from ``BUFx4`` is 90.2 ps against 45.3 ps, and the
+lumped load reads 15.8 ps against the RC net where it read 4.7 ps.
 
 The table gives, for each group of ports, the worst slack in the layout and
 in the model and the range of the difference over its ports and edges, all
-in ps. It was made by ``scripts/check_liberty`` in the sign-off of run 016.
+in ps. It was made by ``scripts/check_liberty`` on run 018's layout.
 
 .. list-table::
    :header-rows: 1
@@ -424,116 +428,120 @@ in ps. It was made by ``scripts/check_liberty`` in the sign-off of run 016.
      - Result
    * - Ingress flits
      - setup
-     - 43.2
-     - 44.6
-     - -4.8 to +9.7
-     - 230.0
-     - 232.7
-     - -3.5 to +4.4
-     - pass
+     - 68.6
+     - 75.6
+     - +0.7 to +11.2
+     - 225.7
+     - 231.2
+     - -1.6 to +7.2
+     - fail
    * - Ingress flits
      - hold
-     - 27.5
-     - 26.9
-     - -7.2 to +5.8
-     - 12.2
-     - 10.0
-     - -3.8 to +3.3
+     - 25.8
+     - 20.3
+     - -8.8 to +0.6
+     - 9.2
+     - 3.9
+     - -6.7 to +1.4
      - pass
    * - Ingress credits
      - setup
-     - 160.5
-     - 164.6
-     - +4.2 to +4.2
-     - 328.0
-     - 327.8
-     - -0.1 to -0.1
+     - 214.4
+     - 215.3
+     - +0.9 to +0.9
+     - 370.6
+     - 366.3
+     - -4.3 to -4.3
      - pass
    * - Ingress credits
      - hold
-     - 106.9
-     - 103.7
-     - -3.2 to -3.2
-     - 54.8
-     - 55.0
-     - +0.3 to +0.3
+     - 115.7
+     - 116.3
+     - +0.6 to +0.6
+     - 58.7
+     - 63.1
+     - +4.3 to +4.3
      - pass
    * - Egress flits
      - setup
-     - 123.7
-     - 127.9
-     - +4.2 to +4.2
-     - 286.4
-     - 286.3
-     - -0.1 to -0.1
+     - 143.0
+     - 143.9
+     - +0.9 to +0.9
+     - 312.7
+     - 308.4
+     - -4.3 to -4.3
      - pass
    * - Egress flits
      - hold
-     - 105.6
-     - 102.5
-     - -3.2 to -3.2
-     - 52.0
-     - 52.3
-     - +0.3 to +0.3
+     - 114.1
+     - 114.7
+     - +0.6 to +0.6
+     - 56.1
+     - 60.5
+     - +4.3 to +4.3
      - pass
    * - Downstream credits
      - setup
-     - 289.0
-     - 290.2
-     - +1.1 to +4.2
-     - 405.0
-     - 407.2
-     - +0.1 to +2.6
-     - pass
+     - 315.7
+     - 322.0
+     - +4.9 to +10.8
+     - 422.8
+     - 429.5
+     - +6.0 to +7.3
+     - fail
    * - Downstream credits
      - hold
-     - 50.0
-     - 50.4
-     - -2.4 to +0.6
-     - 12.4
-     - 10.4
-     - -2.1 to +0.0
+     - 49.6
+     - 46.0
+     - -8.0 to -2.7
+     - 12.6
+     - 6.4
+     - -6.9 to -5.7
      - pass
    * - Register outputs
      - setup
-     - 4520.1
-     - 4525.7
+     - 4576.7
+     - 4582.3
      - +5.6 to +5.6
-     - 4629.7
-     - 4631.6
+     - 4663.0
+     - 4665.0
      - +1.9 to +1.9
      - pass
    * - Register outputs
      - hold
-     - 96.7
-     - 93.0
-     - -3.7 to -3.7
-     - 45.9
-     - 44.7
+     - 100.2
+     - 96.6
+     - -3.7 to -3.6
+     - 47.5
+     - 46.3
      - -1.2 to -1.2
      - pass
    * - Scan chains
      - setup
-     - 199.8
-     - 203.0
-     - +0.5 to +5.6
-     - 293.0
-     - 295.2
-     - -0.3 to +2.8
+     - 186.4
+     - 190.9
+     - -1.3 to +8.7
+     - 284.2
+     - 289.6
+     - -3.4 to +6.1
      - pass
    * - Scan chains
      - hold
-     - 20.3
-     - 22.2
-     - -3.7 to +2.2
-     - 5.1
-     - 5.5
-     - -2.3 to +0.6
+     - 18.6
+     - 17.4
+     - -6.4 to +2.7
+     - 5.9
+     - 7.6
+     - -5.5 to +3.6
      - pass
 
-Setup and hold agree within the tolerance at every port and edge, and
-``check_liberty`` passes; the largest difference is the ingress flit setup
-at SS, where the model is up to 9.7 ps optimistic (10.9 ps in run 015). The
+``check_liberty`` fails on run 018's layout: the models are up to 11.2 ps
+optimistic for the ingress flit setup at SS (``in3_data[57]``) and 10.8 ps
+for the downstream credit setup, 12 port checks beyond the 10 ps tolerance,
+against 9.7 ps at worst in run 016. The lumped load of the heavier ``clk``
+pin above alone accounts for 15.8 ps at SS where it was 4.7 ps. The array
+should keep at least 12 ps of setup margin at those inputs when it times
+against the models. The
 resets and the register inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` and are left out of the comparison,
 since a model cannot hold that bound, and ``scan_en`` is held at 0.
