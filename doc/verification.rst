@@ -118,8 +118,8 @@ robin, so the whole packets must start first. Every crosspoint and class
 takes both sides once, and the eight last cells take its count past seven.
 
 The counts below are those of ``signoff run signoff/xpb_slice.toml --only
-design,bench,coverage`` on commit 70d29dd, which passed 12 of 12 runs with
-the figures unchanged.
+design,bench,coverage`` on the bench of commit d88d863, which passed 12 of
+12 runs with the figures unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +184,9 @@ tracked, in heavy mixed traffic and around resets.
 The sign-off mutant check of the start-order RTL left four mutants that
 degrade the start order of one crosspoint and class without corrupting
 data. With the check, ``signoff run signoff/xpb_slice.toml --only mutants``
-on commit 70d29dd caught 30 of 30 mutants of the draw and 19 of 20 control
-mutants, with 108 of the output scheduler left.
+on the bench of commit d88d863 caught 30 of 30 mutants of the draw and 19 of
+20 control mutants, with 108 of the output scheduler left, and the same
+check on ce0086d, which adds the ``reset_both`` fix, gave the same.
 
 .. list-table::
    :header-rows: 1

@@ -154,3 +154,30 @@ hold swaps) agree within the margins set from runs 012 to 016 (setup 10 ps,
 hold 5 ps at the estimate): no setup swap was needed, and the flow's own
 extraction read hold TNS -0.32 ps before the 16 hold swaps and 0 after. The static drop reads VDD 2.58% (0.42% below the
 3% limit) and VSS 2.73% (0.27% below) after 53 rail stacks were taken out.
+
+Release bars and release 1.2
+----------------------------
+
+``signoff run signoff/xpb_slice.toml --release -j 8`` ran in the same clone
+on the same layout after the sign-off run. Its first start, at 11:11,
+stopped when the disk filled up; it was started again at 11:16 on an empty
+folder and gave, as it came::
+
+    SIGNOFF FAIL xpb_slice (not signed off): 25 passed; failed: routing, drc, lvs, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same four checks fail with the same items as in the sign-off run, and
+the record check compares the 22 figures of ``runs/signoff.csv`` with this
+run's and passes. Release 1.2 is this layout, commit 1423653, with that
+verdict; it supersedes release 1.1 (run 016).
+
+After the run
+-------------
+
+The testbench gained the start-order check of the reference model
+(d88d863) and the fix of the ``reset_both`` overlap (c7fa0c6).
+``signoff run signoff/xpb_slice.toml --only design,bench,coverage,mutants
+-j 5`` on ce0086d, whose RTL is run 018's, gave design 14 of 14, bench 16 of
+16, coverage 3 of 3 (lines 578 of 578, branches 247 of 247) and mutants
+30 of 30 in the draw and 19 of 20 in the control draw; 108 alone survives,
+and the project's formal check proves it equivalent. A clean-clone CI of
+5cf5049 passed 6 of 6 in 1,403 s beside the release run.
