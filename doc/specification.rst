@@ -669,6 +669,7 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test. The workload run of the testbench reached 0.998 egress flits
 per cycle against a goal of 1.0 at fd529c5. The start preference of Output
 scheduling and the earlier offer of a queued cell (Data path) were made for
-that reason, and the design review records the measurement behind them. The
+that reason in commit d594a3c, and the design review records the
+measurement behind them (third throughput design, T1 to T8). The
 outline stays as derived above only while the synthesized standard cells
 stay below about 16,038 um2.
