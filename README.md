@@ -49,9 +49,10 @@ floorplan).
 
 The figures below are run 018's on commit 1423653. Later commits change the
 testbench, the formal checks, the pending list and the documents, not the
-RTL or the flow. CI runs the RTL checks and the flow through placement (a
-clean-clone CI of 5cf5049, whose code is this commit's, passed 6 of 6 in
-23.4 minutes beside the release run).
+RTL or the flow. CI runs the RTL checks and the flow through placement: a
+clean-clone CI of 6c28671, whose code is this commit's, passed 6 of 6 in
+23.6 minutes alone (5cf5049: 23.4 minutes beside the release run), over the
+aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
