@@ -33,7 +33,7 @@ $(ABSTRACT_VIEWS) &: $(STAMPS)/views.sha $(BUILD)/6_final.odb
 # One session for each corner, since a session with several corners gives the fast model the slow clock-to-output.
 # It writes the corner's model and its model for min analysis.
 define timing_view_rule
-$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib &: $(VIEWS)/$(DESIGN).spef
+$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1)_min.lib &: $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v
 	@mkdir -p $(LOGS)
 	VIEW=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$(1).log
 endef

@@ -87,16 +87,11 @@ read_db $database
 read_spef $spef
 report_parasitic_annotation
 
-# write_timing_model keeps the driving cell of the clock port in every arc, so the model is made without one.
-set channel [open $func_sdc]
-set constraints [regsub -all -line {^\s*set_driving_cell\M.*$} [read $channel] {}]
-close $channel
-set channel [file tempfile model_sdc ${design}_model.sdc]
-puts $channel $constraints
-close $channel
+# The driving cells of the constraints stay in place while the model is written, since an ideal edge at a port
+# makes the cells behind it up to 13 ps fast at SS, the clock tree's root included. The scalar constraints then hold
+# for that driving cell and cannot follow the slew of another.
 set ::clock_tree_built 1
-read_constraints $model_sdc
-file delete $model_sdc
+read_constraints $func_sdc
 
 set model $view_dir/${design}_$view.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $model.tmp
@@ -121,11 +116,107 @@ foreach net {VDD VSS} type {primary_power primary_ground} {
     error "$model.tmp has no input pin $net"
   }
 }
+
+# pin arrivals in the array
+# Every arc holds the delay of the driving cell into the port's RC network. A timer that reads the model puts that
+# cell on the pin with the pin capacitance as its whole load and adds its delay ahead of the arc, so the model is
+# timed in a wrapper in sta, as the array times it, and each arc leaves out the arrivals at its pins there.
+set pin_session {
+  source $::env(PIN_CONFIG)
+  suppress_msg 1212
+  foreach lib [corner_libs $::env(PIN_CORNER)] {
+    read_liberty $lib
+  }
+  read_liberty $macro_lib
+  read_liberty $::env(PIN_MODEL)
+  read_verilog $::env(PIN_WRAPPER)
+  link_design ${design}_wrapper
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set channel [open $::env(PIN_TABLE) w]
+  foreach derates {derated nominal} {
+    if {$derates eq "nominal"} {
+      unset_timing_derate
+    }
+    foreach pin [get_pins -of_objects [get_cells slice]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set name [get_property $pin lib_pin_name]
+      set port [sta::get_port_pin_error port [get_ports $name]]
+      foreach check {max min} {
+        foreach edge {rise fall} {
+          set inside [get_property $pin arrival_${check}_$edge]
+          set outside [get_property $port arrival_${check}_$edge]
+          if {[string is double -strict $inside] && [string is double -strict $outside] && abs($inside) < 1e29 && abs($outside) < 1e29} {
+            puts $channel [list $name,$derates,$check,$edge [expr {$inside - $outside}]]
+          }
+        }
+      }
+    }
+  }
+  close $channel
+}
+
+set header {}
+set channel [open $view_dir/$design.v]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(input|output|inout)\s} $line]} {
+    lappend header $line
+  } elseif {[llength $header]} {
+    break
+  }
+}
+close $channel
+set ports [lmap line $header {lindex [string trim $line " ;"] end}]
+set channel [file tempfile wrapper ${design}_wrapper.v]
+puts $channel "module ${design}_wrapper ([join $ports {, }]);"
+puts $channel [join $header \n]
+puts $channel "$design slice ([join [lmap port $ports {string cat . $port ( $port )}] {, }]);"
+puts $channel endmodule
+close $channel
+set channel [file tempfile raw_model ${design}_raw.lib]
+puts -nonewline $channel $text
+close $channel
+set channel [file tempfile script ${design}_pins.tcl]
+puts $channel $pin_session
+close $channel
+set channel [file tempfile table ${design}_pins.txt]
+close $channel
+set ::env(PIN_CONFIG) $flow_dir/config.tcl
+set ::env(PIN_CORNER) $view
+set ::env(PIN_MODEL) $raw_model
+set ::env(PIN_WRAPPER) $wrapper
+set ::env(PIN_TABLE) $table
+if {[catch {exec sta -no_init -threads 1 -exit $script 2>@1} output]} {
+  puts $output
+  error "the session of the model in its wrapper failed"
+}
+set pins {}
+set channel [open $table]
+while {[gets $channel line] >= 0} {
+  dict set pins {*}$line
+}
+close $channel
+file delete $wrapper $raw_model $script $table
+if {![dict exists $pins clk,nominal,max,rise]} {
+  puts $output
+  error "the session of the model in its wrapper gives no arrival at the clock pin"
+}
+puts [format "arrival at the clock pin in the array %.1f ps, nominal" [dict get $pins clk,nominal,max,rise]]
+
+proc pin_arrival {pins name derates check edge} {
+  if {![dict exists $pins $name,$derates,$check,$edge]} {
+    error "the session of the model in its wrapper gives no $derates $check $edge arrival at pin $name"
+  }
+  return [dict get $pins $name,$derates,$check,$edge]
+}
+
 # on-chip variation
 # write_timing_model leaves the derates out, so every arc is nominal. The array's derates then cover the delay arcs
 # but never the setup and hold values, so each of these gets the spread that the derates give its own clock and data
-# paths here. Each delay table is also moved to the nominal arrival at its port, which the written arcs place up to
-# 13 ps late at SS.
+# paths here, less the spread that the array's derates give the arrivals at its pins. Each delay table is also moved
+# to the nominal arrival at its port, which the written arcs place up to 13 ps late at SS.
 proc port_times {} {
   set times {}
   foreach port [get_ports *] {
@@ -190,9 +281,11 @@ proc interpolate {group table load} {
   return [expr {$y1 + ($load - $x1) * ($y2 - $y1) / ($x2 - $x1)}]
 }
 
-# setup and hold values with the spread of the derates, and output delay tables at the nominal arrival of one side
-proc correct_tables {text late nominal side} {
+# setup and hold values with the spread of the derates, output delay tables at the nominal arrival of one side, and
+# every arc after the arrivals at its pins in the array
+proc correct_tables {text late nominal pins side} {
   set corrected 0
+  set largest {constraint 0.0 delay 0.0}
   set result {}
   set position 0
   while {[regexp -indices -start $position {pin\("([^"]+)"\)\s*\{} $text match name]} {
@@ -212,6 +305,9 @@ proc correct_tables {text late nominal side} {
         set timing [string range $block $group_start $group_end]
         set offset [expr {$group_end + 1}]
         regexp {timing_type\s*:\s*(\w+)} $timing -> type
+        set clock_edge [expr {[string match *falling* $type] ? "fall" : "rise"}]
+        set related ""
+        regexp {related_pin\s*:\s*"([^"]+)"} $timing -> related
         foreach edge {rise fall} {
           if {$direction eq "input" && [regexp {^(setup|hold)_} $type -> check]} {
             set key $port,[expr {$check eq "setup" ? "max" : "min"}],$edge
@@ -219,7 +315,16 @@ proc correct_tables {text late nominal side} {
               continue
             }
             set spread [expr {[port_figure $nominal $key input] - [port_figure $late $key input]}]
-            set timing [shift_values $timing ${edge}_constraint [expr {$check eq "setup" ? $spread : -$spread}]]
+            if {$check eq "setup"} {
+              set shift [expr {$spread + [pin_arrival $pins $related derated min $clock_edge] - [pin_arrival $pins $port derated max $edge]}]
+            } else {
+              set shift [expr {-$spread - [pin_arrival $pins $related derated max $clock_edge] + [pin_arrival $pins $port derated min $edge]}]
+            }
+            set timing [shift_values $timing ${edge}_constraint $shift]
+            dict set largest constraint [expr {max([dict get $largest constraint], abs($shift))}]
+            incr corrected
+          } elseif {$direction eq "input" && [regexp {^(min|max)_clock_tree_path$} $type -> check]} {
+            set timing [shift_values $timing cell_$edge [expr {-[pin_arrival $pins $port nominal $check $edge]}]]
             incr corrected
           } elseif {$direction eq "output" && [regexp {edge$} $type]} {
             set key $port,$side,$edge
@@ -228,6 +333,8 @@ proc correct_tables {text late nominal side} {
             }
             set load [expr {[sta::port_ext_pin_cap [get_ports $port] $side] * 1e15 + $pin_load}]
             set shift [expr {[port_figure $nominal $key output] - [interpolate $timing cell_$edge $load]}]
+            dict set largest delay [expr {max([dict get $largest delay], abs($shift))}]
+            set shift [expr {$shift - [pin_arrival $pins $related nominal $side $clock_edge]}]
             set timing [shift_values $timing cell_$edge $shift]
             incr corrected
           }
@@ -240,15 +347,16 @@ proc correct_tables {text late nominal side} {
     append result $block
   }
   append result [string range $text $position end]
-  return [list $result $corrected]
+  return [list $result $corrected $largest]
 }
 
 set late [port_times]
 unset_timing_derate
 set nominal [port_times]
-lassign [correct_tables $text $late $nominal min] earliest_text -
-lassign [correct_tables $text $late $nominal max] text corrected
-puts "corrected $corrected constraint and delay tables for on-chip variation and the nominal arrival"
+lassign [correct_tables $text $late $nominal $pins min] earliest_text -
+lassign [correct_tables $text $late $nominal $pins max] text corrected largest
+puts "corrected $corrected constraint and delay tables for on-chip variation, the nominal arrival and the arrivals at the pins"
+puts [format "constraints moved by up to %.1f ps, delay tables %.1f ps from the nominal arrival" {*}[dict values $largest]]
 
 # model for min analysis
 # The kit's input pins carry capacitance ranges, and min analysis loads every net with the low end, so the earliest
