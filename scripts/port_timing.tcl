@@ -44,8 +44,24 @@ if {$view eq "flat"} {
   error "PORT_VIEW is flat or model, not $view"
 }
 
+# The session's driving cell replaces the one that the constraints put on every input, the clock included, so the
+# model is also timed behind a weaker and a stronger cell than the one that it was written with.
+set driver $::env(PORT_DRIVER)
+if {![llength [get_lib_cells -quiet */$driver]]} {
+  error "no library cell $driver"
+}
+set channel [open $func_sdc]
+set constraints [read $channel]
+close $channel
+if {[regsub -all -line {^(\s*set_driving_cell\s+-lib_cell\s+)\S+} $constraints "\\1$driver" constraints] != 1} {
+  error "$func_sdc must set exactly one driving cell"
+}
+set driven_sdc [file rootname $table].sdc
+set channel [open $driven_sdc w]
+puts -nonewline $channel $constraints
+close $channel
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $driven_sdc
 
 # worst slack through each port, setup and hold, for either edge at the port
 set clocks [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
