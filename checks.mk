@@ -36,7 +36,7 @@ check_liberty: $(HANDOFF_VIEWS) $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	@mkdir -p $(LOGS)
 	scripts/check_liberty --build $(BUILD) 2>&1 | tee $(LOGS)/check_liberty.log
 
-# the check must find a slow model whose egress arcs are 40 ps short
+# the check must find a slow model whose egress arcs are 40 ps short, and models whose ingress setup and hold values are 30 ps low
 check_liberty_bad: $(HANDOFF_VIEWS) $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	@mkdir -p $(LOGS)
 	scripts/tests/check_liberty_bad $(BUILD) 2>&1 | tee $(LOGS)/check_liberty_bad.log
