@@ -16,8 +16,11 @@ set flop_lib [lsearch -inline -glob $slow_libs *SEQ_LVT_SS*]
 foreach lib [list {*}$slow_libs $macro_lib] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
+# Each file is read by its path in the checkout, because the reader puts the path into the names of some
+# wires, and the placer's results then depended on the folder that the checkout lies in.
+cd $root_dir
 foreach file $rtl_files {
-  read_verilog -defer -sv $file
+  read_verilog -defer -sv [string range $file [string length $root_dir/] end]
 }
 hierarchy -check -top $design
 
