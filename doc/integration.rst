@@ -8,7 +8,7 @@ protocol are specified in the interface document (Interface of the XPB
 slice), and the floorplan, clocking and power grid in the specification (XPB
 slice specification).
 
-Figures below come from the run 018 database (the routed layout of the
+Figures below come from the run 020 database (the routed layout of the
 clean-checkout run, its sign-off report and the views made from it),
 unless a row names another run. Each table says where its figures come from, so that
 it can be refreshed from a later run.
@@ -59,7 +59,7 @@ LEF gives the place of each pin.
    * - Edge
      - Layer
      - Pitch
-     - Groups, in order along the edge (run 018 database)
+     - Groups, in order along the edge (run 020 database)
    * - West
      - M4 and M6
      - 0.24 um on M4, 0.256 um on M6
@@ -98,35 +98,35 @@ buffer types (SLVT ``BUFx8``, ``BUFx12f`` and ``BUFx16f``) over a similar depth.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run 018 database)
+   * - Figure (run 020 database)
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival at the registers
-     - 321.4 ps
-     - 247.6 ps
-     - 210.6 ps
+     - 321.7 ps
+     - 247.9 ps
+     - 210.9 ps
    * - ``clk`` insertion, earliest to latest register
-     - 233.3 to 333.0 ps
-     - 187.8 to 267.8 ps
-     - 164.5 to 238.0 ps
+     - 232.8 to 334.0 ps
+     - 183.8 to 265.0 ps
+     - 160.0 to 235.4 ps
    * - ``cfg_clk`` mean arrival at the registers
      - 50.4 ps
      - 38.0 ps
      - 31.9 ps
    * - ``cfg_clk`` insertion, earliest to latest register
-     - 35.4 to 38.6 ps
-     - 28.3 to 31.0 ps
-     - 24.8 to 27.3 ps
+     - 39.2 to 43.9 ps
+     - 30.5 to 34.1 ps
+     - 26.1 to 29.1 ps
 
 The mean arrivals are sign-off's (``BUFx4_ASAP7_75t_R`` driving the pin,
 propagated tree, midway between the early and late arrival). The insertion
 ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-timing models, measured from an ideal edge at the pin without the driver.
+timing models, measured from the pin with ``BUFx4_ASAP7_75t_R`` driving it.
 Sign-off's port skew, the largest distance of a port register from the
-mean at any corner, is 22.9 ps (at most 47.05 ps), and its clock skew
-figure is 77.7 ps. The eight macro clocks are fed ahead of the flops, 12.9
-to 47.6 ps at SS (34.6 ps on average) and 3.9 to 31.3 ps at FF, and are
+mean at any corner, is 23.4 ps (at most 47.05 ps), and its clock skew
+figure is 80.7 ps. The eight macro clocks are fed ahead of the flops, 13.0
+to 47.9 ps at SS (34.5 ps on average) and 3.9 to 31.5 ps at FF, and are
 not gated.
 
 Port budgets
@@ -190,7 +190,7 @@ to south and M6 straps east to west.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure (run 018 database, TT, 0.70 V, bench workload)
+   * - Figure (run 020 database, TT, 0.70 V, bench workload)
      - VDD
      - VSS
    * - Power of the slice
@@ -200,20 +200,20 @@ to south and M6 straps east to west.
      - 86.4 mA
      - 86.4 mA
    * - Static drop inside the slice, ideal supply at its pins
-     - 18.04 mV (2.58%)
-     - 19.14 mV (2.73%)
+     - 18.01 mV (2.57%)
+     - 19.12 mV (2.73%)
    * - Limit per rail
      - 21 mV (3%)
      - 21 mV (3%)
    * - Left for the array's grid up to the slice's pins
-     - 2.96 mV (0.42%)
-     - 1.86 mV (0.27%)
+     - 2.99 mV (0.43%)
+     - 1.88 mV (0.27%)
 
 The drops of the two levels add at every cell of the slice. The 3% limit is
 the only one that the specification gives, so with the slice's drop as it
-stands the array's grid may drop at most 2.96 mV on VDD and 1.86 mV on VSS
+stands the array's grid may drop at most 2.99 mV on VDD and 1.88 mV on VSS
 between its source and the slice's pins. The array's budget therefore has
-to be set with the slice's share taken out: the slice needs its own 2.58%
+to be set with the slice's share taken out: the slice needs its own 2.57%
 and 2.73% at least. The worst VSS point lies at a clock load cell of the
 register file's tree (211.0, 104.8 um), the worst VDD point at a clock
 buffer of the same tree (167.6, 132.0 um), both in the east half of the
@@ -262,7 +262,7 @@ flops.
    :header-rows: 1
    :widths: 16 18 22 44
 
-   * - Chains (run 018 database)
+   * - Chains (run 020 database)
      - Clock
      - Flops
      - Data at ``scan_out``
@@ -311,8 +311,8 @@ kept in the repository.
        ``xpb_slice_SS_min.lib``, ``_TT_min.lib``, ``_FF_min.lib``
      - Two models for each corner, for max and min analysis, written
        together in a session of its own for each corner from the final
-       netlist and the SPEF below, with the ``func`` constraints less their
-       driving cells (see Timing model)
+       netlist and the SPEF below, with the ``func`` constraints (see Timing
+       model)
    * - Netlist
      - ``xpb_slice.v``
      - The final netlist without supplies and without physical cells
@@ -339,29 +339,34 @@ figure is an estimate.
 the LEF, both netlists and the six models, every LEF pin where the final
 database has it, on its edge, layer, band and cluster, the supply pins on
 M7 at the north and south edges only, and no shape of the abstract on M8,
-M9, V7 or V8. On the run 018 database it passes.
+M9, V7 or V8. On the run 020 database it passes.
 
 Timing model
 ------------
 
 ``write_timing_model`` writes every arc from nominal delays and leaves out
-the derates. The array's own derates then cover the model's delay arcs, but
-never its setup and hold values, so the view flow adds to each setup and
-hold value the spread that the slice's 5% derates give to its own clock and
-data paths, found from the same layout with and without them. It also
-moves each output delay table to the nominal arrival at its port. The
-models are written without driving cells, because the tool counts the clock
-port's driving cell into every arc, and the array's own driver at the
-``clk`` pin then comes on top once.
+the derates. The models are written with the ``func`` constraints in place,
+driving cells included, so each arc holds the slew and the RC-loaded delay
+that ``BUFx4_ASAP7_75t_R`` gives at its port. A timer that reads the model
+puts that cell on the pin with the pin capacitance as its only load and adds
+its delay ahead of the arc, and the array's derates cover the delay arcs but
+never the setup and hold values. The view flow therefore times each written
+model in a wrapper in OpenSTA, as the array will, and moves every arc by
+the arrivals at its pins there. Each setup and hold value also gets the
+spread that the slice's 5% derates give its own clock and data paths, found
+from the same layout with and without them, and each output delay table is
+moved to the nominal arrival at its port. The scalar setup and hold values
+hold for the slew of ``BUFx4_ASAP7_75t_R``, and another driver moves them by
+the amounts in the table below.
 
 The kit's Liberty gives every cell input a capacitance range, and OpenSTA
 loads each net with the low end of the range in min analysis and with the
 high end in max analysis (0.48 and 0.99 fF for a rising edge at input ``B``
 of ``NAND2x1_ASAP7_75t_SL`` at SS). The slice's clock and data paths are
 therefore faster in min analysis even without derates, and the earliest
-nominal arrival at an output lies before the latest by up to 42.7 ps at SS
-(``in1_ready``), 29.2 ps at TT and 23.1 ps at FF (``in3_ready``), as the
-view flow prints them for run 018's layout. A Liberty arc carries one delay, so each corner has
+nominal arrival at an output lies before the latest by up to 43.9 ps at SS
+(``in1_ready``), 30.3 ps at TT and 23.9 ps at FF (``in3_ready``), as the
+view flow prints them for run 020's layout. A Liberty arc carries one delay, so each corner has
 two models, which differ only in their output delay tables.
 
 .. list-table::
@@ -396,153 +401,95 @@ share one file.
 connects its ports, with the ``func`` constraints (budgets, driving cells,
 loads, uncertainty and derates) and the clock at the pin, and compares the
 setup and hold slack of every port and edge at SS and FF with flat timing
-of the final netlist and SPEF in OpenSTA, one corner in each session. The
-model's slack is taken with the array's registers clocked where the layout
-has them, so the difference is the model's own error, positive where the
-model is optimistic. The tolerance is 10 ps. It covers what any Liberty
-model of the slice loses: the wrapper's driver sees the clock pin as a
-lumped load where the layout has an RC net, the model is written for an
-ideal edge at the clock pin where the layout sees the slew from ``BUFx4``,
-and the scalar setup and hold values ignore the slew at the data pins
-(15 ps in the median, about 1 ps). In run 018's layout the ``clk`` pin
-drives two tree buffers, the root of the register tree and the first of the
-delay chain of the macro clocks, so the pin carries 19.8 fF against 8.7 fF
-in run 016, the slew from ``BUFx4`` is 90.2 ps against 45.3 ps, and the
-lumped load reads 15.8 ps against the RC net where it read 4.7 ps.
+of the final netlist and SPEF in OpenSTA. It does so three times: with the
+constraints' ``BUFx4_ASAP7_75t_R`` on every input, and with
+``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` in its place. The model's
+slack is taken with the array's registers clocked where the layout has
+them, so the difference is the model's own error, positive where the model
+is optimistic. Behind ``BUFx4`` the two agree by construction, so that
+comparison finds a wrong parasitic file, corner or model, and the other two
+find the error of the scalar arcs. The tolerance is 10 ps. It covers the
+slew of ``BUFx4`` held in the scalar arcs (up to 5.3 ps at SS behind the
+other cells), the pin loads lumped against the port nets' parasitics (3.2
+ps) and the spread of the derates (0.4 ps). The output delay tables are
+compared at the constraints' output load only, and TT is not compared.
 
-The table gives, for each group of ports, the worst slack in the layout and
-in the model and the range of the difference over its ports and edges, all
-in ps. It was made by ``scripts/check_liberty`` on run 018's layout.
+The table gives, for each group of ports, the worst slack of flat timing
+behind the constraints' driving cell and the range of the model's
+difference over its ports and edges behind the two other cells, all in ps
+(``scripts/check_liberty`` on run 020's layout). Behind ``BUFx4`` every
+difference rounds to 0.0 ps, and the check passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Check
-     - SS layout
-     - SS model
-     - SS difference
-     - FF layout
-     - FF model
-     - FF difference
-     - Result
+     - Worst slack at SS and FF, layout
+     - SS, behind BUFx2 and BUFx12f
+     - FF, behind BUFx2 and BUFx12f
    * - Ingress flits
      - setup
-     - 68.6
-     - 75.6
-     - +0.7 to +11.2
-     - 225.7
-     - 231.2
-     - -1.6 to +7.2
-     - fail
+     - 67.5 and 225.5
+     - -2.8 to +4.4; -6.5 to -0.8
+     - +0.2 to +3.6; -3.3 to +0.7
    * - Ingress flits
      - hold
-     - 25.8
-     - 20.3
-     - -8.8 to +0.6
-     - 9.2
-     - 3.9
-     - -6.7 to +1.4
-     - pass
+     - 25.3 and 9.4
+     - -1.6 to +5.2; -0.8 to +4.7
+     - -2.9 to +0.2; -0.6 to +3.0
    * - Ingress credits
      - setup
-     - 214.4
-     - 215.3
-     - +0.9 to +0.9
-     - 370.6
-     - 366.3
-     - -4.3 to -4.3
-     - pass
+     - 211.5 and 369.9
+     - +3.6 to +3.6; -2.2 to -2.2
+     - -1.4 to -1.4; +1.8 to +1.8
    * - Ingress credits
      - hold
-     - 115.7
-     - 116.3
-     - +0.6 to +0.6
-     - 58.7
-     - 63.1
-     - +4.3 to +4.3
-     - pass
+     - 116.4 and 59.0
+     - -1.3 to -1.3; +1.1 to +1.1
+     - +1.9 to +1.9; -1.9 to -1.9
    * - Egress flits
      - setup
-     - 143.0
-     - 143.9
-     - +0.9 to +0.9
-     - 312.7
-     - 308.4
-     - -4.3 to -4.3
-     - pass
+     - 149.2 and 313.8
+     - +3.6 to +3.6; -2.2 to -2.2
+     - -1.4 to -1.4; +1.8 to +1.8
    * - Egress flits
      - hold
-     - 114.1
-     - 114.7
-     - +0.6 to +0.6
-     - 56.1
-     - 60.5
-     - +4.3 to +4.3
-     - pass
+     - 114.4 and 55.7
+     - -1.3 to -1.3; +1.1 to +1.1
+     - +1.9 to +1.9; -1.9 to -1.9
    * - Downstream credits
      - setup
-     - 315.7
-     - 322.0
-     - +4.9 to +10.8
-     - 422.8
-     - 429.5
-     - +6.0 to +7.3
-     - fail
+     - 314.3 and 422.5
+     - -2.8 to +4.0; -5.2 to -0.7
+     - +1.4 to +3.1; -3.8 to -2.6
    * - Downstream credits
      - hold
-     - 49.6
-     - 46.0
-     - -8.0 to -2.7
-     - 12.6
-     - 6.4
-     - -6.9 to -5.7
-     - pass
+     - 48.5 and 12.3
+     - -0.9 to +5.2; -0.8 to +3.3
+     - -2.4 to -0.8; +2.3 to +3.4
    * - Register outputs
      - setup
-     - 4576.7
-     - 4582.3
-     - +5.6 to +5.6
-     - 4663.0
-     - 4665.0
-     - +1.9 to +1.9
-     - pass
+     - 4577.2 and 4663.8
+     - +2.1 to +2.1; -3.0 to -3.0
+     - +0.7 to +0.7; -1.0 to -1.0
    * - Register outputs
      - hold
-     - 100.2
-     - 96.6
-     - -3.7 to -3.6
-     - 47.5
-     - 46.3
-     - -1.2 to -1.2
-     - pass
+     - 100.2 and 47.5
+     - -0.8 to -0.8; +1.8 to +1.8
+     - -0.2 to -0.2; +0.5 to +0.5
    * - Scan chains
      - setup
-     - 186.4
-     - 190.9
-     - -1.3 to +8.7
-     - 284.2
-     - 289.6
-     - -3.4 to +6.1
-     - pass
+     - 186.7 and 284.6
+     - -2.8 to +3.4; -3.4 to -0.5
+     - -1.4 to +1.8; -2.9 to +1.7
    * - Scan chains
      - hold
-     - 18.6
-     - 17.4
-     - -6.4 to +2.7
-     - 5.9
-     - 7.6
-     - -5.5 to +3.6
-     - pass
+     - 18.6 and 5.9
+     - -1.3 to +5.0; -0.5 to +1.9
+     - -1.2 to +1.9; -1.8 to +2.6
 
-``check_liberty`` fails on run 018's layout: the models are up to 11.2 ps
-optimistic for the ingress flit setup at SS (``in3_data[57]``) and 10.8 ps
-for the downstream credit setup, 12 port checks beyond the 10 ps tolerance,
-against 9.7 ps at worst in run 016. The lumped load of the heavier ``clk``
-pin above alone accounts for 15.8 ps at SS where it was 4.7 ps. The array
-should keep at least 12 ps of setup margin at those inputs when it times
-against the models. The
-resets and the register inputs are bounded by
+The resets and the register inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` and are left out of the comparison,
 since a model cannot hold that bound, and ``scan_en`` is held at 0.
 

@@ -210,3 +210,19 @@ are beside this table.
      - 0
      - 2 (sign-off); DRC 1 (V4); LVS 1 short
      - 17,777
+   * - Probes on run 018: timing models, router called again in its session, clock slew, channel relief by placement (run 019)
+     - run 018's final layout; global route with the relief
+     - +11.78 (relief, global route estimate)
+     - 0
+     - +4.88 (relief, estimate)
+     - 0
+     - 96 (router, second call); relief: detailed route not ended
+     - as run 018
+   * - Timing models at their driving cells; clean checkout (run 020)
+     - final, whole sign-off
+     - +9.40 (sign-off)
+     - 0
+     - +3.04
+     - 0
+     - 1 short to VDD (sign-off); DRC pass; LVS 1 short
+     - 17,777

@@ -11,11 +11,11 @@ xpb_slice,core_area_um2,50582.6
 xpb_slice,die_area_um2,52572
 xpb_slice,excepted_endpoints,308
 xpb_slice,exceptions,16
-xpb_slice,hold_slack_ns,0.003032
+xpb_slice,hold_slack_ns,0.003041
 xpb_slice,max_delays_ns,35.082
 xpb_slice,period_ns,0.941
-xpb_slice,power_mw,60.4863
-xpb_slice,setup_slack_ns,0.012722
+xpb_slice,power_mw,60.4821
+xpb_slice,setup_slack_ns,0.009404
 xpb_slice,synth_cells,101267
 xpb_slice,timed_endpoints,101936
-xpb_slice,wire_length_um,1.04917e+06
+xpb_slice,wire_length_um,1.0493e+06

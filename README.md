@@ -10,7 +10,7 @@ It is built flat as `xpb_slice` on ASAP7 with M8, M9, V7 and V8 removed, at
 
 ![Placement by unit](doc/floorplan.png)
 
-The picture shows the routed design of run 018 by unit: the eight macros
+The picture shows the routed design of run 020 by unit: the eight macros
 (dark grey) in two clusters, ingress units and input arbiters (orange),
 crosspoint managers (blue), output schedulers (green), egress units
 (purple), register file and bridge (red), and clock, repair and port
@@ -21,24 +21,25 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 ## Status
 
-The design is **not signed off**. Run 018 (`runs/018_clean_checkout_start_order.rst`)
-is one `make signoff` of a fresh clone of commit 1423653 with an empty build
+The design is **not signed off**. Run 020 (`runs/020_clean_checkout_timing_models.rst`)
+is one `make signoff` of a fresh clone of commit 638db2a with an empty build
 folder and HOME, with nothing changed in the clone during the run. Its
-sign-off run ends SIGNOFF FAIL (24 passed; failed: routing, DRC, LVS,
-clocks): every other check passes, and the four failures rest on three
-places of the layout, two wires that the router left in the channel
-between the west cluster's macros and one clock pin 0.34 ps over the clock
-slew limit. That commit's pending list was empty, so these misses failed
-instead of being open; they are now in `signoff/pending` with their causes.
-The project's own scripts after the sign-off step were cut by a full disk
-and run again on the same build: scan shift, four-state reset, targets and
-views pass, and the timing models miss their 10 ps tolerance by 1.2 ps on
-one ingress flit port.
-**Release 1.2** is run 018's layout (commit 1423653); the release bars
-(`signoff run signoff/xpb_slice.toml --release`) on it end, as they came,
-SIGNOFF FAIL with routing, DRC, LVS and clocks failed (25 passed, record 22
-of 22). It supersedes release 1.1 (run 016), whose routing and LVS failed
-on shorts to the grid and whose throughput goal was open.
+sign-off run ends SIGNOFF FAIL (24 passed; open: routing, LVS; failed: DRC,
+clocks). Every check of the layout passes except one short of a hold
+buffer's net to VDD on M3, against a rail via stack that the flow keeps
+because it is the only one of its short rail segment beside the northwest
+macro; routing and LVS report that short under their pending rows. DRC and
+clocks failed only because their pending rows, written from run 018, found
+nothing to fail: run 020's layout has no DRC marker in the kit deck's
+windows, and its clock slew reads 59.766 ps against the 60 ps limit. Run
+020 was meant to repeat run 018's layout, but the synthesized netlist held
+the checkout's folder in some wire names, so the layout differs in detail;
+the synthesis now reads its sources by their path in the checkout. The
+project's own scripts after the sign-off step all pass, the timing models
+among them, now compared behind three driving cells.
+**Release 1.3** is to be run 020's layout (commit 638db2a); the release bars
+(`signoff run signoff/xpb_slice.toml --release`) on it are running, and
+release 1.2 (run 018) stands until their verdict is in.
 
 RTL freeze was declared at commit fd529c5. The one change after it is the
 start-order design of d594a3c (design review, third throughput design): the
@@ -47,60 +48,62 @@ workload run reached 0.998 flit per cycle at fd529c5, and the change gives
 270.432 x 194.400 um, core 266.112 x 190.080 um, 1.400:1, 56.2% at the
 floorplan).
 
-The figures below are run 018's on commit 1423653. Later commits change the
-testbench, the formal checks, the pending list and the documents, not the
-RTL or the flow. CI runs the RTL checks and the flow through placement: a
-clean-clone CI of 6c28671, whose code is this commit's, passed 6 of 6 in
-23.6 minutes alone (5cf5049: 23.4 minutes beside the release run), over the
-aim of 20 minutes.
+The figures below are run 020's on commit 638db2a. Later commits change the
+documents, the pending list and the synthesis script's source paths (the
+netlist's logic is unchanged, its wire names no longer hold the checkout's
+folder; a build of this commit has not been run). CI runs the RTL checks and
+the flow through placement: a clean-clone CI of 35b3348, whose code is
+this commit's, is running; the last one to end, of 6c28671, passed 6 of 6
+in 23.6 minutes alone, over the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 1.0000 (workload, seed 1) | testbench run `workload`, run 018 |
-| Zero-load latency, `zero_load_latency_cycles` | at most 11 | 9 | testbench run `zero_load`, run 018 |
-| Testbench runs | all pass | pass (16 of 16 items) | run 018 |
-| Coverage, lines and branches | 90% each | 100% and 100% | run 018 |
-| Mutants caught | 85% and 70% | 96.7% (29 of 30) and 80% (16 of 20) in run 018; 100% (30 of 30) and 95% (19 of 20) with the bench of ce0086d | run 018; `signoff run --only design,bench,coverage,mutants` on ce0086d |
-| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 018 |
-| Equivalence, final to synthesized and to RTL | proved | pass | run 018 |
-| Setup at SS with 5% OCV, extracted | no negative slack | +12.72 ps; +169.5 ps at TT, +224.3 ps at FF | run 018 |
-| Hold, extracted | no negative slack | +3.03 ps at FF, +8.00 ps at TT, +12.07 ps at SS | run 018 |
-| Data slew | at most 0.32 ns | 0 pins over, worst 0.259 ns at SS | run 018 |
-| Clock slew | at most 60 ps | 60.343 ps at TT on 1 of 24,185 pins, open; port skew 22.9 ps at SS (at most 47.05) | run 018 |
-| Static IR drop | at most 3% per rail | VDD 2.58% (18.0 mV), VSS 2.73% (19.1 mV) | run 018 |
-| Routing | no violation | 2 markers (an M2 short, a V4 cut spacing), open; none against the grid | run 018 |
-| Power at TT, bench workload | | 60.5 mW (macros 24.0 mW, estimate) | run 018 |
-| DRC (kit deck) and LVS | clean | DRC 1 (the V4 spacing), LVS 1 short, open | run 018 |
-| Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 018 |
-| Starting utilization | 56% | 56.2% at the floorplan, 60.1% after repair | run 018 |
+| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 1.0000 (workload, seed 1) | testbench run `workload`, run 020 |
+| Zero-load latency, `zero_load_latency_cycles` | at most 11 | 9 | testbench run `zero_load`, run 020 |
+| Testbench runs | all pass | pass (16 of 16 items) | run 020 |
+| Coverage, lines and branches | 90% each | 100% and 100% | run 020 |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | run 020 |
+| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 020 |
+| Equivalence, final to synthesized and to RTL | proved | pass | run 020 |
+| Setup at SS with 5% OCV, extracted | no negative slack | +9.40 ps; +167.7 ps at TT, +224.4 ps at FF | run 020 |
+| Hold, extracted | no negative slack | +3.04 ps at FF, +7.52 ps at TT, +10.46 ps at SS | run 020 |
+| Data slew | at most 0.32 ns | 0 pins over, worst 0.261 ns at SS | run 020 |
+| Clock slew | at most 60 ps | 59.766 ps at TT (0 of 24,185 pins over); port skew 23.4 ps at SS (at most 47.05) | run 020 |
+| Static IR drop | at most 3% per rail | VDD 2.57% (18.0 mV), VSS 2.73% (19.1 mV) | run 020 |
+| Routing | no violation | 1 short to VDD on M3, open | run 020 |
+| Power at TT, bench workload | | 60.5 mW (macros 24.0 mW, estimate) | run 020 |
+| DRC (kit deck) and LVS | clean | DRC 0; LVS 1 short (the routing short), open | run 020 |
+| Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 020 |
+| Starting utilization | 56% | 56.2% at the floorplan, 60.1% after repair | run 020 |
 | Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | `make floorplan` |
-| SLVT share of instances | at most 35% | 14.5% (16,453 of 113,377) | run 018, own script |
-| M7 and M6 strap share | at most 20% and 15% | 19.6% and 9.2% (M5 39.5%) | run 018, own script |
-| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 018, own script |
-| Four-state reset simulation of the final netlist | no unknown output | pass | run 018, own script |
-| Hand-off views against the layout | all agree | pass (970 ports) | run 018, own script |
-| Timing models against flat timing | within 10 ps | fail: up to +11.2 ps optimistic (ingress flit setup at SS, `in3_data[57]`) and +10.8 ps (downstream credit setup, `out0_credit[7]`), 12 port checks beyond 10 ps | run 018, own script |
-| Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,277,464 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 018, own script |
-| Cells | about 50,000 planned, about 100,000 measured | 101,267 at synthesis, 113,377 after repair | run 018 |
+| SLVT share of instances | at most 35% | 14.5% (16,453 of 113,377) | run 020, own script |
+| M7 and M6 strap share | at most 20% and 15% | 19.6% and 9.2% | run 020, own script |
+| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 020, own script |
+| Four-state reset simulation of the final netlist | no unknown output | pass | run 020, own script |
+| Hand-off views against the layout | all agree | pass (970 ports) | run 020, own script |
+| Timing models against flat timing | within 10 ps | pass: within 0.0 ps behind the constraints' `BUFx4_ASAP7_75t_R`, -6.5 to +5.2 ps behind `BUFx2` and `BUFx12f` | run 020, own script |
+| Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,277,232 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 020, own script |
+| Cells | about 50,000 planned, about 100,000 measured | 101,267 at synthesis, 113,377 after repair | run 020 |
 
 Open items:
-- Routing, DRC and LVS: the router stops after ten iterations (its
-  stubborn-tile iteration grew past 40 GB in runs 006, 008 and 010) and
-  left two signal wires in the channel between the west cluster's macros,
-  among ingress 2's slot registers and clock trees, where the cells cover
-  65% of the area against 47% in the core: an M2 short of `_070075_` to
-  `net18611` (the one LVS short) and a V4 cut spacing on a slot clock (the
-  one DRC marker). Every marker against the rail stacks is cleared after
-  the router by taking out the stack (53 in run 018); the earlier stack
-  geometries left 40 to 63 such markers, and the router's own
-  `-repair_pdn_vias` 83 (run 017). Relieving that channel by placement and
-  letting the router finish are not tried yet.
-- Clock slew: one leaf pin of ingress 2's slot 4 clock at 60.343 ps, a flop
-  placed 46 um from its leaf buffer toward the macro that it writes.
-- Timing models: the SS model of the ingress flit inputs reads up to 11.2 ps
-  more setup slack than the flat design (`in3_data[57]`), and of the
-  downstream credit inputs 10.8 ps, against a tolerance of 10 ps
-  (`scripts/check_liberty`); run 016 read 9.7 ps at worst.
+- Routing and LVS: one short in run 020, of the hold buffer `hold24630`'s
+  net `_017987_` to VDD on M3 at 4.833, 159.030 um. The flow takes out every
+  rail via stack that the router's markers touch (56 in run 020), but keeps
+  a stack that is the only one on its rail segment, and this one feeds the
+  4.4 um segment beside the north-west corner of the northwest macro. Run
+  018's layout instead left two signal markers in the channel between the
+  west cluster's southern macros. Earlier stack geometries left 40 to 63
+  markers against the grid, the router's `-repair_pdn_vias` 83 (run 017),
+  and a second router call in the same session, after the wires of the
+  nets in the markers were taken out, 96 markers with 3 shorts (run 019).
+  Relieving the channel by placement (half density there) reached the
+  global route with more margin than run 018 (run 019); its detailed
+  route has not ended.
+- Clock slew: the leaf of ingress 2's slot 4 second-half clock spans the
+  southern east macro of the west cluster (86.5 um of wire to one flop),
+  and reads 59.766 ps in run 020 against 60 ps (60.343 ps in run 018). The
+  wire sets it (10.7 ps at the buffer), so the fix is a clustering of tree
+  leaves that respects the macros, not tried yet (run 019).
 - The ingress breaks the terminator rule of the interface when a port drops,
   or a flit breaks the packet order, during the second flit of a later
   cell: it turns the partial cell into a terminator in its own slot, ahead
@@ -116,11 +119,14 @@ Open items:
   The goal is read at seed 1.
 - Mutant 108 of the control draw survives in sign-off's check; the
   project's formal check proves it equivalent at the scheduler and its
-  egress (`doc/verification.rst`). Survivors 19, 91, 97 and 110 of run 018
-  are caught by the start-order check added after it (d88d863). That check
+  egress (`doc/verification.rst`). The start-order check of the testbench
   skips starts where the model cannot decide (36% in `workload`), and the
   refused side of the start rule is driven only in X(0,0) class 3. The
   reserve compare of an earlier draw is bounded to 117 steps and not proved.
+- The timing models hold the slew of `BUFx4_ASAP7_75t_R` at every input in
+  scalar setup and hold values; behind `BUFx2` and `BUFx12f` they differ
+  from flat timing by -6.5 to +5.2 ps, and their output tables are compared
+  at the constraints' load only, TT not at all.
 - The testbench's running credit check falls back to a lower bound while a
   threshold write settles or where the unspecified round robin below
   priority 6 leaves more than 16 choices.
@@ -130,7 +136,7 @@ Open items:
   windows, and LVS traces metal to cell pins with the macros as black boxes
   (ASAP7 has no LVS deck). Power and IR drop rest on the macros'
   typical-only models and are estimates.
-  The integration notes' figures come from run 018's database.
+  The integration notes' figures come from run 020's database.
 
 ## Layout of the repository
 
