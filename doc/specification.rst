@@ -650,7 +650,10 @@ taking out only the cuts at the marker, which is what the router's
 and corner spacing on the same layout (83 markers). In run 018 the router
 left 66 markers, 53 of them against the grid, and their 53 stacks were
 taken out; sign-off found no marker against VDD or VSS, and VDD read 2.58%
-and VSS 2.73% of static drop.
+and VSS 2.73% of static drop. In run 020 all 58 of the router's markers lay
+against the grid; 56 stacks were taken out, and the one stack kept as the
+only one of its 4.4 um rail segment, beside the north-west corner of the
+northwest macro, left a short to a hold buffer's net.
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from
