@@ -130,6 +130,15 @@ because the sign-off run failed.
 Release bars and release 1.3
 ----------------------------
 
-``signoff run signoff/xpb_slice.toml --release -j 8`` runs in the same clone
-on the same layout after the sign-off run, beside a clean-clone CI and the
-detailed route of run 019's relief probe; its verdict is not in yet.
+``signoff run signoff/xpb_slice.toml --release -j 8`` ran in the same clone
+on the same layout after the sign-off run, from 17:38, beside a clean-clone
+CI and the detailed route of run 019's relief probe, and gave, as it came::
+
+    SIGNOFF FAIL xpb_slice (not signed off): 25 passed; failed: routing, drc, lvs, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routing and LVS fail on the short, which is open under the release bars,
+and DRC and clocks on their stale pending rows; the record check compares
+the 22 figures of ``runs/signoff.csv`` with this run's and passes. Release
+1.3 is this layout, commit 638db2a, with that verdict; it supersedes
+release 1.2 (run 018). The pending list on main now holds the routing and
+LVS rows of this layout only.
