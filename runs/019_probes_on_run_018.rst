@@ -209,5 +209,35 @@ round buffered (1,805 buffers), and both repair rounds then closed with a
 little more margin than run 018's. The detailed route of this placement
 (6 threads, beside the sign-off of run 020) is reported below.
 
-The detailed route of this placement had not ended when this record was
-written.
+The project's router script then ran on this global route at 6 threads
+(the flow uses 12), from 16:33 to 18:30 beside run 020's sign-off and
+release runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 018 (12 threads)
+     - Relief (6 threads)
+   * - Router markers by iteration
+     - 74,204 ... 92, 73, 72, 72, 66
+     - 72,244, 20,979, 19,371, 1,973, 287, 102, 50, 34, 34, 10, 8
+   * - Markers left between signal nets
+     - 13 (2 in sign-off's check)
+     - 0
+   * - Markers against VDD or VSS, stacks taken out, kept
+     - 53, 53, 0
+     - 8, 8, 0
+   * - Wire length, on M3
+     - 1,049,167 um, 281,012 um
+     - 1,058,214 um, 287,496 um
+   * - Peak memory
+     - 20.4 GB
+     - 36.7 GB
+
+With the channel at half density the router's count fell to 8 within its
+ten iterations, every one of them against the grid, and no stack had to
+stay. Its peak memory, 36.7 GB at 6 threads, is a risk on this 48 GB
+machine and was not explained in this run.
+Sign-off's checks had not run on this layout when this record was written.
