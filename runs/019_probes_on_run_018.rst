@@ -240,4 +240,13 @@ With the channel at half density the router's count fell to 8 within its
 ten iterations, every one of them against the grid, and no stack had to
 stay. Its peak memory, 36.7 GB at 6 threads, is a risk on this 48 GB
 machine and was not explained in this run.
-Sign-off's checks had not run on this layout when this record was written.
+The threshold-swap, final and GDS stages of the flow then ran on it (43
+swaps; setup +15.17 ps at SS and hold +3.02 ps at FF by the flow's
+extraction, TNS 0), and ``signoff run signoff/xpb_slice.toml --only
+routing,lvs,drc -j 12`` on that build found 0 routing violations and 0
+opens of 115,265 signal nets, 0 shorts and 0 opens in LVS, and no marker of
+the kit deck in its windows. Each of the three checks failed only on the
+pending row of the probe's branch, which still named run 018's misses. The
+static drop, the clock slew and the rest of sign-off were not run on this
+layout in this record's runs, and its router ran at 6 threads where the
+flow's runs at 12, so the relief still needs a closure run of its own.

@@ -216,7 +216,7 @@ are beside this table.
      - 0
      - +4.88 (relief, estimate)
      - 0
-     - 96 (router, second call); relief: 8 (router, all against the grid, 8 stacks out)
+     - 96 (router, second call); relief: 8 (router, all against the grid, 8 stacks out), then 0 in sign-off's routing, DRC and LVS
      - as run 018
    * - Timing models at their driving cells; clean checkout (run 020)
      - final, whole sign-off
