@@ -246,7 +246,14 @@ extraction, TNS 0), and ``signoff run signoff/xpb_slice.toml --only
 routing,lvs,drc -j 12`` on that build found 0 routing violations and 0
 opens of 115,265 signal nets, 0 shorts and 0 opens in LVS, and no marker of
 the kit deck in its windows. Each of the three checks failed only on the
-pending row of the probe's branch, which still named run 018's misses. The
-static drop, the clock slew and the rest of sign-off were not run on this
-layout in this record's runs, and its router ran at 6 threads where the
-flow's runs at 12, so the relief still needs a closure run of its own.
+pending row of the probe's branch, which still named run 018's misses.
+``--only ir,clocks,slack`` on the same build then read setup +15.17 ps at
+SS and hold +3.02 ps at FF (+8.75 ps at TT, +15.27 ps at SS), clock slew
+41.6 ps at TT on every pin (the slot 4 leaf of run 018 no longer spans the
+macro), port skew 39.7 ps at SS (at most 47.05), and static drop VDD 2.54%
+and VSS 2.96% (at most 3%, both at a tree buffer of the core clock at
+102.8, 111.0 um, beside the west cluster's northern east macro), each
+passing; clocks failed only on the branch's stale pending row. VSS is left
+0.04% below its limit. The rest of sign-off was not run on this layout, and
+its router ran at 6 threads where the flow's runs at 12, so the relief
+still needs a closure run of its own.

@@ -101,9 +101,10 @@ Open items:
   Relieving the channel by placement (half density there) reached the
   global route with more margin than run 018, its detailed route at 6
   threads ended at 8 markers, all against the grid, with no stack kept, and
-  sign-off's routing, LVS and DRC checks found nothing on that layout (run
-  019, a probe outside the flow; the router peaked at 36.7 GB). It is the
-  candidate for the next closure run.
+  sign-off's routing, LVS and DRC checks found nothing on that layout;
+  setup, hold, clock slew (41.6 ps) and static drop passed there too, VSS
+  by 0.04% (run 019, a probe outside the flow; the router peaked at 36.7
+  GB). It is the candidate for the next closure run.
 - Clock slew: the leaf of ingress 2's slot 4 second-half clock spans the
   southern east macro of the west cluster (86.5 um of wire to one flop),
   and reads 59.766 ps in run 020 against 60 ps (60.343 ps in run 018). The
