@@ -54,9 +54,9 @@ The figures below are run 020's on commit 638db2a. Later commits change the
 documents, the pending list and the synthesis script's source paths (the
 netlist's logic is unchanged, its wire names no longer hold the checkout's
 folder; no closure run of this commit has been made). CI runs the RTL checks and
-the flow through placement: a clean-clone CI of 35b3348, whose code is
-this commit's, passed 6 of 6 in 25.2 minutes beside the release run and a
-detailed route (6c28671: 23.6 minutes alone), over the aim of 20 minutes.
+the flow through placement: a clean-clone CI of a78087e, whose code is
+this commit's, passed 6 of 6 in 20.1 minutes alone (35b3348: 25.2 minutes
+beside the release run and a detailed route), about the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
