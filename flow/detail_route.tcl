@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] library.tcl]
 
-# The router runs alone on the machine, with more threads than the other stages and a fixed count, so that
-# its result repeats.
-set_thread_count 12
+# The router runs alone on the machine with a fixed thread count, so that its result repeats. Six threads: its
+# stubborn-tile iteration, which follows a guide-tile iteration that changed nothing, took the process from
+# 17.0 GB to 36.7 GB at 6 threads in run 019 (about 3.3 GB per thread) and grew past 40 GB at 8 and 12 threads
+# in runs 006 to 010, on a 48 GB machine. The route takes about 110 minutes at 6 threads against 57 at 12.
+set_thread_count 6
 read_views slow
 read_db $build_dir/5_1_grt.odb
 set_parasitics
