@@ -480,8 +480,11 @@ estimate endpoint by endpoint.
        instead until one keeps its routes. Threshold swaps after routing
        repair the rest.
 
-The detailed router stops after ten iterations, since its stubborn-tile
-iteration grew past 40 GB. On the routed design, setup, hold and slew are
+The detailed router runs at 6 threads and stops after ten iterations. Its
+stubborn-tile iteration, which follows a guide-tile iteration that changed
+nothing, grew past 40 GB at 8 and 12 threads in runs 006 to 010, and took
+the router from 16.6 to 46.0 GB at 6 threads in run 021, on a 48 GB
+machine. On the routed design, setup, hold and slew are
 repaired once more on extracted parasitics by threshold swaps alone. A swap
 keeps the cell's footprint and pins, so no net is routed again. Setup swaps
 are chosen by the resizer in one session and made on a fresh copy of the
@@ -549,6 +552,17 @@ Ingress pins are grouped by port on the west edge, ``in0`` northmost.
 Egress pins and the downstream credits are on the south edge, ``out0``
 under the west cluster and ``out1`` under the east cluster. The register
 port, clocks, resets and scan are on the north edge.
+
+Both global placements keep the spine between the west cluster's southern
+macros and its mouth south of them (x 42 to 66 um, y 48 to 110 um) at half
+density with a partial blockage, which is taken
+out before the legalizer, since the legalizer treats it as a full one. In
+run 018 that region held 54.0% cell area, 10.8 pins and 1.00 clock sinks
+per um2 against 42.8%, 10.3 and 0.64 in the core, and the router's last
+signal markers lay at its southern mouth. With the blockage it holds 26.5%,
+5.43 and 0.456 (run 021), the global route's repair closes with about the
+same margins, and the detailed router left no marker between signal nets
+in runs 019 and 021.
 
 Power grid
 ----------
@@ -653,7 +667,10 @@ taken out; sign-off found no marker against VDD or VSS, and VDD read 2.58%
 and VSS 2.73% of static drop. In run 020 all 58 of the router's markers lay
 against the grid; 56 stacks were taken out, and the one stack kept as the
 only one of its 4.4 um rail segment, beside the north-west corner of the
-northwest macro, left a short to a hold buffer's net.
+northwest macro, left a short to a hold buffer's net. In run 021, with the
+relieved spine, the router left 7 markers, all against the grid, and all 7
+stacks were taken out; sign-off's routing, LVS and grid checks passed, and
+the static drop read VDD 2.54% and VSS 2.95%.
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from

@@ -226,3 +226,11 @@ are beside this table.
      - 0
      - 1 short to VDD (sign-off); DRC pass; LVS 1 short
      - 17,777
+   * - Channel relief at placement, router at 6 threads; clean checkout (run 021)
+     - final, whole sign-off
+     - +14.96 (sign-off)
+     - 0
+     - +3.10
+     - 0
+     - 0 (sign-off's routing check; 7 router markers against the grid, 7 stacks out); DRC pass; LVS pass
+     - 17,863

@@ -10,7 +10,7 @@ It is built flat as `xpb_slice` on ASAP7 with M8, M9, V7 and V8 removed, at
 
 ![Placement by unit](doc/floorplan.png)
 
-The picture shows the routed design of run 020 by unit: the eight macros
+The picture shows the routed design of run 021 by unit: the eight macros
 (dark grey) in two clusters, ingress units and input arbiters (orange),
 crosspoint managers (blue), output schedulers (green), egress units
 (purple), register file and bridge (red), and clock, repair and port
@@ -21,27 +21,21 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 ## Status
 
-The design is **not signed off**. Run 020 (`runs/020_clean_checkout_timing_models.rst`)
-is one `make signoff` of a fresh clone of commit 638db2a with an empty build
-folder and HOME, with nothing changed in the clone during the run. Its
-sign-off run ends SIGNOFF FAIL (24 passed; open: routing, LVS; failed: DRC,
-clocks). Every check of the layout passes except one short of a hold
-buffer's net to VDD on M3, against a rail via stack that the flow keeps
-because it is the only one of its short rail segment beside the northwest
-macro; routing and LVS report that short under their pending rows. DRC and
-clocks failed only because their pending rows, written from run 018, found
-nothing to fail: run 020's layout has no DRC marker in the kit deck's
-windows, and its clock slew reads 59.766 ps against the 60 ps limit. Run
-020 was meant to repeat run 018's layout, but the synthesized netlist held
-the checkout's folder in some wire names, so the layout differs in detail;
-the synthesis now reads its sources by their path in the checkout. The
-project's own scripts after the sign-off step all pass, the timing models
-among them, now compared behind three driving cells.
-**Release 1.3** is run 020's layout (commit 638db2a); the release bars
-(`signoff run signoff/xpb_slice.toml --release`) on it end, as they came,
-SIGNOFF FAIL with routing, DRC, LVS and clocks failed (25 passed, record 22
-of 22): routing and LVS on the one short, DRC and clocks on their stale
-pending rows. It supersedes release 1.2 (run 018).
+The design is **signed off** by sign-off's run of the layout of commit
+e986f6d. Run 021 (`runs/021_clean_checkout_channel_relief.rst`) is one
+`make signoff` of a fresh clone of that commit with an empty build folder
+and HOME, with nothing changed in the clone during the run, and its
+sign-off step ends SIGNOFF PASS (28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record) with an empty pending list. Every
+check of the layout passes: no routing violation, short or open, no DRC
+marker in the kit deck's windows, no LVS short or open. Against run 020 the
+flow keeps the channel between the west cluster's southern macros at half
+density in both global placements, which left the router only 7 markers,
+all against the grid, and no rail stack to keep; the router runs at 6
+threads, since its stubborn-tile iteration needs about 5 GB a thread (46.0
+GB peak in run 021 on this 48 GB machine). The project's own scripts after
+the sign-off step all pass.
+RELEASE_PLACEHOLDER
 
 RTL freeze was declared at commit fd529c5. The one change after it is the
 start-order design of d594a3c (design review, third throughput design): the
@@ -50,66 +44,58 @@ workload run reached 0.998 flit per cycle at fd529c5, and the change gives
 270.432 x 194.400 um, core 266.112 x 190.080 um, 1.400:1, 56.2% at the
 floorplan).
 
-The figures below are run 020's on commit 638db2a. Later commits change the
-documents, the pending list and the synthesis script's source paths (the
-netlist's logic is unchanged, its wire names no longer hold the checkout's
-folder; no closure run of this commit has been made). CI runs the RTL checks and
-the flow through placement: a clean-clone CI of a78087e, whose code is
-this commit's, passed 6 of 6 in 20.1 minutes alone (35b3348: 25.2 minutes
-beside the release run and a detailed route), about the aim of 20 minutes.
+The figures below are run 021's on commit e986f6d. Later commits change
+only the documents and `runs/signoff.csv`, which holds run 021's figures.
+CI runs the RTL checks and the flow through placement: a clean-clone CI of
+e986f6d passed 6 of 6 in 17.1 minutes beside the first stages of run 021.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 1.0000 (workload, seed 1) | testbench run `workload`, run 020 |
-| Zero-load latency, `zero_load_latency_cycles` | at most 11 | 9 | testbench run `zero_load`, run 020 |
-| Testbench runs | all pass | pass (16 of 16 items) | run 020 |
-| Coverage, lines and branches | 90% each | 100% and 100% | run 020 |
-| Mutants caught | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | run 020 |
-| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 020 |
-| Equivalence, final to synthesized and to RTL | proved | pass | run 020 |
-| Setup at SS with 5% OCV, extracted | no negative slack | +9.40 ps; +167.7 ps at TT, +224.4 ps at FF | run 020 |
-| Hold, extracted | no negative slack | +3.04 ps at FF, +7.52 ps at TT, +10.46 ps at SS | run 020 |
-| Data slew | at most 0.32 ns | 0 pins over, worst 0.261 ns at SS | run 020 |
-| Clock slew | at most 60 ps | 59.766 ps at TT (0 of 24,185 pins over); port skew 23.4 ps at SS (at most 47.05) | run 020 |
-| Static IR drop | at most 3% per rail | VDD 2.57% (18.0 mV), VSS 2.73% (19.1 mV) | run 020 |
-| Routing | no violation | 1 short to VDD on M3, open | run 020 |
-| Power at TT, bench workload | | 60.5 mW (macros 24.0 mW, estimate) | run 020 |
-| DRC (kit deck) and LVS | clean | DRC 0; LVS 1 short (the routing short), open | run 020 |
-| Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 020 |
-| Starting utilization | 56% | 56.2% at the floorplan, 60.1% after repair | run 020 |
+| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 1.0000 (workload, seed 1) | testbench run `workload`, run 021 |
+| Zero-load latency, `zero_load_latency_cycles` | at most 11 | 9 | testbench run `zero_load`, run 021 |
+| Testbench runs | all pass | pass (16 of 16 items) | run 021 |
+| Coverage, lines and branches | 90% each | 100% and 100% | run 021 |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | run 021 |
+| Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 021 |
+| Equivalence, final to synthesized and to RTL | proved | pass | run 021 |
+| Setup at SS with 5% OCV, extracted | no negative slack | +14.96 ps, TNS 0; +160.3 ps at TT, +211.0 ps at FF | run 021 |
+| Hold, extracted | no negative slack | +3.10 ps at FF, +8.26 ps at TT, +16.10 ps at SS | run 021 |
+| Data slew | at most 0.32 ns | 0 pins over, worst 0.266 ns at SS | run 021 |
+| Clock slew | at most 60 ps | 43.5 ps at TT (0 of 24,185 pins over); port skew 40.2 ps at SS (at most 47.05) | run 021 |
+| Static IR drop | at most 3% per rail | VDD 2.54% (17.7 mV), VSS 2.95% (20.7 mV) | run 021 |
+| Routing | no violation | 0 violations, 0 shorts, 0 opens of 115,268 signal nets | run 021 |
+| Power at TT, bench workload | | 60.6 mW (macros 24.0 mW, estimate) | run 021 |
+| DRC (kit deck) and LVS | clean | DRC 0 markers (112 of 560 windows); LVS 0 shorts, 0 opens | run 021 |
+| Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 021 |
+| Starting utilization | 56% | 56.16% at the floorplan, 60.3% after repair | run 021 |
 | Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | `make floorplan` |
-| SLVT share of instances | at most 35% | 14.5% (16,453 of 113,377) | run 020, own script |
-| M7 and M6 strap share | at most 20% and 15% | 19.6% and 9.2% | run 020, own script |
-| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 020, own script |
-| Four-state reset simulation of the final netlist | no unknown output | pass | run 020, own script |
-| Hand-off views against the layout | all agree | pass (970 ports) | run 020, own script |
-| Timing models against flat timing | within 10 ps | pass: within 0.0 ps behind the constraints' `BUFx4_ASAP7_75t_R`, -6.5 to +5.2 ps behind `BUFx2` and `BUFx12f` | run 020, own script |
-| Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,277,232 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 020, own script |
-| Cells | about 50,000 planned, about 100,000 measured | 101,267 at synthesis, 113,377 after repair | run 020 |
+| SLVT share of instances | at most 35% | 14.5% (16,526 of 113,798) | run 021, own script |
+| M7 and M6 strap share | at most 20% and 15% | 19.6% and 9.2% | run 021, own script |
+| Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 021, own script |
+| Four-state reset simulation of the final netlist | no unknown output | pass | run 021, own script |
+| Hand-off views against the layout | all agree | pass (970 ports) | run 021, own script |
+| Timing models against flat timing | within 10 ps | pass: within 0.0 ps behind the constraints' `BUFx4_ASAP7_75t_R`, -3.8 to +4.7 ps behind `BUFx2`, -6.9 to +4.9 ps behind `BUFx12f` | run 021, own script |
+| Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,276,041 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 021, own script |
+| Cells | about 50,000 planned, about 100,000 measured | 101,267 at synthesis, 113,798 after repair | run 021 |
 
-Open items:
-- Routing and LVS: one short in run 020, of the hold buffer `hold24630`'s
-  net `_017987_` to VDD on M3 at 4.833, 159.030 um. The flow takes out every
-  rail via stack that the router's markers touch (56 in run 020), but keeps
-  a stack that is the only one on its rail segment, and this one feeds the
-  4.4 um segment beside the north-west corner of the northwest macro. Run
-  018's layout instead left two signal markers in the channel between the
-  west cluster's southern macros. Earlier stack geometries left 40 to 63
-  markers against the grid, the router's `-repair_pdn_vias` 83 (run 017),
-  and a second router call in the same session, after the wires of the
-  nets in the markers were taken out, 96 markers with 3 shorts (run 019).
-  Relieving the channel by placement (half density there) reached the
-  global route with more margin than run 018, its detailed route at 6
-  threads ended at 8 markers, all against the grid, with no stack kept, and
-  sign-off's routing, LVS and DRC checks found nothing on that layout;
-  setup, hold, clock slew (41.6 ps) and static drop passed there too, VSS
-  by 0.04% (run 019, a probe outside the flow; the router peaked at 36.7
-  GB). It is the candidate for the next closure run.
-- Clock slew: the leaf of ingress 2's slot 4 second-half clock spans the
-  southern east macro of the west cluster (86.5 um of wire to one flop),
-  and reads 59.766 ps in run 020 against 60 ps (60.343 ps in run 018). The
-  wire sets it (10.7 ps at the buffer), so the fix is a clustering of tree
-  leaves that respects the macros, not tried yet (run 019).
+Open items and weaknesses (nothing in sign-off is open; these are the
+project's own findings):
+- Router memory: the stubborn-tile iteration took the router from 16.6 GB
+  to 46.0 GB at 6 threads in run 021 (36.7 GB in run 019's probe), with
+  1.5 GB of the 48 GB machine left at its lowest; a 24 GB swap file was
+  added to the machine as a guard during the run and no page was swapped.
+  A rebuild on a machine of this size without swap may lose the route.
+  Fewer threads or a bound on that iteration are not tried.
+- Repeatability: the placement's `optimize_mirroring` gave 6 cells other
+  orientations in two clones of the same commit (identical netlist and
+  floorplan), though it repeats on a database read from disk; so two runs
+  of one commit need not give the same layout (run 021). The cause inside
+  the placement's session is not found.
+- Thin margins in run 021: static drop of VSS 2.95% against 3%, port skew
+  40.2 ps at SS against 47.05 ps, hold +3.10 ps at FF.
+- The flow keeps a rail via stack that a marker touches when it is the only
+  one on its rail segment; in run 020 that left a short to VDD (none was
+  kept in run 021).
 - The ingress breaks the terminator rule of the interface when a port drops,
   or a flit breaks the packet order, during the second flit of a later
   cell: it turns the partial cell into a terminator in its own slot, ahead
@@ -131,7 +117,7 @@ Open items:
   reserve compare of an earlier draw is bounded to 117 steps and not proved.
 - The timing models hold the slew of `BUFx4_ASAP7_75t_R` at every input in
   scalar setup and hold values; behind `BUFx2` and `BUFx12f` they differ
-  from flat timing by -6.5 to +5.2 ps, and their output tables are compared
+  from flat timing by -6.9 to +4.9 ps (run 021), and their output tables are compared
   at the constraints' load only, TT not at all.
 - The testbench's running credit check falls back to a lower bound while a
   threshold write settles or where the unspecified round robin below
