@@ -8,7 +8,7 @@ protocol are specified in the interface document (Interface of the XPB
 slice), and the floorplan, clocking and power grid in the specification (XPB
 slice specification).
 
-Figures below come from the run 020 database (the routed layout of the
+Figures below come from the run 021 database (the routed layout of the
 clean-checkout run, its sign-off report and the views made from it),
 unless a row names another run. Each table says where its figures come from, so that
 it can be refreshed from a later run.
@@ -59,7 +59,7 @@ LEF gives the place of each pin.
    * - Edge
      - Layer
      - Pitch
-     - Groups, in order along the edge (run 020 database)
+     - Groups, in order along the edge (run 021 database)
    * - West
      - M4 and M6
      - 0.24 um on M4, 0.256 um on M6
@@ -77,7 +77,7 @@ LEF gives the place of each pin.
      - M5
      - 0.24 um
      - register port, ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n`` and
-       ``scan_en`` at x = 118.57 to 170.17 um (above the centre column).
+       ``scan_en`` at x = 118.81 to 170.17 um (above the centre column).
        ``scan_in[k]`` and ``scan_out[k]`` of chains 0 to 7 above the span of
        the die that each chain covers, from x = 35.05 to 267.37 um, and
        those of chain 8 beside the register port.
@@ -89,7 +89,7 @@ Clocks
 The port budgets of the specification count from the mean clock arrival at
 the slice's registers, so the array must clock the registers that send to
 and receive from the slice at the time when ``clk`` reaches the slice's
-``clk`` pin plus the mean arrival below. That offset shrinks by 111 ps from
+``clk`` pin plus the mean arrival below. That offset shrinks by 108 ps from
 SS to FF, so the branch of the array's tree that feeds those registers must
 track the slice's own tree over the corners, which is easiest with the same
 buffer types (SLVT ``BUFx8``, ``BUFx12f`` and ``BUFx16f``) over a similar depth.
@@ -98,35 +98,35 @@ buffer types (SLVT ``BUFx8``, ``BUFx12f`` and ``BUFx16f``) over a similar depth.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run 020 database)
+   * - Figure (run 021 database)
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival at the registers
-     - 321.7 ps
-     - 247.9 ps
-     - 210.9 ps
+     - 316.3 ps
+     - 244.4 ps
+     - 208.6 ps
    * - ``clk`` insertion, earliest to latest register
-     - 232.8 to 334.0 ps
-     - 183.8 to 265.0 ps
-     - 160.0 to 235.4 ps
+     - 236.5 to 337.7 ps
+     - 186.4 to 274.5 ps
+     - 161.0 to 243.3 ps
    * - ``cfg_clk`` mean arrival at the registers
-     - 50.4 ps
-     - 38.0 ps
-     - 31.9 ps
+     - 51.2 ps
+     - 38.6 ps
+     - 32.3 ps
    * - ``cfg_clk`` insertion, earliest to latest register
-     - 39.2 to 43.9 ps
-     - 30.5 to 34.1 ps
-     - 26.1 to 29.1 ps
+     - 39.4 to 44.1 ps
+     - 30.8 to 34.4 ps
+     - 26.3 to 29.3 ps
 
 The mean arrivals are sign-off's (``BUFx4_ASAP7_75t_R`` driving the pin,
 propagated tree, midway between the early and late arrival). The insertion
 ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 timing models, measured from the pin with ``BUFx4_ASAP7_75t_R`` driving it.
 Sign-off's port skew, the largest distance of a port register from the
-mean at any corner, is 23.4 ps (at most 47.05 ps), and its clock skew
-figure is 80.7 ps. The eight macro clocks are fed ahead of the flops, 13.0
-to 47.9 ps at SS (34.5 ps on average) and 3.9 to 31.5 ps at FF, and are
+mean at any corner, is 40.2 ps (at most 47.05 ps), and its clock skew
+figure is 81.7 ps. The eight macro clocks are fed ahead of the flops, 21.4
+to 32.0 ps at SS (26.7 ps on average) and 8.0 to 20.6 ps at FF, and are
 not gated.
 
 Port budgets
@@ -190,34 +190,34 @@ to south and M6 straps east to west.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure (run 020 database, TT, 0.70 V, bench workload)
+   * - Figure (run 021 database, TT, 0.70 V, bench workload)
      - VDD
      - VSS
    * - Power of the slice
-     - 60.5 mW
-     - 60.5 mW
+     - 60.6 mW
+     - 60.6 mW
    * - Current through the rail
-     - 86.4 mA
-     - 86.4 mA
+     - 86.5 mA
+     - 86.5 mA
    * - Static drop inside the slice, ideal supply at its pins
-     - 18.01 mV (2.57%)
-     - 19.12 mV (2.73%)
+     - 17.75 mV (2.54%)
+     - 20.66 mV (2.95%)
    * - Limit per rail
      - 21 mV (3%)
      - 21 mV (3%)
    * - Left for the array's grid up to the slice's pins
-     - 2.99 mV (0.43%)
-     - 1.88 mV (0.27%)
+     - 3.25 mV (0.46%)
+     - 0.34 mV (0.05%)
 
 The drops of the two levels add at every cell of the slice. The 3% limit is
 the only one that the specification gives, so with the slice's drop as it
-stands the array's grid may drop at most 2.99 mV on VDD and 1.88 mV on VSS
+stands the array's grid may drop at most 3.25 mV on VDD and 0.34 mV on VSS
 between its source and the slice's pins. The array's budget therefore has
-to be set with the slice's share taken out: the slice needs its own 2.57%
-and 2.73% at least. The worst VSS point lies at a clock load cell of the
-register file's tree (211.0, 104.8 um), the worst VDD point at a clock
-buffer of the same tree (167.6, 132.0 um), both in the east half of the
-macro band. The macros draw 24.0 mW of the 60.5 mW, and their model is typical only, so the power, the
+to be set with the slice's share taken out: the slice needs its own 2.54%
+and 2.95% at least. The worst point of both rails lies at the second-level
+buffer ``clkbuf_2_1_0_clk`` of the core clock's tree (102.8, 111.0 um for
+VDD and 102.8, 111.2 um for VSS), beside the west cluster's northern east
+macro. The macros draw 24.0 mW of the 60.6 mW, and their model is typical only, so the power, the
 current and the drop are estimates.
 
 Resets and link bring-up
@@ -262,7 +262,7 @@ flops.
    :header-rows: 1
    :widths: 16 18 22 44
 
-   * - Chains (run 020 database)
+   * - Chains (run 021 database)
      - Clock
      - Flops
      - Data at ``scan_out``
@@ -339,7 +339,7 @@ figure is an estimate.
 the LEF, both netlists and the six models, every LEF pin where the final
 database has it, on its edge, layer, band and cluster, the supply pins on
 M7 at the north and south edges only, and no shape of the abstract on M8,
-M9, V7 or V8. On the run 020 database it passes.
+M9, V7 or V8. On the run 021 database it passes.
 
 Timing model
 ------------
@@ -364,9 +364,9 @@ loads each net with the low end of the range in min analysis and with the
 high end in max analysis (0.48 and 0.99 fF for a rising edge at input ``B``
 of ``NAND2x1_ASAP7_75t_SL`` at SS). The slice's clock and data paths are
 therefore faster in min analysis even without derates, and the earliest
-nominal arrival at an output lies before the latest by up to 43.9 ps at SS
-(``in1_ready``), 30.3 ps at TT and 23.9 ps at FF (``in3_ready``), as the
-view flow prints them for run 020's layout. A Liberty arc carries one delay, so each corner has
+nominal arrival at an output lies before the latest by up to 53.5 ps at SS,
+39.1 ps at TT and 31.5 ps at FF (``cfg_ack``), as the
+view flow prints them for run 021's layout. A Liberty arc carries one delay, so each corner has
 two models, which differ only in their output delay tables.
 
 .. list-table::
@@ -417,7 +417,7 @@ compared at the constraints' output load only, and TT is not compared.
 The table gives, for each group of ports, the worst slack of flat timing
 behind the constraints' driving cell and the range of the model's
 difference over its ports and edges behind the two other cells, all in ps
-(``scripts/check_liberty`` on run 020's layout). Behind ``BUFx4`` every
+(``scripts/check_liberty`` on run 021's layout). Behind ``BUFx4`` every
 difference rounds to 0.0 ps, and the check passes.
 
 .. list-table::
@@ -430,64 +430,64 @@ difference rounds to 0.0 ps, and the check passes.
      - FF, behind BUFx2 and BUFx12f
    * - Ingress flits
      - setup
-     - 67.5 and 225.5
-     - -2.8 to +4.4; -6.5 to -0.8
-     - +0.2 to +3.6; -3.3 to +0.7
+     - 60.2 and 209.6
+     - -2.5 to +4.1; -6.5 to -1.9
+     - +2.1 to +3.5; -4.5 to -1.8
    * - Ingress flits
      - hold
-     - 25.3 and 9.4
-     - -1.6 to +5.2; -0.8 to +4.7
-     - -2.9 to +0.2; -0.6 to +3.0
+     - 15.0 and 11.2
+     - -1.6 to +4.6; +0.5 to +4.8
+     - -3.1 to -1.5; +1.7 to +4.3
    * - Ingress credits
      - setup
-     - 211.5 and 369.9
-     - +3.6 to +3.6; -2.2 to -2.2
-     - -1.4 to -1.4; +1.8 to +1.8
+     - 151.6 and 320.4
+     - +3.1 to +3.1; -0.9 to -0.9
+     - -2.7 to -2.7; +3.2 to +3.2
    * - Ingress credits
      - hold
-     - 116.4 and 59.0
-     - -1.3 to -1.3; +1.1 to +1.1
-     - +1.9 to +1.9; -1.9 to -1.9
+     - 165.0 and 93.6
+     - -1.1 to -1.1; -0.1 to -0.1
+     - +3.0 to +3.0; -3.2 to -3.2
    * - Egress flits
      - setup
-     - 149.2 and 313.8
-     - +3.6 to +3.6; -2.2 to -2.2
-     - -1.4 to -1.4; +1.8 to +1.8
+     - 105.6 and 291.2
+     - +3.1 to +3.1; -0.9 to -0.9
+     - -2.7 to -2.7; +3.2 to +3.2
    * - Egress flits
      - hold
-     - 114.4 and 55.7
-     - -1.3 to -1.3; +1.1 to +1.1
-     - +1.9 to +1.9; -1.9 to -1.9
+     - 103.4 and 49.6
+     - -1.1 to -1.1; -0.1 to -0.1
+     - +3.0 to +3.0; -3.2 to -3.2
    * - Downstream credits
      - setup
-     - 314.3 and 422.5
-     - -2.8 to +4.0; -5.2 to -0.7
-     - +1.4 to +3.1; -3.8 to -2.6
+     - 299.0 and 416.6
+     - -2.5 to +4.5; -6.9 to -1.9
+     - +2.5 to +4.3; -5.2 to -3.3
    * - Downstream credits
      - hold
-     - 48.5 and 12.3
-     - -0.9 to +5.2; -0.8 to +3.3
-     - -2.4 to -0.8; +2.3 to +3.4
+     - 35.7 and 11.3
+     - -1.7 to +4.7; +0.5 to +4.9
+     - -3.8 to -2.1; +3.3 to +4.9
    * - Register outputs
      - setup
-     - 4577.2 and 4663.8
+     - 4477.8 and 4605.4
      - +2.1 to +2.1; -3.0 to -3.0
-     - +0.7 to +0.7; -1.0 to -1.0
+     - +0.6 to +0.6; -0.9 to -0.9
    * - Register outputs
      - hold
-     - 100.2 and 47.5
-     - -0.8 to -0.8; +1.8 to +1.8
+     - 99.2 and 47.2
+     - -0.9 to -0.9; +1.8 to +1.8
      - -0.2 to -0.2; +0.5 to +0.5
    * - Scan chains
      - setup
-     - 186.7 and 284.6
-     - -2.8 to +3.4; -3.4 to -0.5
-     - -1.4 to +1.8; -2.9 to +1.7
+     - 203.7 and 318.8
+     - -2.4 to +3.3; -6.7 to +0.5
+     - -2.1 to +3.5; -4.2 to +2.5
    * - Scan chains
      - hold
-     - 18.6 and 5.9
-     - -1.3 to +5.0; -0.5 to +1.9
-     - -1.2 to +1.9; -1.8 to +2.6
+     - 28.7 and 9.5
+     - -0.9 to +4.6; -1.5 to +4.9
+     - -2.8 to +2.6; -2.6 to +4.1
 
 The resets and the register inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` and are left out of the comparison,

@@ -130,7 +130,7 @@ project's own findings):
   windows, and LVS traces metal to cell pins with the macros as black boxes
   (ASAP7 has no LVS deck). Power and IR drop rest on the macros'
   typical-only models and are estimates.
-  The integration notes' figures come from run 020's database.
+  The integration notes' figures come from run 021's database.
 
 ## Layout of the repository
 
