@@ -171,3 +171,17 @@ CI
 The clean-clone CI of e986f6d (``.ci/run`` under an empty environment)
 passed 6 of 6 in 1,025 s (17.1 minutes), from 20:22 beside the synthesis,
 placement and clock tree of this run.
+
+Release bars and release 1.4
+----------------------------
+
+``signoff run signoff/xpb_slice.toml --release -j 8 --out
+build/signoff_release`` ran in the same clone on the same layout from
+00:23, after the sign-off step had written ``runs/signoff.csv`` and beside
+the project's own scripts, and gave, as it came::
+
+    SIGNOFF PASS xpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares the 22 figures of ``runs/signoff.csv`` with this
+run's and passes. Release 1.4 is this layout, commit e986f6d, with that
+verdict; it supersedes release 1.3 (run 020).

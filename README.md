@@ -35,9 +35,11 @@ all against the grid, and no rail stack to keep; the router runs at 6
 threads, since its stubborn-tile iteration needs about 5 GB a thread (46.0
 GB peak in run 021 on this 48 GB machine). The project's own scripts after
 the sign-off step all pass.
-The release bars on run 021's layout (`signoff run signoff/xpb_slice.toml
---release`) are running; the last recorded release is release 1.3 (run
-020's layout, SIGNOFF FAIL).
+**Release 1.4** is run 021's layout (commit e986f6d); the release bars
+(`signoff run signoff/xpb_slice.toml --release`) on it end, as they came,
+SIGNOFF PASS (29 passed, record 22 of 22; not applicable: frozen, antenna,
+rebuilt, levels, faults). It supersedes release 1.3 (run 020, SIGNOFF
+FAIL).
 
 RTL freeze was declared at commit fd529c5. The one change after it is the
 start-order design of d594a3c (design review, third throughput design): the
