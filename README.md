@@ -21,8 +21,8 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 ## Status
 
-The design is **signed off** by sign-off's run of the layout of commit
-e986f6d. Run 021 (`runs/021_clean_checkout_channel_relief.rst`) is one
+The design is **signed off**: the sign-off command ends SIGNOFF PASS on
+the layout of commit e986f6d. Run 021 (`runs/021_clean_checkout_channel_relief.rst`) is one
 `make signoff` of a fresh clone of that commit with an empty build folder
 and HOME, with nothing changed in the clone during the run, and its
 sign-off step ends SIGNOFF PASS (28 passed; not applicable: frozen,
