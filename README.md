@@ -51,7 +51,9 @@ floorplan).
 The figures below are run 021's on commit e986f6d. Later commits change
 only the documents and `runs/signoff.csv`, which holds run 021's figures.
 CI runs the RTL checks and the flow through placement: a clean-clone CI of
-e986f6d passed 6 of 6 in 17.1 minutes beside the first stages of run 021.
+e986f6d passed 6 of 6 in 17.1 minutes beside the first stages of run 021,
+and one of d5dc141, whose code is the same, in 22.0 minutes alone, over
+the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
