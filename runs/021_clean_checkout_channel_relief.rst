@@ -170,7 +170,8 @@ CI
 
 The clean-clone CI of e986f6d (``.ci/run`` under an empty environment)
 passed 6 of 6 in 1,025 s (17.1 minutes), from 20:22 beside the synthesis,
-placement and clock tree of this run.
+placement and clock tree of this run. A clean-clone CI of d5dc141, whose
+code is e986f6d's, passed 6 of 6 in 1,319 s (22.0 minutes) alone.
 
 Release bars and release 1.4
 ----------------------------
