@@ -22,11 +22,13 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/ma
 	flow/pins.tcl constraints/xpb_slice_func.sdc
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl constraints/xpb_slice_func.sdc
 PLACE_REPORT_INPUTS := $(FLOW_COMMON) flow/place_reports.tcl flow/layout_image.py constraints/xpb_slice_func.sdc
-CTS_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/xpb_slice_func.sdc
-CTS_REPAIR_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts_repair.tcl constraints/xpb_slice_func.sdc
+CTS_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clock.tcl \
+	constraints/xpb_slice_func.sdc
+CTS_REPAIR_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts_repair.tcl flow/port_clock.tcl \
+	constraints/xpb_slice_func.sdc
 GRT_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/global_route.tcl constraints/xpb_slice_func.sdc
 ROUTE_INPUTS := $(FLOW_COMMON) flow/detail_route.tcl flow/rail_stacks.tcl
-SWAP_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/swap.tcl flow/swap_apply.tcl flow/swap_hold.tcl flow/swap_report.tcl \
+SWAP_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl flow/swap.tcl flow/swap_apply.tcl flow/swap_hold.tcl flow/swap_report.tcl \
 	constraints/xpb_slice_func.sdc
 ECO_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/eco.tcl constraints/xpb_slice_func.sdc
 FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/layout_image.py flow/floorplan_image.py constraints/xpb_slice_func.sdc

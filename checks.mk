@@ -1,7 +1,7 @@
 # the project's own checks and the CI driver
 
 .PHONY: ci check_assertions check_assertions_bad check_targets check_targets_bad check_views check_views_bad check_liberty \
-	check_liberty_bad
+	check_liberty_bad check_port_skew_bad layout_digest
 
 ci:
 	scripts/ci
@@ -13,6 +13,16 @@ check_assertions:
 check_assertions_bad:
 	@mkdir -p $(LOGS)
 	scripts/tests/assertion_sim_bad 2>&1 | tee $(LOGS)/check_assertions_bad.log
+
+# the flow's port-skew stage check must stop on a spoiled tree database
+check_port_skew_bad: $(BUILD)/4_1_tree.odb
+	@mkdir -p $(LOGS)
+	scripts/tests/check_port_skew_bad $(BUILD) 2>&1 | tee $(LOGS)/check_port_skew_bad.log
+
+# digests of the placed, tree and global-route databases, to compare two builds of one commit
+layout_digest: $(BUILD)/5_1_grt.odb
+	@mkdir -p $(LOGS)
+	scripts/layout_digest $(BUILD) 2>&1 | tee $(BUILD)/reports/layout_digest.txt
 
 check_targets: $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	scripts/check_targets 2>&1 | tee $(LOGS)/check_targets.log
@@ -41,8 +51,9 @@ check_liberty_bad: $(HANDOFF_VIEWS) $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	@mkdir -p $(LOGS)
 	scripts/tests/check_liberty_bad $(BUILD) 2>&1 | tee $(LOGS)/check_liberty_bad.log
 
-# The whole sign-off: the command on the final layout, then the project's own scripts. Each runs even when an
-# earlier one fails, and the target fails when any of them does.
+# The whole sign-off: the command on the final layout, then the project's own scripts and the bad-input test
+# of the flow's port-skew stage check. Each runs even when an earlier one fails, and the target fails when any
+# of them does.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds views
 	@mkdir -p $(LOGS)
@@ -53,4 +64,5 @@ signoff: $(BUILD)/6_final.gds views
 	scripts/check_targets 2>&1 | tee $(LOGS)/check_targets.log || status=1; \
 	scripts/check_views --build $(BUILD) 2>&1 | tee $(LOGS)/check_views.log || status=1; \
 	scripts/check_liberty --build $(BUILD) 2>&1 | tee $(LOGS)/check_liberty.log || status=1; \
+	scripts/tests/check_port_skew_bad $(BUILD) 2>&1 | tee $(LOGS)/check_port_skew_bad.log || status=1; \
 	exit $$status

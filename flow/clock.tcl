@@ -2,6 +2,12 @@
 set clock_tree_layer M5
 set macro_clock_pin clk
 
+# The flow's target for the port skew (flow/port_clock.tcl), in ps: the specification's 47.05 ps (5% of the
+# period) less 13.5 ps, by which two builds of one commit differed (40.2 and 53.7 ps at sign-off, before the
+# branches were balanced), and less 3.5 ps, by which the flow's figure on run 021's routed layout (43.0 ps,
+# its own extraction) stood over sign-off's (40.2 ps).
+set port_skew_target 30.0
+
 # timing at both corners, skew, clock arrivals by unit and the macro clock advance
 proc clock_reports {stage} {
   global report_dir macro_name macro_clock_pin

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] library.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
 
 # tree settings
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -13,12 +14,20 @@ set macro_tap_reach 80
 set macro_tap_wire_cost 0.25
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_buffer_delay 30
+# port register branches: a tap within this reach (um; for a clock gate the second) for each branch with a
+# register more than the goal (ps) off the mean, in rounds
+set port_tap_reach 45
+set port_gate_reach 80
+set port_goal 12
+set port_balance_rounds 4
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 15
 
 read_views slow fast
 read_db $build_dir/3_place.odb
+# on the placed database as read from disk, so that it repeats (see flow/place.tcl)
+optimize_mirroring
 read_constraints $func_sdc
 set_parasitics
 set_wire_rc -clock -layer $clock_tree_layer
@@ -292,5 +301,19 @@ estimate_parasitics -placement
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_name" *] -filter "name == $macro_clock_pin"] {
   puts [format "  %s at %.1f ps" [get_full_name $pin] [clock_arrival $pin]]
 }
+
+# The port registers' branches onto the taps that bring them nearest the mean arrival (flow/port_clock.tcl), on
+# the legal placement, since the legalizer moves the tree buffers placed at their sinks above.
+set port_moves [balance_port_branches [lmap tap $taps {list [lindex $tap 0] [lindex $tap 2] [lindex $tap 3]}] \
+  $port_tap_reach $port_gate_reach $macro_tap_wire_cost $port_goal $port_balance_rounds]
+report_to $report_dir/4_1_tree_port_branches.rpt {
+  puts "[llength $port_moves] moves of port register branches"
+  foreach line $port_moves {
+    puts $line
+  }
+}
+puts "port register branches moved: [llength $port_moves]"
+
+check_port_skew "the clock tree" $report_dir/4_1_tree_port_skew.rpt $port_skew_target
 
 write_stage $build_dir/4_1_tree.odb

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] library.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
 
 set setup_margin 0
 set hold_margin 5
@@ -23,7 +24,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_placement_padding -global -left $detail_padding -right $detail_padding
 detailed_placement
-optimize_mirroring
+# mirrored at the start of the global-route stage, on this database read from disk (see flow/place.tcl)
 estimate_parasitics -placement
 
 global_connect
@@ -32,4 +33,5 @@ foreach net {VDD VSS} {
 }
 check_constraints $report_dir/4_cts_check_setup.txt
 clock_reports 4_cts
+check_port_skew "the tree's repair" $report_dir/4_cts_port_skew.rpt $port_skew_target
 write_stage $build_dir/4_cts.odb

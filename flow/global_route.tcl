@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] clock.tcl]
 
 read_views slow fast
 read_db $build_dir/4_cts.odb
+# on the repaired tree stage as read from disk, so that it repeats (see flow/place.tcl)
+optimize_mirroring
 set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_enable

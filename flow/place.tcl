@@ -42,7 +42,10 @@ odb::dbBlockage_destroy $relief
 repair_design -max_utilization $max_utilization
 set_placement_padding -global -left $detail_padding -right $detail_padding
 detailed_placement
-optimize_mirroring
+# Cells are mirrored at the start of the tree stage, on this database read from disk: run here, in the session
+# of the global placement and the repair, optimize_mirroring gave 6 cells other orientations in two clones of one
+# commit whose netlists and floorplans were identical, while on a database read from disk it repeats in any
+# folder and at any thread count (run 022).
 check_placement -verbose -report_file_name $report_dir/3_place_violations.rpt
 estimate_parasitics -placement
 

@@ -26,6 +26,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_swap_before.spef
 }
 
+# the port-skew stage check on the routed layout's extraction, slow corner (flow/port_clock.tcl)
+source $flow_dir/port_clock.tcl
+check_port_skew "the route" $report_dir/5_3_port_skew.rpt $port_skew_target
+
 source $flow_dir/swap_report.tcl
 swap_report $report_dir/5_3_swap_before.rpt "routed database before the swaps"
 

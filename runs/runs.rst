@@ -234,3 +234,11 @@ are beside this table.
      - 0
      - 0 (sign-off's routing check; 7 router markers against the grid, 7 stacks out); DRC pass; LVS pass
      - 17,863
+   * - Rebuild of release 1.4 from a clean clone of b168790 (run 022)
+     - final, whole sign-off
+     - +23.15 (sign-off)
+     - 0
+     - +3.09
+     - 0
+     - 0 (sign-off's routing check; 6 stacks out); DRC pass; LVS pass; clocks FAIL (port skew 53.7 ps at SS, limit 47.05)
+     - not kept
