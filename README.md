@@ -21,25 +21,41 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 ## Status
 
-The design is **signed off**: the sign-off command ends SIGNOFF PASS on
-the layout of commit e986f6d. Run 021 (`runs/021_clean_checkout_channel_relief.rst`) is one
-`make signoff` of a fresh clone of that commit with an empty build folder
-and HOME, with nothing changed in the clone during the run, and its
-sign-off step ends SIGNOFF PASS (28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record) with an empty pending list. Every
-check of the layout passes: no routing violation, short or open, no DRC
-marker in the kit deck's windows, no LVS short or open. Against run 020 the
-flow keeps the channel between the west cluster's southern macros at half
-density in both global placements, which left the router only 7 markers,
-all against the grid, and no rail stack to keep; the router runs at 6
-threads, since its stubborn-tile iteration needs about 5 GB a thread (46.0
-GB peak in run 021 on this 48 GB machine). The project's own scripts after
-the sign-off step all pass.
-**Release 1.4** is run 021's layout (commit e986f6d); the release bars
-(`signoff run signoff/xpb_slice.toml --release`) on it end, as they came,
-SIGNOFF PASS (29 passed, record 22 of 22; not applicable: frozen, antenna,
-rebuilt, levels, faults). It supersedes release 1.3 (run 020, SIGNOFF
-FAIL).
+The layout of commit e986f6d (run 021, `runs/021_clean_checkout_channel_relief.rst`)
+is **signed off**, and it is release 1.4: `make signoff` of a fresh clone
+of that commit ended SIGNOFF PASS (28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record) with an empty pending list, and
+the release bars (`signoff run signoff/xpb_slice.toml --release`) on it
+ended, as they came, SIGNOFF PASS (29 passed, record 22 of 22).
+
+**Release 1.4 does not rebuild to SIGNOFF PASS.** A clean clone of the same
+code, built the same way (run 022, `runs/022_rebuild_of_release_1.4.rst`),
+failed the clocks check: port skew 53.7 ps at SS against 47.05 ps, at
+ingress 2's flit registers, where run 021 read 40.2 ps. The placement
+differed between the two builds by the mirroring of a few cells, and
+nothing in the flow held the clock arrival at the port registers, so the
+tree put them where it did (run 023, `runs/023_probes_on_run_021.rst`).
+Commit b51ef66 changes the flow for release 1.4.1:
+
+- after the tree, each branch in front of port registers (a clock gate, or
+  the leaf buffer on the ungated tree) with a register more than 12 ps off
+  the mean arrival moves to the tree net that brings it nearest the mean
+  (`flow/port_clock.tcl`; on run 021's placement the flow's figure went
+  from 44.1 to 21.3 ps);
+- a stage check prints the flow's port skew at SS after the tree, after its
+  repair and after the route, and stops the run above 30 ps (47.05 ps less
+  the 13.5 ps between runs 021 and 022 and the 3.5 ps between the flow's
+  figure and sign-off's); `make check_port_skew_bad` shows it stop on a
+  spoiled database, and `make signoff` runs that test too;
+- `optimize_mirroring` runs at the start of the next stage, on the
+  database read from disk, where it repeats in any folder and at any thread
+  count;
+- `scripts/layout_digest` (`make layout_digest`) gives digests of the
+  placed, tree and global-route databases, so that two builds can be
+  compared.
+
+Release 1.4.1 is the clean-clone run of b51ef66 (run 024); it has not
+ended at this commit, and until it does the figures below are run 021's.
 
 RTL freeze was declared at commit fd529c5. The one change after it is the
 start-order design of d594a3c (design review, third throughput design): the
@@ -87,18 +103,19 @@ the aim of 20 minutes.
 Open items and weaknesses (nothing in sign-off is open; these are the
 project's own findings):
 - Router memory: the stubborn-tile iteration took the router from 16.6 GB
-  to 46.0 GB at 6 threads in run 021 (36.7 GB in run 019's probe), with
-  1.5 GB of the 48 GB machine left at its lowest; a 24 GB swap file was
-  added to the machine as a guard during the run and no page was swapped.
-  A rebuild on a machine of this size without swap may lose the route.
-  Fewer threads or a bound on that iteration are not tried.
-- Repeatability: the placement's `optimize_mirroring` gave 6 cells other
-  orientations in two clones of the same commit (identical netlist and
-  floorplan), though it repeats on a database read from disk; so two runs
-  of one commit need not give the same layout (run 021). The cause inside
-  the placement's session is not found.
-- Thin margins in run 021: static drop of VSS 2.95% against 3%, port skew
-  40.2 ps at SS against 47.05 ps, hold +3.10 ps at FF.
+  to 46.0 GB at 6 threads in run 021 and to 44.1 GB in run 022, with 1.5
+  and 3.6 GB of the 48 GB machine left at the lowest. The router holds
+  nine workers for every box of markers of a batch at once, so the peak
+  follows the markers at that iteration, not the thread count (run 023);
+  the command has no bound on it. The hand-made swap file is off the
+  machine; a little more growth than in run 021 loses the route.
+- Repeatability: `optimize_mirroring` gave 6 cells other orientations in
+  two clones of one commit when it ran in the placement's own session
+  (run 021); it now runs on databases read from disk, where it repeats.
+  Two clean clones are compared through global route in run 024. The cause
+  inside the session is not found.
+- Thin margins in run 021: static drop of VSS 2.95% against 3%, hold
+  +3.10 ps at FF.
 - The flow keeps a rail via stack that a marker touches when it is the only
   one on its rail segment; in run 020 that left a short to VDD (none was
   kept in run 021).
@@ -164,8 +181,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 | `make ci` | The test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, the RTL assertion runs, and `signoff run --early` on the placed design |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
 | `make cts global_route route swap final gds views` | The later stages, each restarting from the stage whose inputs changed |
-| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models) |
-| `make check_views_bad check_liberty_bad` | The bad-input tests of the two view checks |
+| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
+| `make check_views_bad check_liberty_bad check_port_skew_bad` | The bad-input tests of the two view checks and of the flow's port-skew stage check |
+| `make layout_digest` | Digests of the placed, tree and global-route databases (`scripts/layout_digest`), to compare two builds of one commit |
 | `make eco`, then `make final FINAL_FROM=5_3_eco` | The ECO round with new buffers on the routed database, outside `make signoff`: its detailed route stops on pins without an access point in a fresh session, and routes the whole design again even in the router's own session (runs 010 and 013) |
 | `make model` | The protocol models (outside CI, about three minutes) |
 | `make -f formal.mk formal formal_bad` | The formal checks of mutant survivors and their bad-input runs |
