@@ -411,6 +411,27 @@ centroid, with the dummy loads of its net, and long wires above it are
 buffered again. The ungated tree above the gates is left as built, since
 moving its buffers as well delayed every flop by 40 ps.
 
+Port registers are held near the mean arrival by the flow, since the tree
+builder balances its clusters and not them: in run 021 ingress 2's 128 flit
+registers lay 23 to 40 ps after the mean at SS behind their clock gate,
+whose gated tree crosses the macro column twice, and in run 022, a build of
+the same code, 54 ps after it, over the 47.05 ps that the clocks check
+allows. On the legal placement after the tree, each port register's branch
+is its first clock gate on the way to the root, or else its leaf buffer.
+Each branch with a register more than 12 ps off the mean arrival (slow
+corner, placement estimate) moves its clock input to the net of the
+ungated tree, within 45 um of it (80 um for a clock gate), whose arrival
+and wire bring the branch's registers nearest the mean; each net takes one
+branch a round, a move that leaves its branch worse is taken back, and four
+rounds measure afresh (``flow/port_clock.tcl``). On run 021's placement 27
+branches moved and the flow's figure went from 44.1 to 21.3 ps (run 023).
+The flow's figure is the largest distance of a port register's late arrival
+from the mean over all registers of ``clk``, as sign-off's check takes it;
+on run 021's routed layout it read 43.0 ps against sign-off's 40.2. The
+flow stops after the tree, after its repair and after the route when its
+figure passes 30 ps: the 47.05 ps less the 13.5 ps by which two builds of
+one commit differed and the 3.5 ps between the two figures.
+
 The chains are stitched by location after global placement, before the
 tree exists, so a hop between neighbours often crossed two leaves of
 different arrival: 11,977 of the 13,350 hold buffers of run 007 ended on
@@ -563,6 +584,14 @@ signal markers lay at its southern mouth. With the blockage it holds 26.5%,
 5.43 and 0.456 (run 021), the global route's repair closes with about the
 same margins, and the detailed router left no marker between signal nets
 in runs 019 and 021.
+
+Cells are mirrored to shorten their nets (``optimize_mirroring``) at the
+start of the stage after the placement and of the stage after the tree's
+repair, on the database as read from disk. Run in the session of the
+global placements and the repair, it gave 6 cells other orientations in
+two clones of one commit whose netlists and floorplans were identical (run
+021); on a database read from disk it repeats in any folder and at any
+thread count (run 023).
 
 Power grid
 ----------
