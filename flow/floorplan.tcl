@@ -51,6 +51,43 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Corridors. The core's west and east edges lie 4.4 um from the halos of the outer macro columns, and the tap
+# step leaves a row piece there on every row beside those macros. Each piece's rails had one via stack, to the
+# first M5 strap, which the flow cannot take out since it is the last of its rail segment: a column of M3 pads in
+# the corridor that the west-edge ingress pins route through. The router's shorts to VDD at (4.8, 159.0) um in
+# run 020 and at (4.8, 159.6) um in run 024 lay on such a stack. The pieces go, with their taps, before the power
+# grid, so that the corridors hold only wires.
+set corridor_width 6.0
+set corridor_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < round($corridor_width * $microns)} {
+    dict lappend corridor_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    odb::dbRow_destroy $row
+  }
+}
+set corridor_taps 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![dict exists $corridor_rows $y]} {
+    continue
+  }
+  foreach span [dict get $corridor_rows $y] {
+    lassign $span left right
+    if {$left <= $x && $x < $right} {
+      odb::dbInst_destroy $inst
+      incr corridor_taps
+      break
+    }
+  }
+}
+set corridor_summary [format "corridors: %d row pieces under %.1f um wide taken out, with %d tap cells" \
+  [tcl::mathop::+ {*}[lmap spans [dict values $corridor_rows] {llength $spans}]] $corridor_width $corridor_taps]
+puts $corridor_summary
+
 source $flow_dir/power_grid.tcl
 source $flow_dir/pins.tcl
 
@@ -58,6 +95,8 @@ check_constraints $report_dir/2_floorplan_check_setup.txt
 
 set channel [open $report_dir/2_floorplan.txt w]
 puts $channel $derivation
+puts $channel ""
+puts $channel $corridor_summary
 puts $channel ""
 puts $channel $macro_summary
 puts $channel ""
