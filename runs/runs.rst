@@ -242,3 +242,19 @@ are beside this table.
      - 0
      - 0 (sign-off's routing check; 6 stacks out); DRC pass; LVS pass; clocks FAIL (port skew 53.7 ps at SS, limit 47.05)
      - not kept
+   * - Probes on run 021: port skew traced, the flow's figure, branch balancing, mirroring, router memory (run 023)
+     - run 021's databases; four tree-stage trials
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run (port skew 44.1 ps before balancing, 21.3 ps after, flow's figure)
+     - as run 021
+   * - Port registers held by the flow, mirroring on databases read from disk; clean checkout (run 024)
+     - final, whole sign-off
+     - +14.40 (sign-off)
+     - 0
+     - +0.66
+     - 0
+     - 2 shorts to VDD at a kept corridor stack (sign-off's routing check; 33 router markers against the grid, 31 stacks out); DRC pass; LVS 1 short
+     - 17,869

@@ -54,8 +54,21 @@ Commit b51ef66 changes the flow for release 1.4.1:
   placed, tree and global-route databases, so that two builds can be
   compared.
 
-Release 1.4.1 is the clean-clone run of b51ef66 (run 024); it has not
-ended at this commit, and until it does the figures below are run 021's.
+**Release 1.4.1 is not made.** One `make signoff` of a clean clone of
+b51ef66 (run 024, `runs/024_release_1.4.1.rst`), on the machine without
+its hand-made swap file, ended SIGNOFF FAIL (26 passed; failed: routing,
+lvs): two shorts to VDD on M3 at (4.8, 159.6) um, where the router's
+markers touched a rail via stack that the flow keeps because it is the
+last of its rail segment. Everything else passed, and the port skew is
+now held: 20.1 ps at SS (17.9 at TT, 17.5 at FF; the flow's own figure
+after the route 20.7 ps) against run 021's 40.2 and run 022's 53.7. A
+second clean clone of the same commit in another folder gave the same
+placed, tree, repaired-tree and global-route layout (DEF and guides), and
+the router peaked at 19.2 GB. The release bars were not run on that
+layout. Commit 4923c8d takes out the 4.4 um row pieces between the core's
+edges and the outer macro columns, whose rails each had such a stack (run
+020's short lay on the same corridor); it is placed and passes the
+floorplan check, but has not been routed.
 
 RTL freeze was declared at commit fd529c5. The one change after it is the
 start-order design of d594a3c (design review, third throughput design): the
@@ -64,12 +77,12 @@ workload run reached 0.998 flit per cycle at fd529c5, and the change gives
 270.432 x 194.400 um, core 266.112 x 190.080 um, 1.400:1, 56.2% at the
 floorplan).
 
-The figures below are run 021's on commit e986f6d. Later commits change
-only the documents and `runs/signoff.csv`, which holds run 021's figures.
+The figures below are run 021's on commit e986f6d, the signed-off layout
+of release 1.4; run 024's are in its record. `runs/signoff.csv` holds run
+021's figures.
 CI runs the RTL checks and the flow through placement: a clean-clone CI of
-e986f6d passed 6 of 6 in 17.1 minutes beside the first stages of run 021,
-and one of d5dc141, whose code is the same, in 22.0 minutes alone, over
-the aim of 20 minutes.
+16315bc (the code of b51ef66) passed 6 of 6 in 23.6 minutes beside run
+024's route, over the aim of 20 minutes (22.0 minutes alone for d5dc141).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -107,18 +120,25 @@ project's own findings):
   and 3.6 GB of the 48 GB machine left at the lowest. The router holds
   nine workers for every box of markers of a batch at once, so the peak
   follows the markers at that iteration, not the thread count (run 023);
-  the command has no bound on it. The hand-made swap file is off the
-  machine; a little more growth than in run 021 loses the route.
-- Repeatability: `optimize_mirroring` gave 6 cells other orientations in
-  two clones of one commit when it ran in the placement's own session
-  (run 021); it now runs on databases read from disk, where it repeats.
-  Two clean clones are compared through global route in run 024. The cause
-  inside the session is not found.
-- Thin margins in run 021: static drop of VSS 2.95% against 3%, hold
-  +3.10 ps at FF.
+  the command has no bound on it. In run 024 that iteration did not run
+  and the peak was 19.2 GB, but the flow does nothing to keep it so.
+- Repeatability: two clean clones of b51ef66 gave the same placed, tree,
+  repaired-tree and global-route layout, by DEF and guides; their global
+  route databases differ in bytes that the DEF does not carry (run 024).
+  The routed layouts were not compared, and the CI does not place the
+  design the way the full run does, so it is not compared with it. Why
+  `optimize_mirroring` differed inside the placement's session is not
+  found; it now runs on databases read from disk.
+- Thin margins in run 024: hold +0.66 ps at FF at a macro's enable input
+  (run 021: +3.10 ps), static drop of VSS 2.85% against 3%.
+- The port-branch balancing retries a move that it took back in an
+  earlier round (three times for one gate in run 024); the moves only
+  change which tree net feeds a branch, so a branch between two tree
+  levels (about 27 ps apart) cannot get closer than half a level.
 - The flow keeps a rail via stack that a marker touches when it is the only
-  one on its rail segment; in run 020 that left a short to VDD (none was
-  kept in run 021).
+  one on its rail segment; that left a short to VDD in run 020 and two in
+  run 024, both in the west corridor beside the macros. The corridor rows
+  are taken out in 4923c8d, which is not yet routed.
 - The ingress breaks the terminator rule of the interface when a port drops,
   or a flit breaks the packet order, during the second flit of a later
   cell: it turns the partial cell into a terminator in its own slot, ahead
