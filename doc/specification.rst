@@ -585,6 +585,16 @@ signal markers lay at its southern mouth. With the blockage it holds 26.5%,
 same margins, and the detailed router left no marker between signal nets
 in runs 019 and 021.
 
+The tap step leaves a row piece 4.4 um wide between the core's west and
+east edges and the halos of the outer macro columns on each of the 728
+rows beside them. Each piece's rails joined the first M5 strap by a single
+via stack, which the flow keeps since it is the last of its rail segment,
+and the router's markers at such a stack in the west corridor, through
+which the ingress 0 pins reach the core, left shorts to VDD in runs 020
+and 024. The floorplan takes these pieces out with their 1,456 tap cells
+before the power grid, so the corridors hold only wires (commit 4923c8d;
+placed, not yet routed).
+
 Cells are mirrored to shorten their nets (``optimize_mirroring``) at the
 start of the stage after the placement and of the stage after the tree's
 repair, on the database as read from disk. Run in the session of the
