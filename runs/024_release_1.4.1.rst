@@ -136,7 +136,14 @@ Sign-off
    SIGNOFF FAIL xpb_slice (not signed off): 26 passed; failed: routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The two shorts are the router's two markers at the one rail stack that the
-flow kept. Release 1.4.1 was not made: the release bars were not run on a
+flow kept. The project's own scripts after the sign-off step all passed:
+scan shift through 9 chains, four-state simulation of the final netlist,
+targets (56.16% utilization at the floorplan, SLVT 14.5%, 16,460 of
+113,804; M7 and M6 straps 19.6% and 9.2%), views and timing models, and the
+bad-input test of the port-skew stage check (13.5 ps on the tree database
+as built, 95.1 ps and a stop once ingress 0's flit gate is moved onto the
+root buffer's net). ``make signoff`` exited with make's error for the
+failed sign-off step at 13:03, 5 hours 13 minutes after it started. Release 1.4.1 was not made: the release bars were not run on a
 layout whose sign-off failed, and the number is left for the layout that
 passes.
 
