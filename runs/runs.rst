@@ -258,3 +258,11 @@ are beside this table.
      - 0
      - 2 shorts to VDD at a kept corridor stack (sign-off's routing check; 33 router markers against the grid, 31 stacks out); DRC pass; LVS 1 short
      - 17,869
+   * - Corridor row pieces out of the floorplan; clean checkout through global route (run 025)
+     - global route
+     - +10.52 (estimate)
+     - 0
+     - +4.86 (estimate)
+     - 0
+     - not run
+     - not run

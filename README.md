@@ -68,7 +68,10 @@ the router peaked at 19.2 GB. The release bars were not run on that
 layout. Commit 4923c8d takes out the 4.4 um row pieces between the core's
 edges and the outer macro columns, whose rails each had such a stack (run
 020's short lay on the same corridor); it is placed and passes the
-floorplan check, but has not been routed.
+floorplan check, and a clean clone of it reached global route with an
+estimate of +10.52 ps setup and +4.86 ps hold and a port skew of 16.4 ps by
+the flow's figure (run 025, `runs/025_corridor_floorplan_to_global_route.rst`);
+it has not been routed.
 
 RTL freeze was declared at commit fd529c5. The one change after it is the
 start-order design of d594a3c (design review, third throughput design): the
