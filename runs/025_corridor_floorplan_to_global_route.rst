@@ -6,8 +6,8 @@ folder and HOME, ran ``make global_route`` from 11:58 UTC, beside the
 sign-off step of run 024 and the CI of the same commit; it ended at 13:18.
 The commit takes the 4.4 um row pieces between the core's west and east
 edges and the outer macro columns out of the floorplan (run 024's kept
-stack lay on one). The route was not started: it takes about two hours,
-and it was not run.
+stack lay on one). The detailed route (about two hours) was not
+started.
 
 .. list-table::
    :header-rows: 1
