@@ -152,11 +152,14 @@ proc port_branch_input {register_term} {
 # whose arrival brings them nearest the mean, within reach um (gate_reach for a clock gate). Taps: {net x_um y_um}
 # of the ungated register tree, found before the macros' buffers were added. Only branches with a register more
 # than goal ps off the mean move, each tap takes one branch a round, and a move that leaves its branch worse than
-# before is taken back, since a move also changes the loads of two tree nets. Each round measures afresh.
+# before is taken back and not tried again, since a move also changes the loads of two tree nets. Each round
+# measures afresh.
 proc balance_port_branches {taps reach gate_reach wire_cost goal rounds} {
   set block [ord::get_db_block]
   set microns [expr {double([$block getDbUnitsPerMicron])}]
   set moves {}
+  # moves taken back, as branch and net, which later rounds do not try again
+  set refused [dict create]
   estimate_parasitics -placement
   for {set round 1} {$round <= $rounds} {incr round} {
     set measured [measure_port_branches]
@@ -214,7 +217,8 @@ proc balance_port_branches {taps reach gate_reach wire_cost goal rounds} {
       set best_worst $worst
       foreach tap $tap_data {
         lassign $tap net net_name tap_arrival driver_x driver_y
-        if {$net_name eq $own_output || $net_name eq $current_name || [dict exists $used $net_name]} {
+        if {$net_name eq $own_output || $net_name eq $current_name || [dict exists $used $net_name]
+            || [dict exists $refused [list $name $net_name]]} {
           continue
         }
         set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / $microns}]
@@ -257,6 +261,7 @@ proc balance_port_branches {taps reach gate_reach wire_cost goal rounds} {
         $input disconnect
         $input connect $old_net
         set verdict "taken back"
+        dict set refused [list $name $net_name] 1
         incr taken_back
       }
       lappend moves [format "round %d: %s (%d port registers, worst %.1f ps off the mean) from %s to %s, %.1f um,\

@@ -40,3 +40,8 @@ started.
 The corridor floorplan reaches global route with the same margins as run
 024 and a flow's port-skew figure half the target. Whether the router
 leaves the corridors clean is not known until the route runs.
+
+After this run the balancing no longer tries again a move that it took
+back (the same move of ingress 1's gate was taken back in three rounds
+here). The tree stage of that flow on this run's placed database made 51
+moves, 7 taken back, and ended at the same 16.4 ps.

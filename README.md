@@ -136,10 +136,11 @@ project's own findings):
   found; it now runs on databases read from disk.
 - Thin margins in run 024: hold +0.66 ps at FF at a macro's enable input
   (run 021: +3.10 ps), static drop of VSS 2.85% against 3%.
-- The port-branch balancing retries a move that it took back in an
-  earlier round (three times for one gate in run 024); the moves only
-  change which tree net feeds a branch, so a branch between two tree
-  levels (about 27 ps apart) cannot get closer than half a level.
+- The port-branch balancing only changes which tree net feeds a branch, so
+  a branch between two tree levels (about 27 ps apart) cannot get closer
+  than half a level; a move that it took back is no longer tried again
+  (after run 025; on run 025's placement the tree stage then made 51 moves,
+  7 taken back, for the same 16.4 ps).
 - The flow keeps a rail via stack that a marker touches when it is the only
   one on its rail segment; that left a short to VDD in run 020 and two in
   run 024, both in the west corridor beside the macros. The corridor rows
