@@ -71,7 +71,9 @@ edges and the outer macro columns, whose rails each had such a stack (run
 floorplan check, and a clean clone of it reached global route with an
 estimate of +10.52 ps setup and +4.86 ps hold and a port skew of 16.4 ps by
 the flow's figure (run 025, `runs/025_corridor_floorplan_to_global_route.rst`);
-it has not been routed.
+it has not been routed. The flow on main (4923c8d, and b114093, which stops
+the balancing from trying a move again that it took back) has not been
+through a full run.
 
 RTL freeze was declared at commit fd529c5. The one change after it is the
 start-order design of d594a3c (design review, third throughput design): the
