@@ -88,8 +88,8 @@ of release 1.4; run 024's are in its record. `runs/signoff.csv` holds run
 CI runs the RTL checks and the flow through placement: a clean-clone CI of
 16315bc (the code of b51ef66) passed 6 of 6 in 23.6 minutes beside run
 024's route, and one of 4923c8d (the corridor floorplan) in 26.4 minutes
-beside a placement run, over the aim of 20 minutes (22.0 minutes alone for
-d5dc141).
+beside a placement run, and one of b114093 in 26.1 minutes alone, over
+the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
