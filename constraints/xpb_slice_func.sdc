@@ -74,7 +74,7 @@ set_max_delay 8000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register bridge crossings
-# The requester holds cfg_req, cfg_we, cfg_addr and cfg_wdata until it sees the acknowledge, and the core takes them only after cfg_req has passed its synchronizer, so each path must settle within one core period after its budget at the pin.
+# The requester drives cfg_we, cfg_addr and cfg_wdata at least one cfg_clk cycle before it raises cfg_req and holds all four until it sees the acknowledge, as the interface's register handshake requires. The core takes them only after cfg_req has passed its synchronizer, so each path must settle within one core period after its budget at the pin, and this bound holds only with that interval.
 set_max_delay [expr {3200 + 941}] -ignore_clock_latency -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] -to [get_clocks clk]
 set_false_path -hold -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] -to [get_clocks clk]
 # The acknowledge enters cfg_clk through a synchronizer and the response is held until the acknowledge falls, so each path gets one core period.

@@ -30,21 +30,6 @@ module xpb_ingress (
     end
   endfunction
 
-  function [11:0] highest;
-    input [11:0] bits;
-    integer n;
-    reg found;
-    begin
-      highest = 12'd0;
-      found = 1'b0;
-      for (n = 11; n >= 0; n = n - 1)
-        if (bits[n] && !found) begin
-          highest[n] = 1'b1;
-          found = 1'b1;
-        end
-    end
-  endfunction
-
   function [7:0] highest8;
     input [7:0] bits;
     integer n;
@@ -118,18 +103,14 @@ module xpb_ingress (
   reg [11:0] busy;
   wire [11:0] free_slots = ~busy;
   wire [11:0] flit_slot = lowest(free_slots);
-  wire [11:0] terminator_slot = highest(free_slots);
   wire [3:0] flit_slot_index = index_of(flit_slot);
-  wire [3:0] terminator_slot_index = index_of(terminator_slot);
 
   wire [7:0] accept;
   wire [7:0] complete;
   wire [7:0] discard;
-  wire [7:0] convert;
+  wire [7:0] terminate;
   wire [7:0] flagged;
-  wire [7:0] terminator_go;
   wire [7:0] credit_issue;
-  wire [7:0] pending_terminator;
   wire [7:0] private_ok;
   wire [7:0] shared_ok;
   wire [7:0] shared_room;
@@ -144,7 +125,6 @@ module xpb_ingress (
   wire [7:0] shared_kept;
 
   wire accept_any = |accept;
-  wire terminator_any = |terminator_go;
   wire [3:0] second_slot_index = open_slots[4*flit_prio +: 4];
   wire [11:0] second_slot = {11'd0, |complete} << second_slot_index;
 
@@ -152,14 +132,10 @@ module xpb_ingress (
   reg [2:0] shared_used;
   wire shared_free = !shared_used[2];
 
-  // at most one shared unit a cycle, and a waiting terminator goes first
-  // a terminator ignores the shared limit, because its priority may be idle with its private
-  // credit unspent at the sender and would then never be given a slot
-  wire [7:0] terminator_ready = pending_terminator & (private_ok | {8{shared_free}});
-  assign terminator_go = highest8(terminator_ready);
-  wire [7:0] credit_private = {8{port_up}} & ~pending_terminator & private_ok;
-  wire [7:0] credit_shared_wanted = {8{port_up}} & ~pending_terminator & shared_ok;
-  wire [7:0] credit_shared = |terminator_ready ? 8'd0 : highest8(credit_shared_wanted);
+  // at most one shared unit a cycle; a terminator takes no slot and no credit, so it never waits
+  // for one
+  wire [7:0] credit_private = {8{port_up}} & private_ok;
+  wire [7:0] credit_shared = highest8({8{port_up}} & shared_ok);
   assign credit_issue = credit_private | credit_shared;
 
   always @(posedge clk) begin
@@ -185,7 +161,7 @@ module xpb_ingress (
     end
   end
 
-  wire [7:0] shared_unit = credit_shared | (terminator_go & ~private_ok);
+  wire [7:0] shared_unit = credit_shared;
   wire [2:0] shared_before = port_up ? shared_used - released_any : pooled_shared;
   wire [2:0] shared_next = shared_before - {2'd0, |grant_shared} + {2'd0, |(shared_unit & shared_kept)};
 
@@ -197,7 +173,7 @@ module xpb_ingress (
   end
 
   // slot data, on gated clocks
-  reg [11:0] grant_slot;
+  // a terminator holds no slot, so a granted terminator frees none and selects no data
   reg [11:0] data_slot;
   reg [11:0] discard_slots;
   integer r;
@@ -214,11 +190,9 @@ module xpb_ingress (
   end
 
   always @(*) begin
-    grant_slot = 12'd0;
     data_slot = 12'd0;
     discard_slots = 12'd0;
     for (r = 0; r < 8; r = r + 1) begin
-      grant_slot = grant_slot | (head_select[12*r +: 12] & {12{grant[r]}});
       data_slot = data_slot | (head_data_select[12*r +: 12] & {12{grant[r]}});
       if (discard[r])
         discard_slots = discard_slots | (12'd1 << open_slots[4*r +: 4]);
@@ -264,7 +238,7 @@ module xpb_ingress (
     if (reset)
       busy <= 12'd0;
     else
-      busy <= (busy & ~grant_slot & ~discard_slots) | (accept_any ? flit_slot : 12'd0) | (terminator_any ? terminator_slot : 12'd0);
+      busy <= (busy & ~data_slot & ~discard_slots) | (accept_any ? flit_slot : 12'd0);
   end
 
   // write data for the granted cell
@@ -317,9 +291,8 @@ module xpb_ingress (
       reg packet_dest;
       reg drop;
       reg drop_second;
-      reg terminator;
       reg [2:0] queued;
-      reg [44:0] queue;
+      reg [59:0] queue;
       wire [2:0] queued_next;
 
       wire flit_mine = flit_here && flit_prio == p;
@@ -340,12 +313,13 @@ module xpb_ingress (
       wire [2:0] unspent_after = unspent - {2'd0, consume};
       wire active = pooled != 3'd0 || consume;
 
-      assign accept[p] = take && !terminator;
+      // a cut packet with a complete cell ends with a terminator; a partly received cell is
+      // discarded
+      assign accept[p] = take;
       assign complete[p] = second;
-      assign discard[p] = close && open && open_sop;
-      assign convert[p] = close && open && !open_sop;
+      assign discard[p] = close && open;
+      assign terminate[p] = (cut && packet) || (close && open && !open_sop);
       assign flagged[p] = broken;
-      assign pending_terminator[p] = terminator;
       assign private_ok[p] = outstanding == 3'd0;
       assign shared_room[p] = outstanding != 3'd0 && outstanding <= limit && shared_free;
 
@@ -365,11 +339,13 @@ module xpb_ingress (
       end
 
       // cells in the slots
+      wire grant_cell = grant[p] && !head_terminator[p];
+
       always @(posedge clk) begin
         if (reset)
           pooled <= 3'd0;
         else
-          pooled <= pooled + {2'd0, accept[p] || terminator_go[p]} - {2'd0, grant[p]} - {2'd0, discard[p]};
+          pooled <= pooled + {2'd0, accept[p]} - {2'd0, grant_cell} - {2'd0, discard[p]};
       end
 
       // outstanding count, unspent plus pooled
@@ -378,20 +354,20 @@ module xpb_ingress (
       wire lost = consume && !accept[p];
       wire [2:0] pooled_kept = pooled - {2'd0, discard[p]};
       wire [2:0] kept = port_up ? outstanding - {2'd0, lost} - {2'd0, discard[p]} : pooled_kept;
-      wire [2:0] settled = kept - {2'd0, grant[p]};
+      wire [2:0] settled = kept - {2'd0, grant_cell};
       wire [2:0] shared_held = outstanding == 3'd0 ? 3'd0 : outstanding - 3'd1;
       wire [2:0] shared_left = kept == 3'd0 ? 3'd0 : kept - 3'd1;
 
       assign shared_released[3*p +: 3] = shared_held - shared_left;
       assign shared_pooled[3*p +: 3] = pooled_kept == 3'd0 ? 3'd0 : pooled_kept - 3'd1;
-      assign grant_shared[p] = grant[p] && kept >= 3'd2;
+      assign grant_shared[p] = grant_cell && kept >= 3'd2;
       assign shared_kept[p] = settled != 3'd0;
 
       always @(posedge clk) begin
         if (reset)
           outstanding <= 3'd0;
         else
-          outstanding <= settled + {2'd0, credit_issue[p] || terminator_go[p]};
+          outstanding <= settled + {2'd0, credit_issue[p]};
       end
 
       // packet state
@@ -430,24 +406,27 @@ module xpb_ingress (
           packet_dest <= flit_dest;
       end
 
-      always @(posedge clk) begin
-        if (reset)
-          terminator <= 1'b0;
-        else
-          terminator <= (terminator && !terminator_go[p]) || (cut && packet);
-      end
-
-      // queue of complete cells: {terminator, two, eop, sop, dest, slot}
+      // queue of complete cells: {ends, terminator, two, eop, sop, dest, slot}
+      // a terminator is queued at once and takes no slot: behind the cut packet's last complete
+      // cell it marks that cell (ends), which then turns into the terminator at the head when it is
+      // granted, and with no such cell queued it is queued alone. the cells of one packet of a
+      // priority are queued back to back, so that cell is the tail, and only the head can be a
+      // terminator: 5 cells and a terminator at most
+      wire head_ends = queue[9];
       wire one_flit = accept[p] && flit_eop;
-      wire push = one_flit || second || convert[p] || terminator_go[p];
-      wire pop = grant[p];
-      wire cell_dest = one_flit && flit_sop ? flit_dest : packet_dest;
-      wire [3:0] push_slot = one_flit ? flit_slot_index : (terminator_go[p] ? terminator_slot_index : open_slot);
-      wire push_sop = one_flit ? flit_sop : second && open_sop;
-      wire push_eop = one_flit || !second || flit_eop;
-      wire push_terminator = convert[p] || terminator_go[p];
-      wire [8:0] push_entry = {push_terminator, second, push_eop, push_sop, cell_dest, push_slot};
+      wire pop = grant[p] && !head_ends;
+      wire turn = grant[p] && head_ends;
       wire [2:0] position = queued - {2'd0, pop};
+      wire mark = terminate[p] && position != 3'd0;
+      wire alone = terminate[p] && position == 3'd0;
+      wire push = one_flit || second || alone;
+      wire cell_dest = one_flit && flit_sop ? flit_dest : packet_dest;
+      wire [3:0] push_slot = one_flit ? flit_slot_index : open_slot;
+      wire push_sop = one_flit ? flit_sop : second && open_sop;
+      wire push_eop = one_flit || alone || flit_eop;
+      wire [9:0] push_entry = {1'b0, alone, second, push_eop, push_sop, cell_dest, push_slot};
+      wire [9:0] turned_entry = {1'b0, 1'b1, 1'b0, 1'b1, 1'b0, queue[4], queue[3:0]};
+      wire [2:0] tail = position - 3'd1;
 
       assign queued_next = queued + {2'd0, push} - {2'd0, pop};
 
@@ -463,18 +442,20 @@ module xpb_ingress (
         end
       end
 
-      always @(posedge clk) begin
-        if (push && position == 3'd4)
-          queue[44:36] <= push_entry;
-      end
-
       genvar e;
-      for (e = 0; e < 4; e = e + 1) begin : gen_entry
+      for (e = 0; e < 6; e = e + 1) begin : gen_entry
+        wire [9:0] here = queue[10*e +: 10];
+        wire [9:0] next_up;
+        if (e == 5) begin : gen_top
+          assign next_up = here;
+        end else begin : gen_below
+          assign next_up = queue[10*e+10 +: 10];
+        end
+        wire [9:0] moved = e == 0 && turn ? turned_entry : (pop ? next_up : here);
+        wire [9:0] filled = push && position == e ? push_entry : moved;
         always @(posedge clk) begin
-          if (push && position == e)
-            queue[9*e +: 9] <= push_entry;
-          else if (pop)
-            queue[9*e +: 9] <= queue[9*e+9 +: 9];
+          if (push || pop || turn || mark)
+            queue[10*e +: 10] <= {filled[9] || (mark && tail == e), filled[8:0]};
         end
       end
 
@@ -490,17 +471,20 @@ module xpb_ingress (
           assert (outstanding == unspent + pooled);
           assert (outstanding <= 3'd5);
           assert (!port_up || shared_released[3*p +: 3] == 3'd0 || flit_prio == p);
-          assert (!pop || queued != 3'd0);
+          assert (!(pop || turn) || queued != 3'd0);
           assert (head_ready[p] == (queued != 3'd0));
-          assert (!push || queued != 3'd5 || pop);
-          assert (!(push && (one_flit || second) && (convert[p] || terminator_go[p])));
+          assert (queued <= 3'd6);
+          assert (!push || queued != 3'd6 || pop);
+          assert (!(terminate[p] && (one_flit || second)));
+          assert (!(mark && queue[10*tail+9]));
+          assert (!turn || !head_terminator[p]);
         end
       end
     end
   endgenerate
 
   assign violation = |flagged;
-  assign terminated = |(convert | terminator_go);
+  assign terminated = |terminate;
 
   // invariants
   reg [4:0] outstanding_total;
@@ -531,9 +515,8 @@ module xpb_ingress (
       assert (shared_total <= 6'd4);
       assert (shared_total == {3'd0, shared_used});
       assert (!accept_any || free_slots != 12'd0);
-      assert (!terminator_any || (free_slots & ~(accept_any ? flit_slot : 12'd0)) != 12'd0);
       assert ((grant & (grant - 8'd1)) == 8'd0);
-      assert ((grant_slot & ~busy) == 12'd0);
+      assert ((data_slot & ~busy) == 12'd0);
     end
   end
 

@@ -54,7 +54,7 @@ reason = "the register request enters the core through a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_we", "cfg_addr", "cfg_wdata"]
-reason = "held stable by the requester until the acknowledge; taken by the core only after the synchronized request"
+reason = "driven by the requester at least one cfg_clk cycle before the request rises and held stable until the acknowledge (Interface, Register handshake); taken by the core only after the synchronized request, which relies on that interval"
 
 [[crossing]]
 scheme = "synchroniser"
