@@ -83,6 +83,11 @@ set scan_row_height 2.16
 set site asap7sc7p5t
 set utilization 0.56
 set aspect_ratio 1.4
+
+# The outline was frozen at RTL freeze: 56% and 1.4:1 on that netlist, rounded to 1.728 by 2.16 um, where
+# the site, row and track grids all meet. It stays fixed when the netlist changes.
+set core_width 266.112
+set core_height 190.080
 set core_margin 2.16
 set macro_halo 2.0
 set spine_width 25.0

@@ -10,27 +10,19 @@ read_constraints $func_sdc
 
 source $flow_dir/scan_swap.tcl
 
-# outline from the netlist area
+# frozen outline and the netlist's utilization in it
 set macro_master [[ord::get_db] findMaster $macro_name]
 set macro_width [expr {[$macro_master getWidth] / double($microns)}]
 set macro_height [expr {[$macro_master getHeight] / double($microns)}]
 set macro_count [llength [macros $block]]
 set cell_area [std_cell_area $block]
 set macro_area [expr {$macro_count * $macro_width * $macro_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Width and height are rounded to 1.728 um and 2.16 um, where the site, row and track grids all meet.
-set width_grid 1.728
-set height_grid 2.16
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $width_grid) * $width_grid}]
-set core_height [expr {round($core_area / $core_width / $height_grid) * $height_grid}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 set derivation [join [list \
   [format "standard cells with scan flops  %10.1f um2" $cell_area] \
   [format "macros %d x %.3f x %.3f um      %10.1f um2" $macro_count $macro_width $macro_height $macro_area] \
-  [format "core at %.0f%% utilization        %10.1f um2" [expr {$utilization * 100}] $core_area] \
   [format "core %.3f x %.3f um (%.3f:1, %.1f%% utilization)" $core_width $core_height \
     [expr {$core_width / $core_height}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]] \
   [format "die %.3f x %.3f um with %.2f um margins" $die_width $die_height $core_margin]] \n]

@@ -292,7 +292,7 @@ module xpb_ingress (
       reg drop;
       reg drop_second;
       reg [2:0] queued;
-      reg [59:0] queue;
+      reg [44:0] queue;
       wire [2:0] queued_next;
 
       wire flit_mine = flit_here && flit_prio == p;
@@ -406,27 +406,27 @@ module xpb_ingress (
           packet_dest <= flit_dest;
       end
 
-      // queue of complete cells: {ends, terminator, two, eop, sop, dest, slot}
-      // a terminator is queued at once and takes no slot: behind the cut packet's last complete
-      // cell it marks that cell (ends), which then turns into the terminator at the head when it is
-      // granted, and with no such cell queued it is queued alone. the cells of one packet of a
-      // priority are queued back to back, so that cell is the tail, and only the head can be a
-      // terminator: 5 cells and a terminator at most
-      wire head_ends = queue[9];
+      // queue of complete cells: {ends, two, eop, sop, dest, slot}
+      // a terminator takes no slot. it marks the cut packet's last queued cell (ends), which is the
+      // tail because a priority's packets arrive one after another, and it waits in front of the
+      // queue once that cell is granted, or at once when the cell has already left
+      reg front;
+      reg front_dest;
+      wire head_ends = queue[8];
       wire one_flit = accept[p] && flit_eop;
-      wire pop = grant[p] && !head_ends;
-      wire turn = grant[p] && head_ends;
+      wire pop = grant[p] && !front;
+      wire turn = pop && head_ends;
       wire [2:0] position = queued - {2'd0, pop};
+      wire [2:0] tail = position - 3'd1;
       wire mark = terminate[p] && position != 3'd0;
       wire alone = terminate[p] && position == 3'd0;
-      wire push = one_flit || second || alone;
+      wire push = one_flit || second;
+      wire front_next = (front && !grant[p]) || turn || alone;
       wire cell_dest = one_flit && flit_sop ? flit_dest : packet_dest;
       wire [3:0] push_slot = one_flit ? flit_slot_index : open_slot;
-      wire push_sop = one_flit ? flit_sop : second && open_sop;
-      wire push_eop = one_flit || alone || flit_eop;
-      wire [9:0] push_entry = {1'b0, alone, second, push_eop, push_sop, cell_dest, push_slot};
-      wire [9:0] turned_entry = {1'b0, 1'b1, 1'b0, 1'b1, 1'b0, queue[4], queue[3:0]};
-      wire [2:0] tail = position - 3'd1;
+      wire push_sop = one_flit ? flit_sop : open_sop;
+      wire push_eop = one_flit || flit_eop;
+      wire [8:0] push_entry = {1'b0, second, push_eop, push_sop, cell_dest, push_slot};
 
       assign queued_next = queued + {2'd0, push} - {2'd0, pop};
 
@@ -435,49 +435,57 @@ module xpb_ingress (
       always @(posedge clk) begin
         if (reset) begin
           queued <= 3'd0;
+          front <= 1'b0;
           head_ready[p] <= 1'b0;
         end else begin
           queued <= queued_next;
-          head_ready[p] <= queued_next != 3'd0;
+          front <= front_next;
+          head_ready[p] <= queued_next != 3'd0 || front_next;
         end
       end
 
+      always @(posedge clk) begin
+        if (turn)
+          front_dest <= queue[4];
+        else if (alone)
+          front_dest <= packet_dest;
+      end
+
       genvar e;
-      for (e = 0; e < 6; e = e + 1) begin : gen_entry
-        wire [9:0] here = queue[10*e +: 10];
-        wire [9:0] next_up;
-        if (e == 5) begin : gen_top
+      for (e = 0; e < 5; e = e + 1) begin : gen_entry
+        wire [8:0] here = queue[9*e +: 9];
+        wire [8:0] next_up;
+        if (e == 4) begin : gen_top
           assign next_up = here;
         end else begin : gen_below
-          assign next_up = queue[10*e+10 +: 10];
+          assign next_up = queue[9*e+9 +: 9];
         end
-        wire [9:0] moved = e == 0 && turn ? turned_entry : (pop ? next_up : here);
-        wire [9:0] filled = push && position == e ? push_entry : moved;
+        wire [8:0] moved = pop ? next_up : here;
+        wire [8:0] filled = push && position == e ? push_entry : moved;
         always @(posedge clk) begin
-          if (push || pop || turn || mark)
-            queue[10*e +: 10] <= {filled[9] || (mark && tail == e), filled[8:0]};
+          if (push || pop || mark)
+            queue[9*e +: 9] <= {filled[8] || (mark && tail == e), filled[7:0]};
         end
       end
 
       assign head_slots[4*p +: 4] = queue[3:0];
-      assign head_dest[p] = queue[4];
-      assign head_sop[p] = queue[5];
-      assign head_eop[p] = queue[6];
-      assign head_two[p] = queue[7];
-      assign head_terminator[p] = queue[8];
+      assign head_dest[p] = front ? front_dest : queue[4];
+      assign head_sop[p] = !front && queue[5];
+      assign head_eop[p] = front || queue[6];
+      assign head_two[p] = !front && queue[7];
+      assign head_terminator[p] = front;
 
       always @(posedge clk) begin
         if (!reset) begin
           assert (outstanding == unspent + pooled);
           assert (outstanding <= 3'd5);
           assert (!port_up || shared_released[3*p +: 3] == 3'd0 || flit_prio == p);
-          assert (!(pop || turn) || queued != 3'd0);
-          assert (head_ready[p] == (queued != 3'd0));
-          assert (queued <= 3'd6);
-          assert (!push || queued != 3'd6 || pop);
-          assert (!(terminate[p] && (one_flit || second)));
-          assert (!(mark && queue[10*tail+9]));
-          assert (!turn || !head_terminator[p]);
+          assert (!pop || queued != 3'd0);
+          assert (head_ready[p] == (queued != 3'd0 || front));
+          assert (!push || queued != 3'd5 || pop);
+          assert (!(terminate[p] && push));
+          assert (!(mark && queue[9*tail+8]));
+          assert (!(alone && (front || turn)));
         end
       end
     end
