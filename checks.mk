@@ -1,7 +1,8 @@
 # the project's own checks and the CI driver
 
 .PHONY: ci check_assertions check_assertions_bad check_targets check_targets_bad check_views check_views_bad check_liberty \
-	check_liberty_bad check_port_skew_bad layout_digest
+	check_liberty_bad check_port_skew_bad layout_digest \
+	check_terminator check_terminator_bad check_throughput
 
 ci:
 	scripts/ci
@@ -13,6 +14,21 @@ check_assertions:
 check_assertions_bad:
 	@mkdir -p $(LOGS)
 	scripts/tests/assertion_sim_bad 2>&1 | tee $(LOGS)/check_assertions_bad.log
+
+# a packet cut short while the shared slots are held ends with its terminator within the bound, at CLASSES 6 and 8
+check_terminator:
+	@mkdir -p $(LOGS)
+	scripts/terminator_sim 2>&1 | tee $(LOGS)/check_terminator.log
+
+# the runs must fail on a copy of the RTL whose terminator waits for a free slot again
+check_terminator_bad:
+	@mkdir -p $(LOGS)
+	scripts/tests/terminator_sim_bad 2>&1 | tee $(LOGS)/check_terminator_bad.log
+
+# egress rate under loaded even-length traffic; fails while the worst run is below 1.0 flit per cycle
+check_throughput:
+	@mkdir -p $(LOGS)
+	scripts/throughput_sim 2>&1 | tee $(LOGS)/check_throughput.log
 
 # the flow's port-skew stage check must stop on a spoiled tree database
 check_port_skew_bad: $(BUILD)/4_1_tree.odb

@@ -158,10 +158,11 @@ Second review
      - A terminator took a free slot while its priority already held all its
        slots, so 13 cells met 12 slots.
      - serious
-     - A terminator takes its priority's private slot when that is free, or
-       else a free shared slot, and counts as outstanding until it leaves.
-     - ``message_terminator_any_slot`` (the old rule fails);
-       ``peer`` (the model's counterexample as a directed case)
+     - A terminator takes no slot and no credit. It is queued at the cut
+       behind its packet's last complete cell, or alone at the head of its
+       priority's queue when that cell has left (W1).
+     - ``message_terminator_any_slot`` and ``message_terminator_slot``
+       (the old rules fail); ``peer``
    * - M2
      - In a linked free list, a grant that takes the last free cell in the
        cycle in which a read releases one leaves the list head stale, and a
@@ -222,8 +223,9 @@ the RTL with directed benches of their own.
        3, 7 and 20 with and without the change (random destinations), so
        the requirement holds at the goal's seed, not at every seed.
      - serious
-     - A miss of the requirement at those seeds, from head-of-line
-       blocking in the ingress queues (below). Listed as a weakness.
+     - A miss of the requirement, from head-of-line blocking in the
+       ingress queues (below): 0.8283 flit per cycle at worst by the
+       throughput script. Listed as a miss in ``signoff/pending``.
      - ``workload`` at seeds 1 to 30 with the idle causes of the mixed
        window
    * - T4
@@ -321,9 +323,66 @@ each priority, shared by both outputs, and offers only its head, so a head
 whose crosspoint for ``out1`` refuses it holds back the cells for ``out0``
 behind it. This is head-of-line blocking in the design, not in the bench.
 Removing it takes a queue per priority and output at each ingress port,
-which changes the slot pool and the credit loop, and it is left as a
-weakness of this design. The cycles counted as buffered but not sent had a
-whole cell with a credit and a free class, and are not explained further.
+which changes the slot pool and the credit loop, and it is not done. The
+cycles counted as buffered but not sent had a whole cell with a credit and a
+free class, and are not explained further.
+
+The throughput script (``scripts/throughput_sim``, ``make check_throughput``)
+loads every input with back-to-back even-length packets of 2 to 16 flits to
+random outputs, from senders that answer a credit in the next cycle, with
+downstream credits never short, and reads the worse output's rate over
+15,000 cycles after 3,000 of warm-up (12,000 after 2,000 with
+``SHARED_LIMIT`` = 0), at seeds 1 to 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Pattern
+     - ``CLASSES``
+     - Runs below 1.0
+     - Worst
+     - Median
+     - Seed of the worst
+   * - One priority per input
+     - 8
+     - 40 of 40
+     - 0.8283
+     - 0.9535
+     - 20
+   * - One priority per input
+     - 6
+     - 40 of 40
+     - 0.8283
+     - 0.9548
+     - 20
+   * - All priorities, two packets queued per priority
+     - 8
+     - 22 of 40
+     - 0.9216
+     - 0.9968
+     - 35
+   * - As above, ``SHARED_LIMIT`` = 0
+     - 8
+     - 18 of 40
+     - 0.9498
+     - 1.0000
+     - 17
+   * - Control: each input to one output, two inputs per output
+     - 8
+     - 0 of 40
+     - 1.0000
+     - 1.0000
+     -
+
+At seed 20 of the first pattern ``out1`` was idle in 2,576 of the 15,000
+cycles. In 2,039 of them its next cell stood in the slice behind an older
+cell of the same input and priority for ``out0``, and in 231 it was still at
+the sender, behind such cells. The second part comes from the port's
+credits, one pool per priority for both outputs as the requirements define
+the ingress port, so a queue per priority and output would not remove it.
+The other 306 cycles had the cell on its way with nothing ahead of it. No
+idle cycle had a cell for ``out1`` that was ready.
 
 Bench runs at other seeds
 -------------------------
@@ -358,11 +417,45 @@ order, outside sign-off, which runs each at one seed. Two causes were found.
        issues next can be shared where a private one is due (seed 13: two
        shared credits in one cycle; seed 29: five shared credits in use).
      - serious
-     - Open. The change that passes seeds 1 to 50 and the 12 runs discards
-       every partial cell and queues its terminator as any other
-       (``discard`` without ``open_sop``, no ``convert`` push). It is an
-       RTL change that needs timing and a closure run of its own, so it
-       is not in this RTL.
+     - Fixed with W1: every partly received cell of a cut packet is
+       discarded, and no terminator takes a slot.
      - ``random`` at seeds 13 and 29, traced; seeds 5 and 45 fail after
-       such a drop too and pass with the change, not traced
+       such a drop too, not traced
 
+Terminator wait
+---------------
+
+Two cases at the ports showed that a terminator that waits for a slot can
+wait for ever, and stop its class on its output for every input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Shown by
+   * - W1
+     - With ``CLASSES`` = 6 and priority 1 limited to its private credit,
+       a packet of priority 1 holds class 0 of ``out0`` for input 0, and
+       five cells of priority 0 for ``out0`` fill the private and shared
+       slots, since they may not enter X(0,0) while that packet is open.
+       A credit violation cuts the packet while the sender keeps its
+       credit. The terminator waited for a slot that only the end of its
+       own packet could free, and class 0 of ``out0`` served no input
+       again.
+     - serious
+     - A terminator takes no slot and no credit, so it is queued at the
+       cut and never waits for a slot.
+     - terminator run ``classes_6``; ``message_terminator_slot`` (the old
+       rule deadlocks)
+   * - W2
+     - With eight classes, the shared slots held cells of class a whose
+       column returned no credit, and a cut packet of class b on the other
+       output waited with its terminator until class a resumed, so class b
+       served no other input meanwhile.
+     - serious
+     - As W1.
+     - terminator run ``classes_8``

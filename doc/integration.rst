@@ -173,8 +173,15 @@ later. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
 
 The register inputs reach the core through the bridge's synchronizer and are
 bounded by one core period after their budget, and the two resets by one
-period of their own clock, without a phase relation. ``scan_en`` is held at
-0 in ``func``. The array's constraints must carry these bounds, which no
+period of their own clock, without a phase relation. The bound on
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` relies on the requester driving
+them at least one ``cfg_clk`` cycle before it raises ``cfg_req``, and
+holding them until ``cfg_ack`` is 1 (Interface, Register handshake). The
+bridge takes them two core cycles after its synchronizer first samples the
+request, so if they were launched on the same edge as ``cfg_req``, with
+3.2 ns allowed on each, the bridge could take them about 1.9 ns after the
+request arrives and before they settle. ``scan_en`` is held at 0 in
+``func``. The array's constraints must carry these bounds, which no
 Liberty model can hold.
 
 Supply
@@ -233,8 +240,9 @@ or alone, in either order, and overlap in any way.
 #. After ``cfg_rst_n`` ends a register request may start in the first
    ``cfg_clk`` cycle. A request made while the core is in reset is held
    unanswered and performed once ``rst_n`` ends.
-#. After ``rst_n`` ends, ``in<i>_ready`` and ``out<o>_ready`` rise. A
-   port is up in the first cycle in which both of its ready signals are 1.
+#. After ``rst_n`` ends, ``in<i>_ready`` and ``out<o>_ready`` rise within
+   three ``clk`` cycles. A port is up in the first cycle in which both of
+   its ready signals are 1.
 #. The sender on each ingress port holds no credits while
    ``in<i>_ready`` is 0, raises ``in<i>_peer_ready`` once it is out of
    reset and counting credits, and then receives the slice's credits.

@@ -221,22 +221,32 @@ priority when it holds one.
 Terminator cell
 ~~~~~~~~~~~~~~~
 
-When a packet is cut short at ingress, and at least one of its cells is
-complete, the slice stores a terminator cell after those cells: one flit with
-``eop`` set, ``sop`` clear and all data bits 0, of the packet's priority and
-destination. The downstream column sees a packet that ends early with a
-zero flit, which fails the packet's own check sequence, and drops it. A
-partly received cell of a cut packet is discarded.
+A packet is cut short at ingress by a credit violation, a break of the
+packet order or the port going down. When at least one of its cells is
+complete, the slice queues a terminator cell in the cycle of the cut, behind
+the packet's last complete cell in the queue of its priority. The cut takes
+place in the cycle after the flit that breaks the rules, or the fall of
+``in<i>_peer_ready``, is at the pins. The terminator is one flit with ``eop``
+set, ``sop`` clear and all data bits 0, of the packet's priority and
+destination. The downstream column sees a packet that ends early with a zero
+flit, which fails the packet's own check sequence, and drops it. A partly
+received cell of a cut packet is discarded and its slot freed, whether it is
+the first cell of the packet or a later one.
 
-The terminator takes a slot without a credit as soon as one is free for it:
-the private slot of its priority when outstanding[p] is 0, or otherwise a
-shared slot while the shared credits in use are below 4, whatever
-``SHARED_LIMIT[p]`` is. It goes ahead of any shared credit in that cycle, and
-at most one terminator takes a slot in a cycle, the highest priority first.
-Until it leaves for its crosspoint it counts as an outstanding credit of its
-priority, and as a shared credit in use unless it took the private slot.
-While it waits, the slice issues no credit of that priority and drops its
-flits.
+The terminator takes no slot and no credit. Outstanding[p], the shared
+credits in use and the credits issued are not affected by it, no credit is
+held back because of it, and later packets of its priority are accepted as
+usual (only the rest of the cut packet is dropped). The input arbiter grants
+the terminator like a cell once the cells ahead of it in the queue of its
+priority have left. It waits for nothing else than those cells and the
+admission of its class in crosspoint X(i,o) of its packet. If the packet's
+last complete cell has already left for its crosspoint, the terminator is at
+the head of the queue at once. A terminator behind a queued cell is held
+with that cell, and only the head of a queue can be a terminator of its
+own, so the queue of a priority holds at most 5 cells and one terminator at
+its head.
+Several priorities of a port can be cut in one cycle (the port going down
+cuts every open packet), and each cut queues its terminator in that cycle.
 
 Port up and down
 ~~~~~~~~~~~~~~~~
@@ -248,10 +258,11 @@ while both are 1, and the slice issues credits only then. A flit that arrives
 while the port is down is ignored.
 
 When ``in<i>_peer_ready`` falls, the sender's unspent credits are gone. The
-slice sets each outstanding[p] to the number of cells of priority p in its
-slots, discards partly received cells, and closes each packet that was in
-progress with a terminator cell. Complete cells stay and are delivered. When
-the port comes up again, credits are issued from these counts.
+slice sets each outstanding[p] to the number of complete cells of priority p
+in its slots, discards partly received cells, and queues a terminator cell
+for each packet in progress that has a complete cell (Terminator cell).
+Complete cells and terminators stay and are delivered. When the port comes
+up again, credits are issued from these counts.
 ``in<i>_peer_ready`` is registered, so a credit can still pulse in the cycle
 after it falls, and the sender ignores it.
 
@@ -270,11 +281,15 @@ Scheduling
 
 A class c of output o is eligible when the slice holds at least one
 downstream credit of class c for output o and a crosspoint of output o holds
-a cell of class c. Among eligible classes the slice serves classes 7 and 6
-by strict priority, 7 first, and the others by weighted round robin. A class
-of the round robin keeps its turn for ``WEIGHT[c]`` + 1 cells, or until it
-is no longer eligible, and the turn then passes to the next eligible class
-below it, wrapping from 0 to 5.
+an unpicked cell of class c (while a packet holds the class, the crosspoint
+of its input). Among eligible classes the slice serves the top two classes,
+``CLASSES``-1 and ``CLASSES``-2 (7 and 6), by strict priority, the higher
+first, and the others by weighted round robin. A class of the round robin
+keeps its turn for ``WEIGHT[c]`` + 1 cells, or until it is no longer
+eligible, and the turn then passes to the next eligible class below it,
+wrapping from 0 to ``CLASSES``-3 (5). A class that is the only eligible one
+of the round robin goes on with its turn spent, and gives way to the next
+class that becomes eligible.
 
 Within a class the inputs are served round robin, and a packet once started
 holds its class on that output. After the first cell of a packet that does
@@ -306,30 +321,77 @@ hand, or fills its share of the crosspoint. When no input is ready, a packet
 that arrives slowly limits its own class on that output to its arrival rate,
 as does one that fills its share and then waits for the rest.
 
-When ``CLASSES`` is below 8, priorities share classes. A crosspoint then
-admits the first cell of a packet into a class only while no packet of
-another priority is open in that class of that crosspoint, so the packets of
-a class stay whole in its queue.
+When ``CLASSES`` is below 8, priorities share classes. Priority 7 takes
+class ``CLASSES``-1, priority 6 class ``CLASSES``-2, and priority p from 0
+to 5 class p(``CLASSES``-2)/6, rounded down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Priority
+     - ``CLASSES`` = 8
+     - ``CLASSES`` = 7
+     - ``CLASSES`` = 6
+   * - 7
+     - 7
+     - 6
+     - 5
+   * - 6
+     - 6
+     - 5
+     - 4
+   * - 5
+     - 5
+     - 4
+     - 3
+   * - 4
+     - 4
+     - 3
+     - 2
+   * - 3
+     - 3
+     - 2
+     - 2
+   * - 2
+     - 2
+     - 1
+     - 1
+   * - 1
+     - 1
+     - 0
+     - 0
+   * - 0
+     - 0
+     - 0
+     - 0
+
+A crosspoint then admits the first cell of a packet into a class only while
+no packet of another priority is open in that class of that crosspoint, so
+the packets of a class stay whole in its queue.
 
 Order
 ~~~~~
 
-Cells of one ingress port and one priority leave in the order in which they
-arrived. Nothing is promised about the order of cells of different ingress
-ports or different priorities.
+Cells of one ingress port and one priority for one egress port leave it in
+the order in which they arrived. Nothing is promised about the order of
+cells of different ingress ports or different priorities.
 
 Downstream credits
 ~~~~~~~~~~~~~~~~~~
 
 The slice counts the credits of each class of each output, up to 255, and
-spends one when it schedules a cell of that class. The count is 0 after the
-core reset. ``out<o>_ready`` is 1 while the slice's core is out of reset, and
-the column must send no credits while it is 0. While ``out<o>_peer_ready``
+spends one when it schedules a cell of that class. A credit on
+``out<o>_credit`` in cycle k can be spent by a decision in cycle k+2 or
+later. The count is 0 after the core reset. ``out<o>_ready`` is 1 while the
+slice's core is out of reset, and the column must send no credits while it
+is 0. While ``out<o>_peer_ready``
 is 0 the slice clears the counts of output o, ignores its credit inputs and
 schedules no cell on it, and a packet in progress on it resumes when the port
 comes up. A cell that was scheduled before the slice saw the fall still
 leaves, so flits can follow for up to 5 cycles after ``out<o>_peer_ready``
-falls. A credit that would take a count above 255 is dropped and sets
+falls. A credit that would take a count above 255, after the cell of that
+class scheduled in the same cycle, is dropped and sets
 ``STATUS.credit_overflow``.
 
 Because a started packet holds its class, a column that returns the credits
@@ -354,7 +416,8 @@ downstream cannot lock the others out at threshold 0.
 
 The input arbiter of port i grants one cell in each odd cycle, among the
 oldest complete cell of each priority whose crosspoint admits its class. It
-serves priorities 7 and 6 first, and the others round robin. The grant is
+serves priority 7, then 6, and the others round robin downward from the
+priority granted last (5, 4, ..., 0, then 5). The grant is
 counted in the crosspoint's occupancy and free count before the next grant,
 so the admission of the next grant includes it. A cell chosen by the output
 scheduler in odd cycle T is released in odd cycle T+2, and the first grant
@@ -392,7 +455,7 @@ port. An index that is not listed reads 0 and ignores writes.
      - ``STATUS``
      - RW1C
      - 0
-     - Bits 3:0 ``violation`` per ingress port, bits 7:4 ``terminated`` per ingress port (a terminator cell was stored), bits 9:8 ``credit_overflow`` per egress port
+     - Bits 3:0 ``violation`` per ingress port, bits 7:4 ``terminated`` per ingress port (set at the clock edge after each cut that queues a terminator cell), bits 9:8 ``credit_overflow`` per egress port
    * - 0x02
      - ``THRESHOLD``
      - RW
@@ -402,7 +465,7 @@ port. An index that is not listed reads 0 and ignores writes.
      - ``WEIGHT``
      - RW
      - 0
-     - Bits 4c+3:4c weight of class c; a round-robin class keeps its turn for weight + 1 cells; fields of classes 7 and 6 are stored and unused
+     - Bits 4c+3:4c weight of class c; a round-robin class keeps its turn for weight + 1 cells; the fields of the top two classes, ``CLASSES``-1 and ``CLASSES``-2 (7 and 6), are stored and unused
    * - 0x04
      - ``SHARED_LIMIT``
      - RW
@@ -425,14 +488,14 @@ which a write clears it, the bit stays set, so no event is lost.
 Register handshake
 ~~~~~~~~~~~~~~~~~~
 
-The requester drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, then raises
-``cfg_req``, and holds them all stable until ``cfg_ack`` is 1. The slice
-performs the access once, then raises ``cfg_ack`` with ``cfg_rdata`` valid
-after a read. The requester then drops ``cfg_req``, and the slice drops
-``cfg_ack``. A new request may start once ``cfg_ack`` is 0. An access takes
-about 4 cycles of ``cfg_clk`` and 4 of ``clk``. ``cfg_rdata`` is 0 whenever
-``cfg_ack`` is 0. After a write it shows the register's value from before
-the write.
+The requester drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at least one
+``cfg_clk`` cycle before it raises ``cfg_req``, and holds them and
+``cfg_req`` stable until ``cfg_ack`` is 1. The slice performs the access
+once, then raises ``cfg_ack`` with ``cfg_rdata`` valid after a read. The
+requester then drops ``cfg_req``, and the slice drops ``cfg_ack``. A new
+request may start once ``cfg_ack`` is 0. An access takes about 4 cycles of
+``cfg_clk`` and 4 of ``clk``. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0.
+After a write it shows the register's value from before the write.
 
 Only one request is ever outstanding, so register accesses never meet each
 other. A register access and the hardware meet only on ``STATUS``, which is
@@ -457,7 +520,8 @@ synchronized inside the slice. Each may be asserted alone, at any time.
      - Clears the slots, crosspoints, schedulers, egress, downstream credit
        counts, registers and the core side of the register bridge.
        ``in<i>_ready`` and ``out<o>_ready`` fall within three ``clk`` cycles
-       after ``rst_n`` falls and stay 0 until the reset ends, no credits are issued,
+       after ``rst_n`` falls, stay 0 until the reset ends, and rise within
+       three ``clk`` cycles after ``rst_n`` rises. No credits are issued,
        egress is idle, and a register request stays unanswered until the
        reset ends and is then performed.
    * - ``cfg_rst_n``

@@ -23,7 +23,8 @@ Each sender holds per-priority credits and sends packets of one or two cells,
 never interleaving packets of one priority. The ingress port issues credits
 under the rule of the Credits section of the interface specification, with
 one private slot per priority and one shared slot, and a ``SHARED_LIMIT`` of 0
-or 1 per priority that may be rewritten at any time. The input arbiter grants
+or 1 per priority that may be rewritten at any time. A shared credit goes
+only to a priority with a cell in its slots. The input arbiter grants
 the oldest cell of a priority when its crosspoint admits the class by the
 threshold compare and the reservation of one free cell for each empty class.
 When priorities share a class, a first cell is held back while a packet of
@@ -36,11 +37,18 @@ admit the class, and from any input only when none is ready. The
 downstream column keeps a buffer of two cells for each class, returns a
 credit for each cell it forwards, and forwards only whole packets.
 
-A sender reset drops the sender's credits and its packet in progress. The
-port then sets each outstanding count to the cells held in its slots and
-closes each packet that it was receiving with a terminator cell. The time
-during which the port is down is not modelled, because no message crosses the
-port then.
+A sender reset drops the sender's credits and its packets in progress, and
+the port sets each outstanding count to the cells held in its slots. A sender
+may also break a started packet with a cell that breaks the packet order or
+has no credit, and the rest of that packet is dropped. That cell spends a
+credit if the sender held one, and in the same step the port may issue a
+credit of that priority, which the sender then keeps. Either event cuts the
+packet. The port queues a terminator cell behind the packet's last cell in
+the queue of its priority, as a flag on that cell, which becomes the
+terminator at the head of the queue when the cell is granted. With no cell of
+the packet left in the queue the terminator is queued alone. It takes no slot
+and no credit. The time during which the port is down is not modelled,
+because no message crosses the port then.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -64,6 +72,9 @@ port then.
    * - Slots per ingress port
      - 8 private, 4 shared
      - 2 private, 1 shared
+   * - Queue per priority
+     - 5 cells and a terminator at the head
+     - 2 cells and a terminator at the head
    * - Cells per crosspoint
      - 64
      - 3, or 2 with two classes in the traffic run
@@ -82,6 +93,9 @@ The checks are these:
 * The outstanding credits of a port never exceed its slots, a cell never
   arrives at a full port or without a credit, and each outstanding count
   equals the cells held in slots plus the credits held by the sender.
+* A terminator stands only at the head of its queue, and a cut finds the
+  last entry of its queue a cell that carries no flag yet, so a queue needs
+  room for one terminator besides the cells that its priority can hold.
 * Each cell carries a sequence number for its input and priority. The egress
   port must read the oldest cell of that stream, and the number of cells of
   each stream held in the slice must equal the number the sender has sent and
@@ -108,27 +122,33 @@ The checks are these:
    * - ``message_shared_class``
      - 2 inputs, 2 priorities in 1 class, 3 cells
      - 1,078,272
-     - 32
+     - 40
    * - ``message_two_classes``
      - 2 inputs, 2 priorities in 2 classes, 2 cells
      - 1,116,864
-     - 39
+     - 49
    * - ``message_reset_shared_class``
-     - 1 input, 1 class, 3 cells, sender resets, ``SHARED_LIMIT`` writes
-     - 115,560
-     - 2
+     - 1 input, 1 class, 3 cells, sender resets, broken packets,
+       ``SHARED_LIMIT`` writes
+     - 163,080
+     - 3
    * - ``message_reset_two_classes``
-     - 1 input, 2 classes, 3 cells, sender resets, ``SHARED_LIMIT`` writes
-     - 1,819,016
-     - 32
+     - 1 input, 2 classes, 3 cells, sender resets, broken packets,
+       ``SHARED_LIMIT`` writes
+     - 2,951,840
+     - 68
 
 In the two traffic runs the port issues a credit and the sender spends it in
 one step, so a sender never holds an unspent credit. This cuts the states by
-a factor of six. The reset runs keep credits held by the sender, because a
-reset discards them. With held credits the shared-class run has 4,429,548
-states and passes in 142 s, and the two-class run did not finish in five
-minutes. A run with two inputs, sender resets and ``SHARED_LIMIT`` writes did
-not finish in five minutes either, so a terminator that closes a packet
+a factor of about 4.5. The reset runs keep credits held by the sender,
+because a reset discards them and a broken packet leaves them with the
+sender. In the shared-class reset run, sender resets alone and broken packets
+alone each reach the same 163,080 states. Run by hand with held credits, the
+shared-class traffic run has 4,771,170 states and passes in 172 s, and the
+two-class traffic run has 5,043,616 states and passes in 227 s, too close to
+the five minutes for ``make model``. A run with two inputs, sender resets,
+broken packets and ``SHARED_LIMIT`` writes did not finish in five minutes
+(about 16 million states explored), so a terminator that closes a packet
 holding the egress port while another input waits for that class is checked
 only with one input.
 
@@ -164,7 +184,7 @@ and free cell that the slice registers in an odd cycle are never used, so
 the model leaves them undefined, which also checks that nothing reads them.
 
 The run ``pipeline`` has 4 cells, 3 classes and thresholds of 0 to 2. It has
-679,482 states and passes in 35 s (78,948 states before cells carried their
+679,482 states and passes in 36 s (78,948 states before cells carried their
 last flag). The third class lets the reservation rule
 change decisions, and four cells let a class at threshold 0 hold two. Runs
 with 4 cells and 4 classes (239,274 states, 16 s), with 5 cells and 3
@@ -218,9 +238,15 @@ Runs that remove a rule
    * - ``message_short_column``
      - A downstream buffer as large as a packet (1 cell for packets of 2)
      - ``deadlock``
+   * - ``message_terminator_slot``
+     - The terminator queued without a slot. It waits instead for the private
+       slot of its priority or a shared slot, whatever ``SHARED_LIMIT`` is,
+       counts as an outstanding credit, and no credit of its priority is
+       issued while it waits.
+     - ``deadlock``
    * - ``message_terminator_any_slot``
-     - The terminator waits for the credit rule of its priority (it takes any
-       free slot instead, as the specification was first written)
+     - The terminator queued without a slot. It takes any free slot instead
+       and counts as an outstanding credit.
      - ``invariant "slots within the port" failed``
    * - ``pipeline_no_bypass``
      - The pending grant's cell masked out of the map when the next free
@@ -241,42 +267,88 @@ Runs that remove a rule
      - The pick of a last cell lowering the count of last cells
      - ``ready flag on a class whose oldest packet is not whole``
 
-Each of these fails within 140,000 states and two seconds. With two threads
+Each of these fails within 130,000 states and three seconds. With two threads
 the checker may report a different trace from one run to the next.
 
 Findings
 --------
 
-Terminator cell beyond the shared slots
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Terminator that waits for a slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As first written, the terminator took a slot whenever one was free and then
-counted as an outstanding credit. If the priority already held its private
-slot and all of its shared slots, the terminator raises its count above
-1 + ``SHARED_LIMIT``, the shared credits in use above 4, and the total above
-the 12 slots once every other priority has taken its private credit. The
-model found this in 7 steps:
+A terminator that waits for its priority's private slot or a shared slot can
+wait for ever (``message_terminator_slot``). With both priorities in one
+class the model finds a deadlock in 9 steps, for example:
 
-#. The port issues two credits of priority 0 (private and shared).
-#. The sender sends a one-cell packet and the first cell of a two-cell packet
-   of priority 0. Neither has been granted to the crosspoint yet.
-#. The sender resets. Outstanding[0] becomes 2 and a terminator is due.
-#. The terminator finds a free slot (2 of 3 used) and takes it, so
+#. The port issues the private credit of priority 0, and the sender sends
+   the first cell of a two-cell packet of priority 0.
+#. The sender breaks that packet in the step in which the port issues the
+   shared credit of priority 0. The terminator is due, and the sender keeps
+   the credit.
+#. The port issues the private credit of priority 1, and the sender sends a
+   one-cell packet of priority 1.
+#. The input arbiter grants the first cell of priority 0, which opens its
+   packet in the crosspoint. Outstanding[0] is 1, the credit that the sender
+   keeps, so the private slot of priority 0 stays taken.
+#. The port issues the shared credit of priority 1, which takes the one
+   shared slot. The cell of priority 1 is a first cell, and the open-packet
+   rule keeps it out of the crosspoint until the packet of priority 0 ends.
+#. The egress port reads the first cell of priority 0, which then holds the
+   class, and the senders stop.
+
+The terminator finds no slot, the packet of priority 0 never ends, and the
+cell of priority 1 never enters the crosspoint. A sender that spends its
+credit of priority 0 frees the private slot, but the port drops that cell.
+Two runs by hand, which are not part of ``make model``, bound the case. The
+same rule passes with two classes (1,933,824 states, 42 s), because a cell of
+another class is not held back by the open packet and gives its shared slot
+back when it is granted. It also passes with sender resets alone and one
+class (104,760 states, 2 s), because a reset leaves the sender no credit,
+and a priority whose cut packet has a cell in the crosspoint then holds
+nothing in its slots.
+
+With the terminator queued at the cut without a slot, the reset runs pass.
+The terminator waits only for the cells ahead of it in its queue and for its
+crosspoint to admit it.
+
+For the testbench at full size, on ingress port 0, where a class paused
+downstream holds the shared slots:
+
+#. Write ``THRESHOLD`` = 0x7777_7777 and return no credits of class 3 on
+   ``out0_credit``.
+#. Send one-cell packets of priority 3 to output 0 until no credit of
+   priority 3 arrives. One cell enters X(0,0), and five stay in the slots,
+   which hold the private slot of priority 3 and all four shared slots.
+#. Send the first cell of a four-flit packet of priority 5 to output 1.
+   After it is granted, drive a flit of priority 5 with ``sop`` set in the
+   cycle before the next credit of priority 5 pulses, so that the packet is
+   cut by a violation and the sender keeps that credit.
+#. Keep the credit unspent. The terminator must leave output 1 behind the
+   first cell, ``STATUS.violation`` and ``STATUS.terminated`` of port 0 must
+   be set, and no further credit of priority 5 may pulse.
+#. Return credits of class 3 until it drains. Every cell that was sent with
+   a credit must leave in order.
+
+Terminator in a slot of its own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A terminator that takes any free slot and counts as an outstanding credit
+raises its priority's count above 1 + ``SHARED_LIMIT``, the shared credits
+in use above 4, and the total above the 12 slots once every other priority
+has taken its private credit (``message_terminator_any_slot``). The model
+finds this in 5 steps, for example:
+
+#. The port issues the private credit of priority 0, and the sender sends
+   the first cell of a two-cell packet of priority 0.
+#. The sender breaks that packet in the step in which the port issues the
+   shared credit of priority 0, and keeps the credit. Outstanding[0] is 2.
+#. The terminator takes a slot while credits hold 2 of the 3, so
    outstanding[0] is 3.
 #. The port issues the private credit of priority 1, and 4 credits are
    outstanding for 3 slots.
 
-The terminator must therefore take a slot only when the credit rule would
-issue a credit of its priority, and count as that credit. It then waits at
-most until the cells ahead of it in its priority have left, and the reset
-runs pass with this rule.
-
-The slice has since taken a looser rule, because the testbench found a
-terminator that waited for ever when the sender held an unspent private
-credit: a terminator takes its priority's private slot when that is free,
-or else any free shared slot, whatever ``SHARED_LIMIT`` says. The models
-still check the rule above, so the looser one rests on the testbench runs
-``peer`` and ``violation`` alone.
+A terminator queued without a slot leaves the counts as they are, so the
+passing runs hold the slots within the port by construction.
 
 For the testbench at full size, on ingress port 0 with output 0:
 
@@ -289,8 +361,8 @@ For the testbench at full size, on ingress port 0 with output 0:
    slots, with outstanding[3] at 5.
 #. Drop ``in0_peer_ready`` for one cycle or more, then raise it.
 #. Send a one-cell packet to output 0 on each priority for which a credit
-   arrives. With the rule as first written seven credits arrive while the
-   terminator holds a sixth slot of priority 3, so 13 cells meet 12 slots.
+   arrives. Seven private credits arrive, and the 12 slots hold the 12
+   cells, since the terminator of priority 3 holds none.
 #. Return credits on ``out0_credit`` until every class drains. Every cell that
    was sent with a credit and the terminator must leave output 0 in order,
    and ``STATUS.violation`` must stay 0.
@@ -419,6 +491,9 @@ Decisions
 * The terminator is the last cell of the cut packet. It is not a first cell,
   so the open-packet rule never holds it back, and it ends the egress hold of
   its class.
+* The terminator is queued at the cut behind the packet's last cell and
+  takes no slot and no credit, so it never waits for one and no credit is
+  withheld for it.
 * A picked cell stays at the head of its list until the macro reads it, two
   cycles after the pick, and the occupancy counts it until then. The waiting
   flag, and not the list, keeps the scheduler from picking it twice.
@@ -437,11 +512,13 @@ What the models leave out
 * Strict priority and weighted round robin at the egress, and the priority
   order of the input arbiter. Both models choose among all eligible
   requests, which covers every order but not starvation.
-* Flits. A cell arrives whole, so a partly received cell discarded at a
-  sender reset is not modelled. It behaves as a cell that was never sent.
-* Credit violations, the reset of the slice, a reset of the downstream
-  column, the register port and its clock crossing, and the credit counters'
-  limit of 255.
+* Flits. A cell arrives whole, so a partly received cell discarded at a cut
+  is not modelled. It behaves as a cell that was never sent.
+* Credit violations other than the break of a started packet, such as a
+  first cell without a credit, which drops its packet whole and cuts
+  nothing.
+* The reset of the slice, a reset of the downstream column, the register
+  port and its clock crossing, and the credit counters' limit of 255.
 * Thresholds other than 0 in the message model, and more than one egress
   port, so credits of one priority held for both outputs are not modelled.
 * Three or more classes in the message model, and so the reservation rule.

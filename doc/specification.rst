@@ -46,7 +46,7 @@ Units
    * - Output scheduler
      - ``xpb_output_scheduler``
      - 2
-     - Strict priority for classes 7 and 6, weighted round robin below,
+     - Strict priority for the top two classes, weighted round robin below,
        round robin over ready inputs, packet hold per class, downstream
        credits
    * - Egress
@@ -72,7 +72,8 @@ each ingress port writes two crosspoints and each egress port reads four.
 
 The slice synthesizes to about 100,000 cells, twice the estimate of 50,000
 that the plan started from. The counts below are those of the synthesis in
-run 010; runs 001 to 009 gave the same within 2%. ``CLASSES`` of 7 and 6
+run 010; runs 001 to 009 gave the same within 2%, and the RTL of run 026
+gives 100,835 cells with the macros. ``CLASSES`` of 7 and 6
 give more cells, not fewer, because each cell must then store its priority,
 so the size is as measured and nothing was cut or padded.
 
@@ -189,12 +190,31 @@ priority may use up to its ``SHARED_LIMIT``. After reset every limit is 4, so
 traffic of one priority gets five credits and the full rate, while every
 other priority keeps its private credit.
 
-A packet that is cut short at ingress, by a credit violation or by the
-sender's reset, would leave cells in a crosspoint without a last cell, and
-the packet hold at the egress port would then wait for ever. The slice
-closes such a packet with a terminator cell of one zero flit with ``eop``
-set, which the downstream column discards through the packet's check
-sequence.
+A packet that is cut short at ingress, by a credit violation, a break of the
+packet order or the sender's reset, would leave cells in a crosspoint
+without a last cell, and the packet hold at the egress port would then wait
+for ever. The slice closes such a packet with a terminator cell of one zero
+flit with ``eop`` set, which the downstream column discards through the
+packet's check sequence. The terminator is queued in the cycle of the cut
+behind the packet's last complete cell and takes no slot and no credit, so
+it waits only for the cells ahead of it in the queue of its priority and for
+its crosspoint to admit it. Each of the five entries of a priority's queue
+carries a flag that a terminator follows its cell. When the input arbiter
+grants a flagged cell, the terminator waits in front of the queue in a
+register that holds a flag and the packet's destination, and is offered
+ahead of the next cell. When no cell of the packet is left in the queue, the terminator
+goes to that register at once. Only the head of a queue can be a
+terminator, so the five entries hold the cells that a priority can have in
+its slots and the register its one terminator. The terminator has no slot
+and is written to the macro as zeros.
+
+A terminator that waits for a free slot can wait for ever. The private slot
+of its priority stays taken while the sender keeps an unspent credit, and
+the shared slots can be held by cells that move only after the cut packet
+ends, as those of another priority of the same class do under the
+open-packet rule, or only after a class paused downstream resumes. The
+message model shows this deadlock when the terminator is made to wait for a
+slot (Protocol models, Runs that remove a rule).
 
 Admission
 ---------
@@ -237,8 +257,12 @@ Output scheduling
 -----------------
 
 Each egress port reads one cell in every odd cycle that has an eligible
-class. Classes 7 and 6 are served by strict priority and the others by
-weighted round robin. Within a class the inputs are served round robin, but
+class. The top two classes, ``CLASSES``-1 and ``CLASSES``-2 (7 and 6), are
+served by strict priority and the others by weighted round robin, which
+wraps from class 0 to class ``CLASSES``-3. Below 8 classes priorities 7 and
+6 keep the top two classes and the others fold into the rest by the map of
+the interface (Interface, Scheduling), and the weights of the top two
+classes are unused. Within a class the inputs are served round robin, but
 once a packet has started it holds its class on that port until its last
 cell. The downstream column must send each packet whole on its own port, and
 its credits do not tell inputs apart. If cells of several inputs interleaved
@@ -533,8 +557,10 @@ standard cells take 15,746.5 um2 with scan flops and the eight macros
 12,448.8 um2, so 56% starting utilization needs a core of 50,348.7 um2. At
 1.4:1 and on the row and track grids that is a core of 266.112 x 190.080 um
 (1.400:1, 55.7%), inside a die of 270.432 x 194.400 um (52,572 um2) with
-margins of 2.16 um. ``flow/floorplan.tcl`` prints this derivation at every
-run, and this outline is the one fixed at RTL freeze.
+margins of 2.16 um. This outline was fixed at RTL freeze and is set in the
+flow's settings, so a later netlist does not move it. ``flow/floorplan.tcl``
+prints the netlist's utilization in it at every run (56.1% for the RTL of
+run 026).
 
 The macros form two clusters of four, one for each egress port, west for
 ``out0`` and east for ``out1``. In each cluster they stand in two rows of two
@@ -729,6 +755,8 @@ failing test. The workload run of the testbench reached 0.998 egress flits
 per cycle against a goal of 1.0 at fd529c5. The start preference of Output
 scheduling and the earlier offer of a queued cell (Data path) were made for
 that reason in commit d594a3c, and the design review records the
-measurement behind them (third throughput design, T1 to T8). The
-outline stays as derived above only while the synthesized standard cells
-stay below about 16,038 um2.
+measurement behind them (third throughput design, T1 to T8). The terminator
+of Credits and slots was changed in commit ac4603e, because a terminator
+that waited for a slot could stop its class for every input (design review,
+terminator wait, W1 and W2), and that change also takes out the partial cell
+that turned into a terminator in its own slot (B2).

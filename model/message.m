@@ -17,6 +17,7 @@ type
     first : boolean;
     last : boolean;
     terminator : boolean;
+    ends : boolean;
   end;
 
   sender_t : record
@@ -68,12 +69,21 @@ begin
   return p % CLASSES;
 end;
 
+-- A queued terminator holds no slot and can only be the head of its queue.
+function held_cells(i : input_t; p : priority_t) : 0 .. QUEUE;
+begin
+  if !TERMINATOR_SLOT & ingress[i][p].count > 0 & ingress[i][p].slot[0].terminator then
+    return ingress[i][p].count - 1;
+  end;
+  return ingress[i][p].count;
+end;
+
 function slots_used(i : input_t) : 0 .. QUEUE * PRIORITIES;
 var n : 0 .. QUEUE * PRIORITIES;
 begin
   n := 0;
   for p : priority_t do
-    n := n + ingress[i][p].count;
+    n := n + held_cells(i, p);
   end;
   return n;
 end;
@@ -100,19 +110,30 @@ begin
   return n;
 end;
 
+-- A shared credit goes only to a priority with a cell in its slots, and only
+-- while the sender holds at most one other credit of it. Without held credits
+-- the credit comes with its cell, so the priority is in use.
 function credit_allowed(i : input_t; p : priority_t) : boolean;
 begin
   return ingress[i][p].outstanding = 0
     | (ingress[i][p].outstanding < 1 + ingress[i][p].shared_limit
-       & shared_in_use(i) < SHARED);
+       & shared_in_use(i) < SHARED
+       & (!CREDITS_HELD | (held_cells(i, p) > 0 & sender[i][p].credits <= 1)));
 end;
 
-function terminator_allowed(i : input_t; p : priority_t) : boolean;
+-- With TERMINATOR_SLOT no credit of a priority is issued while its terminator
+-- waits for a slot.
+function credit_due(i : input_t; p : priority_t) : boolean;
 begin
-  if TERMINATOR_BY_CREDIT then
-    return credit_allowed(i, p);
-  else
+  return !ingress[i][p].terminator_pending & credit_allowed(i, p);
+end;
+
+function terminator_slot_free(i : input_t; p : priority_t) : boolean;
+begin
+  if TERMINATOR_ANY_SLOT then
     return outstanding_total(i) < SLOTS;
+  else
+    return ingress[i][p].outstanding = 0 | shared_in_use(i) < SHARED;
   end;
 end;
 
@@ -121,9 +142,9 @@ end;
 function can_send(i : input_t; p : priority_t) : boolean;
 begin
   if CREDITS_HELD then
-    return sender[i][p].credits > 0;
+    return sender[i][p].credits > 0 & !ingress[i][p].terminator_pending;
   else
-    return !ingress[i][p].terminator_pending & credit_allowed(i, p);
+    return credit_due(i, p);
   end;
 end;
 
@@ -136,27 +157,60 @@ begin
   end;
 end;
 
+procedure make_terminator(i : input_t; p : priority_t; n : 0 .. QUEUE - 1);
+begin
+  ingress[i][p].slot[n].priority := p;
+  undefine ingress[i][p].slot[n].sequence;
+  ingress[i][p].slot[n].first := false;
+  ingress[i][p].slot[n].last := true;
+  ingress[i][p].slot[n].terminator := true;
+  ingress[i][p].slot[n].ends := false;
+end;
+
 procedure store(i : input_t; p : priority_t; first : boolean; last : boolean; terminator : boolean);
 var n : 0 .. QUEUE;
 begin
   assert slots_used(i) < SLOTS "slot overflow";
   n := ingress[i][p].count;
-  ingress[i][p].slot[n].priority := p;
-  ingress[i][p].slot[n].first := first;
-  ingress[i][p].slot[n].last := last;
-  ingress[i][p].slot[n].terminator := terminator;
   if terminator then
-    undefine ingress[i][p].slot[n].sequence;
+    make_terminator(i, p, n);
   else
+    ingress[i][p].slot[n].priority := p;
     ingress[i][p].slot[n].sequence := sender[i][p].next_sequence;
+    ingress[i][p].slot[n].first := first;
+    ingress[i][p].slot[n].last := last;
+    ingress[i][p].slot[n].terminator := false;
+    ingress[i][p].slot[n].ends := false;
     sender[i][p].next_sequence := sender[i][p].next_sequence + 1;
   end;
   ingress[i][p].count := n + 1;
 end;
 
+-- packet cut short after a complete cell
+-- The terminator marks the packet's last cell, the tail of its queue, and
+-- takes that cell's place at the head when it is granted. With that cell gone
+-- the terminator is queued alone.
+procedure cut(i : input_t; p : priority_t);
+var n : 0 .. QUEUE;
+begin
+  ingress[i][p].receiving := false;
+  if TERMINATOR_SLOT then
+    ingress[i][p].terminator_pending := true;
+  else
+    n := ingress[i][p].count;
+    if n > 0 then
+      assert !ingress[i][p].slot[n - 1].terminator & !ingress[i][p].slot[n - 1].ends "terminator behind a terminator";
+      ingress[i][p].slot[n - 1].ends := true;
+    else
+      make_terminator(i, p, 0);
+      ingress[i][p].count := 1;
+    end;
+  end;
+end;
+
 procedure receive(i : input_t; p : priority_t; first : boolean; last : boolean);
 begin
-  assert ingress[i][p].count < ingress[i][p].outstanding "cell without a credit";
+  assert held_cells(i, p) < ingress[i][p].outstanding "cell without a credit";
   if first then
     assert !ingress[i][p].receiving "packet started inside another";
   else
@@ -363,7 +417,7 @@ end;
 ruleset i : input_t; p : priority_t do
 
   rule "slice returns a credit"
-    CREDITS_HELD & !ingress[i][p].terminator_pending & credit_allowed(i, p)
+    CREDITS_HELD & credit_due(i, p)
   ==>
   begin
     ingress[i][p].outstanding := ingress[i][p].outstanding + 1;
@@ -390,13 +444,45 @@ ruleset i : input_t; p : priority_t do
     sender[i][p].started := false;
   end;
 
+  -- A flit breaks the packet order or starts a cell without a credit, also in
+  -- the cycle in which a credit is issued. It spends a credit that the sender
+  -- held before that one, and the rest of the packet is dropped.
+  ruleset arriving : boolean do
+    rule "sender breaks its packet"
+      VIOLATIONS & sender[i][p].started & !draining
+      & (!arriving | credit_due(i, p))
+    ==>
+    var held : 0 .. QUEUE;
+    begin
+      held := sender[i][p].credits;
+      if arriving then
+        ingress[i][p].outstanding := ingress[i][p].outstanding + 1;
+        sender[i][p].credits := sender[i][p].credits + 1;
+      end;
+      if held > 0 then
+        ingress[i][p].outstanding := ingress[i][p].outstanding - 1;
+        sender[i][p].credits := sender[i][p].credits - 1;
+      end;
+      sender[i][p].started := false;
+      cut(i, p);
+    end;
+  end;
+
   rule "terminator takes a slot"
-    ingress[i][p].terminator_pending & terminator_allowed(i, p)
+    TERMINATOR_SLOT & ingress[i][p].terminator_pending & terminator_slot_free(i, p)
   ==>
   begin
     store(i, p, false, true, true);
     ingress[i][p].outstanding := ingress[i][p].outstanding + 1;
     ingress[i][p].terminator_pending := false;
+  end;
+
+  rule "slice drops a cell while a terminator waits"
+    TERMINATOR_SLOT & ingress[i][p].terminator_pending & sender[i][p].credits > 0 & !draining
+  ==>
+  begin
+    ingress[i][p].outstanding := ingress[i][p].outstanding - 1;
+    sender[i][p].credits := sender[i][p].credits - 1;
   end;
 
   rule "input arbiter grants"
@@ -407,12 +493,19 @@ ruleset i : input_t; p : priority_t do
       n : 0 .. CAPACITY;
   begin
     cell := ingress[i][p].slot[0];
-    for k : 0 .. QUEUE - 2 do
-      ingress[i][p].slot[k] := ingress[i][p].slot[k + 1];
+    if cell.ends then
+      make_terminator(i, p, 0);
+      cell.ends := false;
+    else
+      for k : 0 .. QUEUE - 2 do
+        ingress[i][p].slot[k] := ingress[i][p].slot[k + 1];
+      end;
+      undefine ingress[i][p].slot[QUEUE - 1];
+      ingress[i][p].count := ingress[i][p].count - 1;
     end;
-    undefine ingress[i][p].slot[QUEUE - 1];
-    ingress[i][p].count := ingress[i][p].count - 1;
-    ingress[i][p].outstanding := ingress[i][p].outstanding - 1;
+    if !cell.terminator | TERMINATOR_SLOT then
+      ingress[i][p].outstanding := ingress[i][p].outstanding - 1;
+    end;
 
     assert free_cells(i) > 0 "crosspoint overflow";
     if cell.first then
@@ -449,10 +542,9 @@ ruleset i : input_t do
     for p : priority_t do
       sender[i][p].credits := 0;
       sender[i][p].started := false;
-      ingress[i][p].outstanding := ingress[i][p].count;
+      ingress[i][p].outstanding := held_cells(i, p);
       if ingress[i][p].receiving then
-        ingress[i][p].receiving := false;
-        ingress[i][p].terminator_pending := true;
+        cut(i, p);
       end;
     end;
   end;
@@ -560,13 +652,19 @@ end;
 
 invariant "credits match slots"
   forall i : input_t do forall p : priority_t do
-    ingress[i][p].outstanding = ingress[i][p].count + sender[i][p].credits
+    ingress[i][p].outstanding = held_cells(i, p) + sender[i][p].credits
   end end;
 
 invariant "slots within the port"
   forall i : input_t do
     outstanding_total(i) <= SLOTS
   end;
+
+invariant "terminator behind the head of its queue"
+  TERMINATOR_SLOT
+  | forall i : input_t do forall p : priority_t do forall k : 1 .. QUEUE - 1 do
+      k < ingress[i][p].count -> !ingress[i][p].slot[k].terminator
+    end end end;
 
 invariant "no cell lost or duplicated"
   forall i : input_t do forall p : priority_t do

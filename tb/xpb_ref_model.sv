@@ -23,11 +23,10 @@ package xpb_ref_model_pkg;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int GUESSES = 16;
 
-  // a complete cell or a terminator in the slots of its port
+  // a complete cell or a terminator in the queue of its port and priority
   typedef struct {
     int dest;
     longint ready;
-    longint counted;
     bit terminator;
     bit egressed;
     longint number;
@@ -70,6 +69,11 @@ package xpb_ref_model_pkg;
     bit shared_limit_changing;
     logic [9:0] status;
 
+    // edges that set STATUS.terminated since the last clear began, and that clear's request window
+    longint terminated_sets[INPUTS][$];
+    longint clear_from[INPUTS];
+    longint clear_to[INPUTS];
+
     // sender side, per input and priority
     int held[INPUTS][PRIORITIES];
     bit credit_unsure[INPUTS][PRIORITIES];
@@ -90,6 +94,7 @@ package xpb_ref_model_pkg;
     bit port_up[INPUTS];
     longint violations[INPUTS];
     longint terminators[INPUTS];
+    longint terminated_at[INPUTS][PRIORITIES];
 
     // earliest possible slot release, for the credit bounds
     longint slot_ready[INPUTS][PRIORITIES][$];
@@ -106,7 +111,6 @@ package xpb_ref_model_pkg;
     int xp_occupancy[INPUTS][OUTPUTS][CLASSES];
     release_t releases[INPUTS][$];
     int granted_unsent[INPUTS][PRIORITIES][OUTPUTS];
-    longint terminator_from[INPUTS][PRIORITIES];
     string tracking_reason[INPUTS];
     bit threshold_changing;
     longint tracked_cycles;
@@ -114,8 +118,6 @@ package xpb_ref_model_pkg;
 
     // cells between the slots and the egress, for settled states
     int pool[INPUTS][PRIORITIES][$];
-    int terminators_inside[INPUTS];
-    bit terminated_unsure[INPUTS];
     int occupancy[INPUTS][OUTPUTS][CLASSES];
     bit settle_indeterminate;
 
@@ -137,6 +139,7 @@ package xpb_ref_model_pkg;
     int recorded_src[OUTPUTS][$];
     int recorded_class[OUTPUTS][$];
     longint recorded_cycle[OUTPUTS][$];
+    bit recorded_terminator[OUTPUTS][$];
     longint cells_sent_out[OUTPUTS][CLASSES];
     int max_latency;
     int min_latency;
@@ -173,8 +176,6 @@ package xpb_ref_model_pkg;
       reset_registers();
       for (int i = 0; i < INPUTS; i++) begin
         reset_input(i);
-        terminators_inside[i] = 0;
-        terminated_unsure[i] = 0;
         violations[i] = 0;
         terminators[i] = 0;
         flits_from[i] = 0;
@@ -209,8 +210,9 @@ package xpb_ref_model_pkg;
       threshold_stable_from = now;
       status = 0;
       for (int i = 0; i < INPUTS; i++) begin
-        terminators_inside[i] = 0;
-        terminated_unsure[i] = 0;
+        terminated_sets[i].delete();
+        clear_from[i] = now;
+        clear_to[i] = now;
       end
     endfunction
 
@@ -242,12 +244,7 @@ package xpb_ref_model_pkg;
 
     function void register_write(int address, logic [31:0] data);
       case (address)
-        REG_STATUS: begin
-          status = status & ~data[9:0];
-          for (int i = 0; i < INPUTS; i++)
-            if (data[4 + i])
-              terminated_unsure[i] = terminators_inside[i] > 0;
-        end
+        REG_STATUS: status = status & ~data[9:0];
         REG_THRESHOLD: begin
           threshold_reg = data & FIELD3_MASK;
           threshold_changing = 1;
@@ -270,13 +267,38 @@ package xpb_ref_model_pkg;
       shared_limit_previous = shared_limit_reg;
     endfunction
 
-    // a terminator may wait for a free slot, and sets its bit only when stored
-    function logic [31:0] status_unknown();
-      logic [31:0] mask = 0;
+    // STATUS.terminated as an access performed at a clock edge in [from, to] reads it. A bit set at an
+    // edge before `from` and after the last clear ended is 1, a bit with no set since that clear began
+    // up to `to` is 0, and the rest is unknown.
+    function logic [31:0] terminated_expected(longint from, longint to, output logic [31:0] unknown);
+      logic [31:0] value = 0;
+      unknown = 0;
+      for (int i = 0; i < INPUTS; i++) begin
+        bit surely = 0;
+        bit maybe = 0;
+        foreach (terminated_sets[i][k]) begin
+          if (terminated_sets[i][k] > clear_to[i] && terminated_sets[i][k] < from)
+            surely = 1;
+          if (terminated_sets[i][k] <= to)
+            maybe = 1;
+        end
+        if (surely)
+          value[4 + i] = 1;
+        else if (maybe)
+          unknown[4 + i] = 1;
+      end
+      return value;
+    endfunction
+
+    // a write that clears STATUS.terminated, performed at an edge in [from, to]
+    function void terminated_cleared(logic [31:0] data, longint from, longint to);
       for (int i = 0; i < INPUTS; i++)
-        if (terminators_inside[i] > 0 || terminated_unsure[i])
-          mask[4 + i] = 1;
-      return mask;
+        if (data[4 + i]) begin
+          while (terminated_sets[i].size() > 0 && terminated_sets[i][0] < from)
+            void'(terminated_sets[i].pop_front());
+          clear_from[i] = from;
+          clear_to[i] = to;
+        end
     endfunction
 
     function int free_cells(int i, int o);
@@ -317,6 +339,7 @@ package xpb_ref_model_pkg;
         cells_in[i][p] = 0;
         cells_out[i][p] = 0;
         last_credit[i][p] = 0;
+        terminated_at[i][p] = -1;
         slot_ready[i][p].delete();
         slot_last_release[i][p] = -10;
         pool[i][p].delete();
@@ -325,7 +348,6 @@ package xpb_ref_model_pkg;
       up_since[i] = 0;
       for (int p = 0; p < PRIORITIES; p++) begin
         slot_cells[i][p].delete();
-        terminator_from[i][p] = NEVER;
         for (int o = 0; o < OUTPUTS; o++)
           granted_unsent[i][p][o] = 0;
       end
@@ -385,7 +407,7 @@ package xpb_ref_model_pkg;
     function string credit_state(int i);
       string text = "held/slots by priority";
       for (int p = 0; p < PRIORITIES; p++)
-        text = {text, $sformatf(" %0d/%0d", held[i][p], slots_held(i, p, now))};
+        text = {text, $sformatf(" %0d/%0d", held[i][p], slots_held(i, p))};
       return {text, tracking[i] ? $sformatf(", %0d grant guesses", guesses[i].size()) : {", grants not tracked: ", tracking_reason[i]}};
     endfunction
 
@@ -403,11 +425,9 @@ package xpb_ref_model_pkg;
       release_slots(i, cycle);
       track_slots(i, cycle);
       for (int p = 0; p < PRIORITIES; p++)
-        ahead[p] = held[i][p] + slots_held(i, p, cycle);
+        ahead[p] = held[i][p] + slots_held(i, p);
       for (int p = 0; p < PRIORITIES; p++)
         if (pulses[p]) begin
-          if (tracking[i] && terminator_waiting(i, p, cycle - 1))
-            fail($sformatf("in%0d: credit of priority %0d while its terminator waits for a slot (%s)", i, p, credit_state(i)));
           if (ahead[p] >= 1 + shared_limit_bound(p))
             fail($sformatf("in%0d: credit of priority %0d with %0d already outstanding, limit 1+%0d", i, p, ahead[p], shared_limit_bound(p)));
           if (!credit_unsure[i][p]) begin
@@ -425,7 +445,7 @@ package xpb_ref_model_pkg;
       if (shared_pulses > 1)
         fail($sformatf("in%0d: %0d shared credits in one cycle (pulses %b, %s)", i, shared_pulses, pulses, credit_state(i)));
       for (int p = 0; p < PRIORITIES; p++) begin
-        int count = held[i][p] + slots_held(i, p, cycle);
+        int count = held[i][p] + slots_held(i, p);
         total_after += count;
         if (count > 1)
           shared_after += count - 1;
@@ -436,7 +456,8 @@ package xpb_ref_model_pkg;
         fail($sformatf("in%0d: %0d credits outstanding (%s)", i, total_after, credit_state(i)));
     endfunction
 
-    // a priority with nothing in the slice and no credit at the sender must get its private credit
+    // A priority with no cell in the slice and no credit at the sender must get its private credit. A
+    // terminator takes no slot, so one still in the slice is no reason to hold the credit back.
     function void check_private_credit(int i, longint cycle);
       if (!port_up[i] || cycle - up_since[i] < 4)
         return;
@@ -467,16 +488,14 @@ package xpb_ref_model_pkg;
     function void track_cell(int i, int p, int dest, longint ready, bit terminator, bit last);
       slot_cell_t entry;
       xp_cell_t entered;
-      // a terminator takes its slot two cycles after the cut at the earliest
       entered.last = last;
-      entered.earliest = terminator ? now + 1 : ready;
+      entered.earliest = ready;
       entered.latest = NEVER;
       entered.picked = NEVER;
       xp_cells[i][dest][p].push_back(entered);
       entry.number = xp_first[i][dest][p] + xp_cells[i][dest][p].size() - 1;
       entry.dest = dest;
       entry.ready = ready;
-      entry.counted = terminator ? NEVER : 0;
       entry.terminator = terminator;
       entry.egressed = 0;
       slot_cells[i][p].push_back(entry);
@@ -496,20 +515,15 @@ package xpb_ref_model_pkg;
       return 0;
     endfunction
 
-    function bit terminator_waiting(int i, int p, longint decision);
-      return slot_cells[i][p].size() > 0 && slot_cells[i][p][$].terminator && slot_cells[i][p][$].counted == NEVER
-             && terminator_from[i][p] <= decision;
-    endfunction
-
-    // cells of priority p in the slots as the credit on the pins in cycle `cycle` saw them
-    function int slots_held(int i, int p, longint cycle);
+    // cells of priority p in the slots as the credits on the pins now saw them; a terminator holds no slot
+    function int slots_held(int i, int p);
       int least = 1000;
       if (!tracking[i])
         return slots_lower_bound(i, p);
       foreach (guesses[i][g]) begin
         int count = partial_valid[i][p] ? 1 : 0;
         for (int k = guessed(guesses[i][g], p); k < slot_cells[i][p].size(); k++)
-          if (slot_cells[i][p][k].counted <= cycle)
+          if (!slot_cells[i][p][k].terminator)
             count++;
         if (count < least)
           least = count;
@@ -608,32 +622,6 @@ package xpb_ref_model_pkg;
         granted_unsent[i][p][entry.dest]++;
     endfunction
 
-    // A terminator takes a slot as soon as its priority's count is 0 or a shared credit is free, one a cycle,
-    // the highest priority first, and counts from the credit that it goes ahead of.
-    function void place_terminators(int i, longint decision);
-      int outstanding[PRIORITIES];
-      int shared = 0;
-      bit unsure = guesses[i].size() > 1;
-      for (int p = 0; p < PRIORITIES; p++) begin
-        outstanding[p] = held[i][p] + slots_held(i, p, decision + 1);
-        if (outstanding[p] > 1)
-          shared += outstanding[p] - 1;
-        unsure |= credit_unsure[i][p];
-      end
-      for (int p = PRIORITIES - 1; p >= 0; p--)
-        if (terminator_waiting(i, p, decision)) begin
-          if (unsure) begin
-            stop_tracking(i, $sformatf("terminator of priority %0d with the count of its priority uncertain", p));
-            return;
-          end
-          if (outstanding[p] == 0 || shared < SHARED_SLOTS) begin
-            slot_cells[i][p][$].ready = decision + 1;
-            slot_cells[i][p][$].counted = decision + 2;
-            return;
-          end
-        end
-    endfunction
-
     // grants up to two cycles back lower the counts that the credits on the pins now were issued from
     function void track_slots(int i, longint cycle);
       bit known;
@@ -666,8 +654,6 @@ package xpb_ref_model_pkg;
         if (tracking[i])
           not_granted_by(i, grant);
       end
-      if (tracking[i])
-        place_terminators(i, cycle - 1);
       tracked_cycles++;
       if (tracking[i] && guesses[i].size() == 1)
         exact_cycles++;
@@ -728,6 +714,8 @@ package xpb_ref_model_pkg;
       open_cells[i][p]++;
     endfunction
 
+    // The terminator is queued at the cut behind the packet's last complete cell, with no slot and no
+    // credit, and sets STATUS.terminated at the next edge. A partly received cell is discarded.
     function void cut_packet(int i, int p);
       int o = open_dest[i][p];
       partial_valid[i][p] = 0;
@@ -741,11 +729,10 @@ package xpb_ref_model_pkg;
         terminator.ingress_cycle = -1;
         expected[i][p][o].push_back(terminator);
         pool[i][p].push_back(o + 2);
-        track_cell(i, p, o, NEVER, 1, 1);
-        terminator_from[i][p] = now + 2;
-        cells_in[i][p]++;
+        track_cell(i, p, o, now + 2, 1, 1);
         status[4 + i] = 1;
-        terminators_inside[i]++;
+        terminated_sets[i].push_back(now + 1);
+        terminated_at[i][p] = now;
         terminators[i]++;
       end
       open[i][p] = 0;
@@ -854,8 +841,16 @@ package xpb_ref_model_pkg;
 
     // egress
 
+    function void start_recording(int o);
+      recorded_src[o].delete();
+      recorded_class[o].delete();
+      recorded_cycle[o].delete();
+      recorded_terminator[o].delete();
+      record_cells[o] = 1;
+    endfunction
+
     // an egressed cell was granted, with every older cell of its input and priority
-    function void cell_left(int i, int p, int o);
+    function void cell_left(int i, int p, int o, bit terminator);
       if (occupancy[i][o][p] == 0) begin
         while (pool[i][p].size() > 0) begin
           int dest = pool[i][p].pop_front() % 2;
@@ -869,11 +864,21 @@ package xpb_ref_model_pkg;
       else
         fail($sformatf("out%0d: cell of in%0d priority %0d that the model does not hold", o, i, p));
       trim_slots(i, p);
-      cells_out[i][p]++;
+      if (!terminator)
+        cells_out[i][p]++;
+    endfunction
+
+    // cells of the pool that still hold a slot, leaving out terminators
+    function int pooled_cells(int i, int p);
+      int count = 0;
+      foreach (pool[i][p][k])
+        if (pool[i][p][k] < 2)
+          count++;
+      return count;
     endfunction
 
     function void trim_slots(int i, int p);
-      while (slot_ready[i][p].size() > pool[i][p].size())
+      while (slot_ready[i][p].size() > pooled_cells(i, p))
         void'(slot_ready[i][p].pop_front());
     endfunction
 
@@ -951,11 +956,10 @@ package xpb_ref_model_pkg;
           recorded_src[o].push_back(src);
           recorded_class[o].push_back(p);
           recorded_cycle[o].push_back(cycle);
+          recorded_terminator[o].push_back(head.ingress_cycle < 0);
         end
         track_egress(src, p, o, head.ingress_cycle < 0);
-        cell_left(src, p, o);
-        if (head.ingress_cycle < 0 && terminators_inside[src] > 0)
-          terminators_inside[src]--;
+        cell_left(src, p, o, head.ingress_cycle < 0);
       end
       if (eop)
         hold_open[o][p] = 0;
@@ -1383,36 +1387,29 @@ package xpb_ref_model_pkg;
       end
     endfunction
 
-    // A terminator may still wait for its slot, so its priority and the totals of its port are not judged.
+    // A terminator holds no slot and no credit, so a credit held back for one fails here.
     function void check_credits_settled(int i);
       int count[PRIORITIES];
       int cells[PRIORITIES];
-      bit waiting[PRIORITIES];
       int shared = 0;
       int total = 0;
       bit unsure = settle_indeterminate;
       if (!port_up[i])
         return;
       for (int p = 0; p < PRIORITIES; p++) begin
-        waiting[p] = 0;
-        cells[p] = 0;
-        foreach (pool[i][p][k])
-          if (pool[i][p][k] >= 2)
-            waiting[p] = 1;
-          else
-            cells[p]++;
+        cells[p] = pooled_cells(i, p) + (partial_valid[i][p] ? 1 : 0);
         count[p] = held[i][p] + cells[p];
         total += count[p];
         if (count[p] > 1)
           shared += count[p] - 1;
-        unsure |= credit_unsure[i][p] | waiting[p];
+        unsure |= credit_unsure[i][p];
       end
       if (!unsure && shared > SHARED_SLOTS)
         fail($sformatf("in%0d: %0d shared credits outstanding when settled", i, shared));
       if (!unsure && total > PRIORITIES + SHARED_SLOTS)
         fail($sformatf("in%0d: %0d credits outstanding when settled", i, total));
       for (int p = 0; p < PRIORITIES; p++) begin
-        if (credit_unsure[i][p] || waiting[p])
+        if (credit_unsure[i][p])
           continue;
         if (count[p] == 0)
           fail($sformatf("in%0d: priority %0d holds no credit when settled", i, p));

@@ -646,6 +646,7 @@ module xpb_slice_tb;
   localparam int REQUEST_IDLE = 0;
   localparam int REQUEST_WAIT_ACK = 1;
   localparam int REQUEST_WAIT_DROP = 2;
+  localparam int REQUEST_SETUP = 3;
 
   int request_state = REQUEST_IDLE;
   int request_seq = 0;
@@ -657,6 +658,8 @@ module xpb_slice_tb;
   bit request_aborted = 0;
   bit request_in_reset = 0;
   int request_wait = 0;
+  longint request_from = 0;
+  longint request_to = 0;
   bit cfg_ack_q = 0;
   bit cfg_req_q = 0;
   bit cfg_req_q2 = 0;
@@ -701,22 +704,28 @@ module xpb_slice_tb;
       request_state = REQUEST_IDLE;
     end else begin
       case (request_state)
+        // the interface asks for the data one cfg_clk cycle ahead of the request
         REQUEST_IDLE:
           if (request_seq != request_done_seq && cfg_high_edges >= 1) begin
             cfg_we <= request_we;
             cfg_addr <= 8'(request_address);
             cfg_wdata <= request_wdata;
-            cfg_req <= 1;
             request_aborted = 0;
-            request_in_reset = core_in_reset && !rst_n;
-            request_wait = 0;
-            request_state = REQUEST_WAIT_ACK;
+            request_state = REQUEST_SETUP;
           end
+        REQUEST_SETUP: begin
+          cfg_req <= 1;
+          request_in_reset = core_in_reset && !rst_n;
+          request_wait = 0;
+          request_from = cycle;
+          request_state = REQUEST_WAIT_ACK;
+        end
         REQUEST_WAIT_ACK: begin
           if (ack) begin
             if (request_in_reset && !rst_n)
               model.fail("register request answered during the core reset");
             request_result = cfg_rdata;
+            request_to = cycle;
             cfg_req <= 0;
             request_wait = 0;
             request_state = REQUEST_WAIT_DROP;
@@ -755,6 +764,10 @@ module xpb_slice_tb;
   int register_ticket = 0;
   int register_serving = 0;
 
+  // clock edges between which the last access was performed in the core
+  longint access_from = 0;
+  longint access_to = 0;
+
   // one request at a time, in the order asked
   task automatic register_access(bit we, int address, logic [31:0] data, output logic [31:0] result, output bit aborted);
     int ticket = register_ticket++;
@@ -766,18 +779,29 @@ module xpb_slice_tb;
     wait (request_done_seq == request_seq);
     result = request_result;
     aborted = request_aborted;
+    access_from = request_from;
+    access_to = request_to;
     register_serving++;
     note($sformatf("register %s %h %h%s", we ? "write" : "read", address, we ? data : result, aborted ? " cut" : ""));
   endtask
+
+  // STATUS with its terminated bits as the last access saw them
+  function automatic logic [31:0] status_expected(logic [31:0] base, output logic [31:0] unknown);
+    return (base & ~32'hF0) | model.terminated_expected(access_from, access_to, unknown);
+  endfunction
 
   // cfg_rdata after a write shows the value from before it
   task automatic register_write(int address, logic [31:0] data);
     logic [31:0] result;
     bit aborted;
     logic [31:0] old = model.register_value(address);
-    logic [31:0] unknown = address == REG_STATUS ? model.status_unknown() : 32'h0;
+    logic [31:0] unknown = 0;
     model.register_write(address, data);
     register_access(1, address, data, result, aborted);
+    if (address == REG_STATUS) begin
+      old = status_expected(old, unknown);
+      model.terminated_cleared(data, access_from, access_to);
+    end
     if (!aborted && (result & ~unknown) !== (old & ~unknown))
       model.fail($sformatf("cfg_rdata after a write to %h is %h, expected the old value %h", address, result, old));
     @(posedge clk);
@@ -796,6 +820,17 @@ module xpb_slice_tb;
     register_read(address, read);
     if (read !== value)
       model.fail($sformatf("register %h reads %h, expected %h", address, read, value));
+  endtask
+
+  task automatic status_expect();
+    logic [31:0] read;
+    logic [31:0] expected;
+    logic [31:0] unknown;
+    register_read(REG_STATUS, read);
+    expected = status_expected(32'(model.status), unknown);
+    if ((read & ~unknown) !== (expected & ~unknown))
+      model.fail($sformatf("STATUS reads %h, expected %h (unknown bits %h, read between cycles %0d and %0d)", read, expected,
+                           unknown, access_from, access_to));
   endtask
 
   task automatic check_register_file();
@@ -882,11 +917,8 @@ module xpb_slice_tb;
           end else if (value !== 32'(model.free_cells(i, o)))
             model.fail($sformatf("FREE of X(%0d,%0d) reads %0d, expected %0d", i, o, value, model.free_cells(i, o)));
         end
-    if (read_status) begin
-      register_read(REG_STATUS, value);
-      if ((value & ~model.status_unknown()) !== (32'(model.status) & ~model.status_unknown()))
-        model.fail($sformatf("STATUS reads %h, expected %h", value, model.status));
-    end
+    if (read_status)
+      status_expect();
   endtask
 
   // traffic
@@ -1836,17 +1868,18 @@ module xpb_slice_tb;
     wait_delivered();
     settled_checks(0, 1);
 
-    // A restart before eop with no credit. A credit that comes back with the restart stays unspent,
-    // and the terminator then waits for it, so the sender resets to realign.
+    // A restart before eop with no credit. The terminator leaves and the credit comes back with no
+    // sender reset. A credit spent by the dropped restart leaves the count unsure, and a sender reset
+    // then realigns it.
     wait_held(i, p, 1);
     add_packet(i, p, dest, 6, 0, 2);
     add_packet(i, p, dest, 2, 1);
     add_random(i, 10, 1, 10, 0, others);
-    wait_sent();
-    wait_cycles(16);
-    bounce_input(i);
     wait_delivered();
+    wait_held(i, p, 1);
     settled_checks(0, 1);
+    if (model.credit_unsure[i][p])
+      bounce_input(i);
 
     // a restart on the second flit of a cell: the part cell goes, no terminator
     wait_held(i, p, 1);
@@ -2270,13 +2303,84 @@ module xpb_slice_tb;
     drain_and_close();
   endtask
 
-  // A terminator of a priority that holds all its slots waits for the credit of that priority.
+  task automatic expect_no_credit(int i, string when);
+    for (int p = 0; p < PRIORITIES; p++)
+      if (model.held[i][p] != 0)
+        model.fail($sformatf("in%0d: credit of priority %0d %s (%s)", i, p, when, model.credit_state(i)));
+  endtask
+
+  // exactly count downstream credits of class c, then the cells that they let through
+  task automatic release_cells(int o, int c, int count);
+    downstream_burst_mask[o] = 8'h01 << c;
+    downstream_burst[o] = count;
+    wait (downstream_burst[o] == 0);
+    wait_quiet();
+  endtask
+
+  // The sender drops in_peer_ready for two cycles, which cuts its open packets 2 or 3 clock edges
+  // later. The drop is timed for a STATUS read to go out at the cfg_clk edge 4 to 5 cycles after it,
+  // and the terminated bit must read set there.
+  task automatic sender_reset(int i, int cuts);
+    int terminators = model.terminators[i];
+    realtime cfg_edge;
+    logic [31:0] expected;
+    logic [31:0] unknown;
+    // the read is taken at the next cfg_clk edge and requested at the one after it
+    @(posedge cfg_clk);
+    cfg_edge = $realtime;
+    wait_cycles(2);
+    fork
+      status_expect();
+      begin
+        do
+          @(posedge clk);
+        while (cfg_edge + 2.0 * cfg_period_ns - $realtime <= 4.0 * clk_period_ns
+               || cfg_edge + 2.0 * cfg_period_ns - $realtime >= 5.0 * clk_period_ns);
+        in_peer_want[i] = 0;
+        wait_cycles(2);
+        in_peer_want[i] = 1;
+      end
+    join
+    if (model.terminators[i] != terminators + cuts)
+      model.fail($sformatf("bench: the sender reset of in%0d made %0d terminators, expected %0d", i, model.terminators[i] - terminators, cuts));
+    expected = status_expected(32'(model.status), unknown);
+    if (unknown[4 + i] || !expected[4 + i])
+      model.fail($sformatf("bench: STATUS was not read after the cut on in%0d (read between cycles %0d and %0d)", i, access_from, access_to));
+  endtask
+
+  // With the class at threshold 7 the terminator enters X(i,o) only after the cut packet's cell was
+  // read. It is then granted 4 cycles after that cell's pick and leaves 6 cycles after its grant, so 6
+  // cycles behind the cell, and 8 with a grant cycle lost.
+  function automatic void expect_terminator_behind(int o, int i, int c);
+    int last = -1;
+    bit found = 0;
+    foreach (model.recorded_src[o][k])
+      if (model.recorded_src[o][k] == i && model.recorded_class[o][k] == c) begin
+        if (model.recorded_terminator[o][k]) begin
+          found = 1;
+          if (last < 0)
+            model.fail($sformatf("out%0d: the terminator of in%0d priority %0d left ahead of its packet's cell", o, i, c));
+          else if (model.recorded_cycle[o][k] - model.recorded_cycle[o][last] > 8)
+            model.fail($sformatf("out%0d: the terminator of in%0d priority %0d left %0d cycles after the cut packet's cell, expected at most 8",
+                                 o, i, c, model.recorded_cycle[o][k] - model.recorded_cycle[o][last]));
+        end
+        last = k;
+      end
+    if (!found)
+      model.fail($sformatf("out%0d: no terminator of in%0d priority %0d was recorded", o, i, c));
+  endfunction
+
+  // Priority 3 holds its private slot and all four shared ones when the sender resets inside its
+  // packet's second cell, with a cell of every class in X(0,0) at threshold 7. The part cell is
+  // discarded and its credit comes back, the terminator is queued behind the first cell with no slot,
+  // and every cell that leaves returns a credit of priority 3. The other priorities are held to their
+  // private slots, so every shared credit freed goes to priority 3.
   task automatic terminator_slot();
     longint issued [PRIORITIES];
-    int terminators = model.terminators[0];
     int granted = 0;
     int outstanding = 0;
     register_write(REG_THRESHOLD, 32'h7777_7777);
+    register_write(REG_SHARED_LIMIT, 32'h0000_4000);
     downstream_pause[0] = 8'hFF;
     bounce_output(0);
     for (int p = 0; p < PRIORITIES; p++)
@@ -2284,48 +2388,58 @@ module xpb_slice_tb;
     wait_sent();
     wait_quiet();
 
-    // idle priorities may keep a shared credit, so the sender resets to leave all four to priority 3
     bounce_input(0, 4);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 3; k++)
       add_packet(0, 3, 0, 2);
-    add_packet(0, 3, 0, 6);
+    add_packet(0, 3, 0, 6, 0, 3);
     wait_quiet();
-    if (!sender_open[0][3] || sender_sent[0][3] != 2)
-      model.fail($sformatf("in0: priority 3 sent %0d flits of its six-flit packet, expected 2 (%0d packets left, %s)", sender_open[0][3] ? sender_sent[0][3] : -1, pending[0][3].size(), model.credit_state(0)));
+    if (sender_open[0][3] || pending[0][3].size() != 0 || !model.partial_valid[0][3] || model.held[0][3] != 0)
+      model.fail($sformatf("in0: priority 3 did not stop inside the second cell of its six-flit packet with every credit spent (%s)",
+                           model.credit_state(0)));
     settled_checks(0, 0);
 
     // sender reset with the packet open, then one cell on every priority that gets a credit
-    in_peer_want[0] = 0;
-    wait_cycles(2);
-    in_peer_want[0] = 1;
+    register_write(REG_STATUS, 32'h0000_00F0);
     for (int p = 0; p < PRIORITIES; p++)
       issued[p] = model.credits_issued[0][p];
+    sender_reset(0, 1);
     wait_cycles(40);
     for (int p = 0; p < PRIORITIES; p++)
       if (model.held[0][p] > 0) begin
         add_packet(0, p, 0, 2);
         granted++;
       end
-    if (granted != 7 || model.held[0][3] != 0)
-      model.fail($sformatf("in0: %0d priorities got a credit after the sender reset, priority 3 %0d, expected 7 and 0", granted, model.held[0][3]));
+    if (granted != PRIORITIES)
+      model.fail($sformatf("in0: %0d priorities got a credit after the sender reset, expected 8 (%s)", granted, model.credit_state(0)));
     wait_sent();
     wait_quiet();
     for (int p = 0; p < PRIORITIES; p++)
-      if (model.credits_issued[0][p] - issued[p] != (p == 3 ? 0 : 1))
-        model.fail($sformatf("in0: %0d credits of priority %0d with every slot taken", model.credits_issued[0][p] - issued[p], p));
+      if (model.credits_issued[0][p] - issued[p] != 1)
+        model.fail($sformatf("in0: %0d credits of priority %0d after the sender reset, expected 1 with every slot then taken",
+                             model.credits_issued[0][p] - issued[p], p));
     settled_checks(0, 1);
-    for (int p = 0; p < PRIORITIES; p++) begin
-      outstanding += model.held[0][p];
-      foreach (model.pool[0][p][k])
-        if (model.pool[0][p][k] < 2)
-          outstanding++;
-    end
+    for (int p = 0; p < PRIORITIES; p++)
+      outstanding += model.held[0][p] + model.pooled_cells(0, p);
     if (outstanding != PRIORITIES + SHARED_SLOTS)
       model.fail($sformatf("in0: %0d cells in the slots with every slot taken, expected 12", outstanding));
-    if (model.terminators[0] != terminators + 1)
-      model.fail("bench: the sender reset made no terminator");
 
-    // release output 0; the terminator leaves after the cut packet's first cell
+    // one cell of class 3 leaves X(0,0), the oldest cell of priority 3 follows, and its credit comes back
+    for (int k = 0; k < 2; k++)
+      add_packet(0, 3, 0, 2);
+    issued[3] = model.credits_issued[0][3];
+    release_cells(0, 3, 1);
+    if (model.credits_issued[0][3] - issued[3] != 1 || pending[0][3].size() != 1)
+      model.fail($sformatf("in0: %0d credits of priority 3 and %0d of its packets sent after one of its cells left the slots, expected 1 and 1",
+                           model.credits_issued[0][3] - issued[3], 2 - pending[0][3].size()));
+
+    // the rest of class 3, with the terminator right behind the cut packet's cell
+    model.start_recording(0);
+    downstream_pause[0][3] = 0;
+    wait_sent();
+    wait_class_delivered(0, 3);
+    model.record_cells[0] = 0;
+    expect_terminator_behind(0, 0, 3);
+
     downstream_pause[0] = 0;
     wait_delivered();
     settled_checks(0, 1);
@@ -2334,11 +2448,14 @@ module xpb_slice_tb;
         model.fail($sformatf("in0: idle priority %0d holds %0d credits", p, model.held[0][p]));
     register_write(REG_STATUS, 32'h0000_00F0);
     register_write(REG_THRESHOLD, THRESHOLD_RESET);
+    register_write(REG_SHARED_LIMIT, SHARED_LIMIT_RESET);
   endtask
 
-  // The cut priority's oldest cell takes the last free slot, so its terminator later finds only that slot.
+  // Priority 7 queues five cells, the most that a queue holds, and the sender resets in the fifth, the
+  // first cell of its packet. The terminator takes the sixth place with no slot, while the port's last
+  // free slot goes to priority 6 as its private credit.
   task automatic terminator_last_slot(int i, int o);
-    int terminators = model.terminators[i];
+    longint issued;
     register_write(REG_THRESHOLD, 32'h7777_7777);
     downstream_pause[o] = 8'hFF;
     bounce_output(o);
@@ -2371,53 +2488,74 @@ module xpb_slice_tb;
     if (!sender_open[i][7] || sender_sent[i][7] != 2)
       model.fail($sformatf("in%0d: priority 7 sent %0d flits of its six-flit packet, expected 2 (%s)", i, sender_open[i][7] ? sender_sent[i][7] : -1, model.credit_state(i)));
 
-    // sender reset, priority 6 refills the free slot, then priority 7 drains
+    // sender reset, then priority 6 takes the free slot and refills it once its cell leaves
     downstream_pause[o][6] = 1;
-    in_peer_want[i] = 0;
-    wait_cycles(2);
-    in_peer_want[i] = 1;
+    register_write(REG_STATUS, 32'h0000_00F0);
+    issued = model.credits_issued[i][7];
+    sender_reset(i, 1);
     wait_held(i, 6, 1);
     add_packet(i, 6, o, 2);
     add_packet(i, 6, o, 2);
-    wait_sent();
+    for (int k = 0; k < 2; k++)
+      add_packet(i, 7, o, 2);
     wait_quiet();
+    if (pending[i][6].size() != 0 || pending[i][7].size() != 2 || model.credits_issued[i][7] != issued)
+      model.fail($sformatf("in%0d: %0d packets of priority 6 and %0d credits of priority 7 after the sender reset, expected 2 and 0 (%s)",
+                           i, 2 - pending[i][6].size(), model.credits_issued[i][7] - issued, model.credit_state(i)));
     settled_checks(0, 1);
-    if (model.terminators[i] != terminators + 1)
-      model.fail($sformatf("bench: the sender reset of in%0d made no terminator", i));
+
+    // one cell of class 7 leaves, and a credit of priority 7 comes back with its terminator still queued
+    release_cells(o, 7, 1);
+    if (model.credits_issued[i][7] - issued != 1 || pending[i][7].size() != 1)
+      model.fail($sformatf("in%0d: %0d credits of priority 7 and %0d of its packets sent after one of its cells left the slots, expected 1 and 1",
+                           i, model.credits_issued[i][7] - issued, 2 - pending[i][7].size()));
+
+    // the rest of class 7: the terminator right behind the cut packet's cell, and the new cells after it
+    model.start_recording(o);
     downstream_pause[o][7] = 0;
+    wait_sent();
     wait_class_delivered(o, 7);
+    model.record_cells[o] = 0;
+    expect_terminator_behind(o, i, 7);
     downstream_pause[o] = 0;
     wait_delivered();
+    settled_checks(0, 1);
+
+    // With its packet's cell gone and out o idle, the terminator is queued at the head in the cycle of
+    // the cut and leaves as a one-flit cell queued then would, 7 or 8 cycles later.
+    add_packet(i, 7, o, 6, 0, 2);
+    wait_delivered();
+    register_write(REG_STATUS, 32'h0000_00F0);
+    model.start_recording(o);
+    sender_reset(i, 1);
+    wait_quiet();
+    model.record_cells[o] = 0;
+    if (model.recorded_src[o].size() != 1 || !model.recorded_terminator[o][0])
+      model.fail($sformatf("out%0d: %0d cells after the sender reset of in%0d, expected its terminator alone", o, model.recorded_src[o].size(), i));
+    else if (model.recorded_cycle[o][0] - model.terminated_at[i][7] - 1 < 7 || model.recorded_cycle[o][0] - model.terminated_at[i][7] - 1 > 8)
+      model.fail($sformatf("out%0d: the terminator of in%0d priority 7 left %0d cycles after the cut with no contention, expected 7 or 8",
+                           o, i, model.recorded_cycle[o][0] - model.terminated_at[i][7] - 1));
     settled_checks(0, 1);
     register_write(REG_STATUS, 32'h0000_00F0);
     register_write(REG_THRESHOLD, THRESHOLD_RESET);
   endtask
 
-  task automatic expect_no_credit(int i, string when);
-    for (int p = 0; p < PRIORITIES; p++)
-      if (model.held[i][p] != 0)
-        model.fail($sformatf("in%0d: credit of priority %0d %s (%s)", i, p, when, model.credit_state(i)));
-  endtask
-
-  // exactly count downstream credits of class c, then the cells that they let through
-  task automatic release_cells(int o, int c, int count);
-    downstream_burst_mask[o] = 8'h01 << c;
-    downstream_burst[o] = count;
-    wait (downstream_burst[o] == 0);
-    wait_quiet();
-  endtask
-
-  // Two cut packets wait together for one shared slot. The oldest cell leaves first, so each
-  // terminator in turn takes the only free slot, and new cells refill the slots that they leave.
+  // The sender reset cuts two packets in one cycle with every slot taken. The first cell of priority 6
+  // waits in the slots, so its terminator is queued behind it, while that of priority 1 has left for
+  // X(i,o), so its terminator is queued alone and priority 1 gets its private credit back at once.
+  // Later packets of both priorities, for the other output, queue behind their terminators while
+  // these wait at the head for X(i,o), and single downstream credits then release one class of
+  // output o at a time.
   task automatic terminator_pair(int i, int o);
-    int terminators = model.terminators[i];
-    int shared_users [3] = '{1, 3, 7};
+    int shared_users [3] = '{2, 3, 7};
+    longint issued;
     register_write(REG_THRESHOLD, 32'h7777_7777);
-    register_write(REG_SHARED_LIMIT, 32'h1000_1011);
+    register_write(REG_SHARED_LIMIT, 32'h1000_1101);
     downstream_pause[o] = 8'hFF;
     bounce_output(o);
     for (int p = 0; p < PRIORITIES; p++)
-      add_packet(i, p, o, 2);
+      if (p != 1)
+        add_packet(i, p, o, 2);
     wait_sent();
     wait_quiet();
 
@@ -2436,36 +2574,51 @@ module xpb_slice_tb;
     add_packet(i, 4, o, 2);
     add_packet(i, 5, o, 1);
     add_packet(i, 6, o, 6);
-    add_packet(i, 2, o, 6);
+    add_packet(i, 1, o, 6, 0, 2);
     wait_quiet();
-    if (!sender_open[i][6] || sender_sent[i][6] != 2 || !sender_open[i][2] || sender_sent[i][2] != 2)
+    if (!sender_open[i][6] || sender_sent[i][6] != 2 || sender_open[i][1] || !model.open[i][1] || model.held[i][1] != 1)
       model.fail($sformatf("in%0d: the slots did not fill as planned (%s)", i, model.credit_state(i)));
 
-    // sender reset: both terminators wait for a shared slot
-    in_peer_want[i] = 0;
-    wait_cycles(2);
-    in_peer_want[i] = 1;
+    // sender reset: both terminators are queued in the cycle of the cut, and priority 1 sends at once
+    register_write(REG_STATUS, 32'h0000_00F0);
+    issued = model.credits_issued[i][1];
+    sender_reset(i, 2);
+    if (model.terminated_at[i][6] != model.terminated_at[i][1])
+      model.fail($sformatf("bench: the sender reset of in%0d cut priorities 6 and 1 in cycles %0d and %0d", i,
+                           model.terminated_at[i][6], model.terminated_at[i][1]));
     add_packet(i, 4, o, 2);
-    add_packet(i, 6, o, 2);
-    add_packet(i, 2, o, 2);
-    wait_cycles(40);
-    if (model.terminators[i] != terminators + 2)
-      model.fail($sformatf("bench: the sender reset of in%0d made %0d terminators, expected 2", i, model.terminators[i] - terminators));
+    add_packet(i, 6, 1 - o, 2);
+    add_packet(i, 1, 1 - o, 2);
+    wait_quiet();
+    if (model.credits_issued[i][1] - issued != 1 || pending[i][1].size() != 0)
+      model.fail($sformatf("in%0d: %0d credits of priority 1 after the sender reset with its terminator queued alone, expected 1 (%s)",
+                           i, model.credits_issued[i][1] - issued, model.credit_state(i)));
     expect_no_credit(i, "with every slot taken");
 
     // one class at a time, by single downstream credits
     release_cells(o, 0, 1);
-    expect_no_credit(i, "after the terminator of priority 6 took the freed slot");
+    for (int p = 0; p < PRIORITIES; p++)
+      if (model.held[i][p] != (p == 0 ? 1 : 0))
+        model.fail($sformatf("in%0d: %0d credits of priority %0d after priority 0 freed a shared slot, expected %0d (%s)",
+                             i, model.held[i][p], p, p == 0 ? 1 : 0, model.credit_state(i)));
     release_cells(o, 4, 1);
     if (pending[i][4].size() != 0)
       model.fail($sformatf("in%0d: no credit of priority 4 after its cell left", i));
     release_cells(o, 6, 2);
-    if (pending[i][6].size() != 0)
-      model.fail($sformatf("in%0d: no credit of priority 6 after its terminator left", i));
-    expect_no_credit(i, "after the terminator of priority 2 took the freed shared slot");
-    release_cells(o, 2, 2);
-    if (pending[i][2].size() != 0)
-      model.fail($sformatf("in%0d: no credit of priority 2 after its terminator left", i));
+    if (pending[i][6].size() != 0 || model.expected[i][6][1 - o].size() != 0)
+      model.fail($sformatf("in%0d: priority 6 got no credit or its packet for out%0d was not delivered after its cut cell left, with its terminator still queued",
+                           i, 1 - o));
+    if (model.expected[i][6][o].size() != 1)
+      model.fail($sformatf("in%0d: %0d flits of priority 6 left for out%0d, expected its terminator", i, model.expected[i][6][o].size(), o));
+    release_cells(o, 6, 1);
+    if (model.expected[i][6][o].size() != 0)
+      model.fail($sformatf("in%0d: the terminator of priority 6 did not leave on one downstream credit", i));
+    if (model.expected[i][1][1 - o].size() != 2)
+      model.fail($sformatf("in%0d: %0d flits of the later priority 1 packet for out%0d wait in the slice, expected 2 behind the terminator for out%0d",
+                           i, model.expected[i][1][1 - o].size(), 1 - o, o));
+    release_cells(o, 1, 2);
+    if (model.expected[i][1][o].size() != 0 || model.expected[i][1][1 - o].size() != 0)
+      model.fail($sformatf("in%0d: the cell and the terminator of priority 1 did not leave on two downstream credits, with its later packet behind them", i));
 
     downstream_pause[o] = 0;
     wait_delivered();

@@ -21,6 +21,12 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 ## Status
 
+The RTL on main (commit ac4603e) queues the terminator of a packet cut
+short at ingress without a slot or a credit, where it used to wait for a
+slot that could stay taken for ever and stop its class on its output for
+every input (design review, terminator wait). That RTL has not yet been
+through a full layout run; the figures below are of the earlier RTL.
+
 The layout of commit e986f6d (run 021, `runs/021_clean_checkout_channel_relief.rst`)
 is **signed off**, and it is release 1.4: `make signoff` of a fresh clone
 of that commit ended SIGNOFF PASS (28 passed; not applicable: frozen,
@@ -93,7 +99,7 @@ the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | 1.0000 (workload, seed 1) | testbench run `workload`, run 021 |
+| Egress throughput, `egress_flits_per_cycle` | at least 1.0 | **missed**: 0.8283 at worst under loaded even-length traffic (200 runs, `scripts/throughput_sim`, listed in `signoff/pending`); 1.0000 in the workload run at seed 1 (sign-off's goal) | throughput script on ac4603e; testbench run `workload`, run 021 |
 | Zero-load latency, `zero_load_latency_cycles` | at most 11 | 9 | testbench run `zero_load`, run 021 |
 | Testbench runs | all pass | pass (16 of 16 items) | run 021 |
 | Coverage, lines and branches | 90% each | 100% and 100% | run 021 |
@@ -147,22 +153,24 @@ project's own findings):
   one on its rail segment; that left a short to VDD in run 020 and two in
   run 024, both in the west corridor beside the macros. The corridor rows
   are taken out in 4923c8d, which is not yet routed.
-- The ingress breaks the terminator rule of the interface when a port drops,
-  or a flit breaks the packet order, during the second flit of a later
-  cell: it turns the partial cell into a terminator in its own slot, ahead
-  of the other terminators (`random` fails at seeds 5, 13, 29 and 45 of 50;
-  the seed that sign-off runs passes). A fix that passes seeds 1 to 50 is
-  described in the design review (bench runs at other seeds, B2); it is an
-  RTL change that needs a closure run of its own and is not made.
-- Head-of-line blocking: each ingress port keeps one queue per priority for
-  both outputs, so in the workload's mixed window 5 of 30 seeds stay below
-  1.0 flit per cycle (0.9273 to 0.9800 at seeds 2, 3, 7, 20 and 28) while
-  every input is backlogged with even-length packets and no idle cycle lacks
-  a downstream credit (design review, idle read slots of the mixed window).
-  The goal is read at seed 1.
-- Mutant 108 of the control draw survives in sign-off's check; the
-  project's formal check proves it equivalent at the scheduler and its
-  egress (`doc/verification.rst`). The start-order check of the testbench
+- The throughput target is missed. Each ingress port keeps one queue and
+  one credit pool per priority for both outputs, so a cell that one
+  output's crosspoint refuses holds back the port's cells of that priority
+  for the other output. The throughput script loads every input with
+  back-to-back even-length packets to random outputs, with downstream
+  credits never short, at 40 seeds of each of four patterns: the worst run
+  gives 0.8283 flit per cycle (one priority per input, seed 20, at
+  `CLASSES` 8 and 6), and every run of that pattern is below 1.0. In that
+  run 2,039 of the worse output's 2,576 idle cycles had its cell in the
+  slice behind such a cell and 231 at the sender, whose credits of the
+  priority serve both outputs as the ports define them, so a queue per
+  output would not remove that part (design review, idle read slots of the
+  mixed window). The locked goal is read at seed 1 of the workload run,
+  where it gives 1.0000.
+- Mutant 110 of the control draw survives in sign-off's check on the RTL
+  of ac4603e (108 in earlier draws, the same edit of the output scheduler);
+  the project's formal check proves that edit equivalent at the scheduler
+  and its egress (`doc/verification.rst`). The start-order check of the testbench
   skips starts where the model cannot decide (36% in `workload`), and the
   refused side of the start rule is driven only in X(0,0) class 3. The
   reserve compare of an earlier draw is bounded to 117 steps and not proved.
@@ -206,14 +214,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, the RTL assertion runs, and `signoff run --early` on the placed design |
+| `make ci` | The test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, the RTL assertion runs, the terminator runs and their bad-input test, the throughput script (its miss is listed in `signoff/pending`), and `signoff run --early` on the placed design |
+| `make check_terminator check_terminator_bad` | Two packets cut short while the slots are held, at `CLASSES` 6 and 8 (`scripts/terminator_sim`), and the same runs on a copy of the RTL whose terminator waits for a slot, which must fail |
+| `make check_throughput` | The egress rate under loaded even-length traffic, 200 runs (`scripts/throughput_sim`, about two minutes) |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
 | `make cts global_route route swap final gds views` | The later stages, each restarting from the stage whose inputs changed |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
 | `make check_views_bad check_liberty_bad check_port_skew_bad` | The bad-input tests of the two view checks and of the flow's port-skew stage check |
 | `make layout_digest` | Digests of the placed, tree and global-route databases (`scripts/layout_digest`), to compare two builds of one commit |
 | `make eco`, then `make final FINAL_FROM=5_3_eco` | The ECO round with new buffers on the routed database, outside `make signoff`: its detailed route stops on pins without an access point in a fresh session, and routes the whole design again even in the router's own session (runs 010 and 013) |
-| `make model` | The protocol models (outside CI, about three minutes) |
+| `make model` | The protocol models (outside CI, about seven minutes) |
 | `make -f formal.mk formal formal_bad` | The formal checks of mutant survivors and their bad-input runs |
 | `signoff run signoff/xpb_slice.toml --only design,bench` | The testbench on the RTL |
 
