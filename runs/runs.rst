@@ -266,3 +266,11 @@ are beside this table.
      - 0
      - not run
      - not run
+   * - Terminator queued without a slot, frozen outline in the settings; clean checkout (run 026)
+     - final, whole sign-off
+     - +13.57 (sign-off)
+     - 0
+     - +2.55
+     - 0
+     - 2 markers (sign-off's routing check: a V3 cut spacing and an M3 spacing at a macro pin; 42 router markers, 40 stacks out, none kept); DRC pass; LVS pass
+     - 17,920
