@@ -31,8 +31,9 @@ macro of X(3,0) at its pin. LVS, DRC, timing at every corner, clocks and IR
 drop pass. The flow has no scripted repair of single markers on the routed
 database yet. Of the project's own scripts, the timing models miss their
 10 ps tolerance by 0.8 ps at one ingress pin behind `BUFx12f`. The
-throughput target is missed by design (below). These four items stand in
-`signoff/pending` with their figures.
+throughput target is missed, from head-of-line blocking in the ingress
+queues (below). These misses stand in `signoff/pending` with their figures,
+one row for each routing marker.
 
 The RTL of ac4603e queues the terminator of a packet cut short at ingress
 without a slot or a credit, so it no longer waits for a slot that can stay
@@ -80,7 +81,7 @@ route, over the aim of 20 minutes.
 | Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,307,615 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 026, own script |
 | Cells | about 50,000 planned, about 100,000 measured | 100,827 at synthesis, 114,205 after repair | run 026 |
 
-Open items and weaknesses (the first four stand in `signoff/pending`):
+Open items and weaknesses (the first three stand in `signoff/pending`):
 - Routing: the two markers of run 026 (sign-off's routing check, above).
   The router's other 40 markers lay against the supply rails and were
   cleared with their rail stacks, none kept, now that the 4.4 um row pieces
