@@ -48,9 +48,9 @@ to SIGNOFF PASS (run 022). No release has been made of the current RTL.
 
 The figures below are run 026's on commit ac4603e, and `runs/signoff.csv`
 holds them. CI runs the RTL checks, the terminator runs, the throughput
-script and the flow through placement: a clean-clone CI of 3288c9e passed
-7 of 7 with the throughput check open, in 23.9 minutes beside run 026's
-route, over the aim of 20 minutes.
+script and the flow through placement: a clean-clone CI of 8d33774 passed
+7 of 7 with the throughput check open, in 23.3 minutes alone (3288c9e in
+23.9 minutes beside run 026's route), over the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
