@@ -390,9 +390,9 @@ is 0 the slice clears the counts of output o, ignores its credit inputs and
 schedules no cell on it, and a packet in progress on it resumes when the port
 comes up. A cell that was scheduled before the slice saw the fall still
 leaves, so flits can follow for up to 5 cycles after ``out<o>_peer_ready``
-falls. A credit that would take a count above 255, after the cell of that
-class scheduled in the same cycle, is dropped and sets
-``STATUS.credit_overflow``.
+falls. A credit on ``out<o>_credit`` in cycle k that would take the count
+above 255, after the cell of that class scheduled in cycle k+1, is dropped
+and sets ``STATUS.credit_overflow``.
 
 Because a started packet holds its class, a column that returns the credits
 of a class only as it forwards whole packets must buffer at least the
