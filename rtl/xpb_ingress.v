@@ -419,6 +419,8 @@ module xpb_ingress (
       wire [2:0] position = queued - {2'd0, pop};
       wire [2:0] tail = position - 3'd1;
       wire mark = terminate[p] && position != 3'd0;
+      // the entry that the mark goes to, counted before this cycle's shift: the last queued one
+      wire [2:0] last = queued - 3'd1;
       wire alone = terminate[p] && position == 3'd0;
       wire push = one_flit || second;
       wire front_next = (front && !grant[p]) || turn || alone;
@@ -484,7 +486,7 @@ module xpb_ingress (
           assert (head_ready[p] == (queued != 3'd0 || front));
           assert (!push || queued != 3'd5 || pop);
           assert (!(terminate[p] && push));
-          assert (!(mark && queue[9*tail+8]));
+          assert (!(mark && queue[9*last+8]));
           assert (!(alone && (front || turn)));
         end
       end
