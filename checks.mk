@@ -15,12 +15,14 @@ check_assertions_bad:
 	@mkdir -p $(LOGS)
 	scripts/tests/assertion_sim_bad 2>&1 | tee $(LOGS)/check_assertions_bad.log
 
-# a packet cut short while the shared slots are held ends with its terminator within the bound, at CLASSES 6 and 8
+# packets cut short while the shared slots are held, and two packets of one priority cut back to back, end with
+# their terminators within the bounds, at CLASSES 6 and 8
 check_terminator:
 	@mkdir -p $(LOGS)
 	scripts/terminator_sim 2>&1 | tee $(LOGS)/check_terminator.log
 
-# the runs must fail on a copy of the RTL whose terminator waits for a free slot again
+# the runs must fail on a copy of the RTL whose terminator waits for a free slot again, and on one whose mark
+# assertion reads the entry after the shift
 check_terminator_bad:
 	@mkdir -p $(LOGS)
 	scripts/tests/terminator_sim_bad 2>&1 | tee $(LOGS)/check_terminator_bad.log

@@ -459,3 +459,16 @@ wait for ever, and stop its class on its output for every input.
      - serious
      - As W1.
      - terminator run ``classes_8``
+   * - W3
+     - Two packets of one priority were cut one after the other, the
+       second in the cycle in which the input arbiter granted the first
+       one's marked cell. The queue's assertion on the mark read the entry
+       before the shift at the index that the mark takes after it, which
+       is the first packet's marked cell, so it failed on legal traffic and
+       stopped the simulation. The port behaviour was as the interface
+       gives it.
+     - minor
+     - The assertion reads the last queued entry before the shift, which
+       is the entry that the mark goes to. No logic changed.
+     - terminator runs ``cut_twice_6`` and ``cut_twice_8``, which fail on
+       the old assertion (``tests/cases/mark_index.patch``)

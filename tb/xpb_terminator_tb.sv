@@ -19,6 +19,18 @@ module xpb_terminator_tb #(
   // one-cell first packets of the inputs, sent at the cut and whole by then, take a read slot of 2 cycles each
   localparam int SERVE_BOUND = 2 * INPUTS + 10;
 
+  // two packets A and B of one priority on one port, B cut in the cycle in which A's marked cell is granted.
+  // the three cells of an out0 packet wait ahead of A's cell while X(1,0) is at its share
+  localparam int TWICE_PORT = 1;
+  localparam int TWICE_PRIO = 7;
+  localparam int TWICE_AHEAD = 3;
+
+  // entry j behind A's cell (A's terminator 1, B's cell 2, B's terminator 3) takes the j-th grant slot of
+  // 2 cycles after the cut and is on the pins 6 or 7 cycles after its offer (Latency). out1 carries
+  // nothing else, so no read slot is lost to another cell
+  localparam int TWICE_BOUND_A = 2 * 1 + 7;
+  localparam int TWICE_BOUND_B = 2 * 3 + 7;
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h01;
   localparam logic [7:0] REG_THRESHOLD = 8'h02;
@@ -219,6 +231,8 @@ module xpb_terminator_tb #(
     logic [127:0] data;
     bit violation;
     bit dropped;
+    bit breaks;
+    int cut_dest;
   } flit_t;
 
   typedef struct {
@@ -254,6 +268,21 @@ module xpb_terminator_tb #(
   longint served_after [INPUTS];
   bit serve_late [INPUTS];
   longint last_cell [INPUTS];
+  longint terminator_cycles [$];
+
+  // events of the two cuts, the grants seen at the input arbiter of TWICE_PORT
+  string requested_case;
+  bit twice_active = 0;
+  longint twice_cuts_due [$];
+  longint twice_cuts_seen [$];
+  longint twice_release = -1;
+  longint twice_first_grant = -1;
+  bit twice_first_dest = 0;
+  longint twice_a_grant = -1;
+  bit twice_a_cut = 0;
+  int twice_out1_grants = 0;
+  bit twice_late_a = 0;
+  bit twice_late_b = 0;
 
   initial begin
     for (int i = 0; i < INPUTS; i++) begin
@@ -301,7 +330,7 @@ module xpb_terminator_tb #(
   endfunction
 
   function automatic void schedule(int port, longint at, bit sop, bit eop, int prio, int dest, logic [127:0] data,
-                                   bit violation = 0, bit dropped = 0);
+                                   bit violation = 0, bit dropped = 0, bit breaks = 0, int cut_dest = 0);
     flit_t flit;
     flit.at = at;
     flit.sop = sop;
@@ -311,6 +340,8 @@ module xpb_terminator_tb #(
     flit.data = data;
     flit.violation = violation;
     flit.dropped = dropped;
+    flit.breaks = breaks;
+    flit.cut_dest = cut_dest;
     scheduled[port].push_back(flit);
   endfunction
 
@@ -326,7 +357,8 @@ module xpb_terminator_tb #(
     return count;
   endfunction
 
-  // a flit that starts a cell spends a credit, and the violation flit must find none
+  // a flit that starts a cell spends a credit, and the violation flit must find none. a flit that breaks
+  // the packet order spends one when the sender holds it, and cuts the packet open before it
   task automatic drive_flit(int port, flit_t flit);
     expected_t entry;
     bit starts = flit.sop || flit_number[port][flit.prio] % 2 == 0;
@@ -337,7 +369,7 @@ module xpb_terminator_tb #(
         credits[port][flit.prio]--;
         if (flit.violation)
           fail($sformatf("stimulus: in%0d holds a credit of priority %0d for the violation flit", port, flit.prio));
-      end else if (!flit.violation) begin
+      end else if (!flit.violation && !flit.breaks) begin
         fail($sformatf("stimulus: in%0d starts a cell of priority %0d without a credit", port, flit.prio));
       end
     end
@@ -362,6 +394,14 @@ module xpb_terminator_tb #(
       entry.terminator = 1;
       expected[flit.dest][port][flit.prio].push_back(entry);
       cut_cycle = cycle + 1;
+    end
+    if (flit.breaks) begin
+      entry.sop = 0;
+      entry.eop = 1;
+      entry.data = '0;
+      entry.terminator = 1;
+      expected[flit.cut_dest][port][flit.prio].push_back(entry);
+      twice_cuts_due.push_back(cycle + 1);
     end
   endtask
 
@@ -403,6 +443,8 @@ module xpb_terminator_tb #(
     flit.data = flit_data(port, current[port].prio, current[port].number, current_flit[port]);
     flit.violation = 0;
     flit.dropped = 0;
+    flit.breaks = 0;
+    flit.cut_dest = 0;
     drive_flit(port, flit);
     current_flit[port]++;
     if (flit.eop)
@@ -452,8 +494,13 @@ module xpb_terminator_tb #(
     last_cell[src] = cycle;
     if (entry.terminator) begin
       terminator_cycle = cycle;
-      note($sformatf("terminator of in%0d priority %0d on out%0d, %0d cycles after the cut", src, prio, o,
-                     cycle - cut_cycle));
+      terminator_cycles.push_back(cycle);
+      if (twice_active)
+        note($sformatf("terminator of in%0d priority %0d on out%0d, %0d cycles after the cut of B", src, prio, o,
+                       cycle - twice_cuts_due[$]));
+      else
+        note($sformatf("terminator of in%0d priority %0d on out%0d, %0d cycles after the cut", src, prio, o,
+                       cycle - cut_cycle));
       if (o != cut_output || src != cut_port || prio != cut_prio)
         fail("terminator of the wrong packet");
     end
@@ -494,6 +541,52 @@ module xpb_terminator_tb #(
         end
   endtask
 
+  // grants and cuts of TWICE_PORT, at the ports between its ingress and its input arbiter
+  task automatic watch_cut_twice();
+    bit granted = dut.gen_input[TWICE_PORT].grant[TWICE_PRIO];
+    bit dest = dut.gen_input[TWICE_PORT].head_dest[TWICE_PRIO];
+    bit first_cell = dut.gen_input[TWICE_PORT].head_sop[TWICE_PRIO] && dut.gen_input[TWICE_PORT].head_two[TWICE_PRIO] &&
+                     !dut.gen_input[TWICE_PORT].head_eop[TWICE_PRIO];
+    bit cut_now = dut.terminated[TWICE_PORT];
+    longint cut;
+
+    if (cut_now)
+      twice_cuts_seen.push_back(cycle);
+    if (granted && twice_release >= 0 && twice_first_grant < 0) begin
+      twice_first_grant = cycle;
+      twice_first_dest = dest;
+    end
+
+    // no cell for out1 goes before A's, so the first grant to out1 is A's cell
+    if (granted && dest) begin
+      twice_out1_grants++;
+      if (twice_out1_grants == 1) begin
+        twice_a_grant = cycle;
+        twice_a_cut = cut_now;
+        if (!first_cell)
+          fail("the first grant of in1 to out1 is not a first cell of two flits");
+        if (cut_now)
+          note("cut of B with the grant of A's marked cell");
+        else
+          note("grant of A's marked cell with no cut in the cycle");
+      end
+    end
+
+    if (twice_cuts_due.size() == 2) begin
+      cut = twice_cuts_due[1];
+      if (!twice_late_a && cycle > cut + TWICE_BOUND_A &&
+          (terminator_cycles.size() < 1 || terminator_cycles[0] > cut + TWICE_BOUND_A)) begin
+        twice_late_a = 1;
+        fail($sformatf("A's terminator did not leave out1 within %0d cycles of the cut of B", TWICE_BOUND_A));
+      end
+      if (!twice_late_b && cycle > cut + TWICE_BOUND_B &&
+          (terminator_cycles.size() < 2 || terminator_cycles[1] > cut + TWICE_BOUND_B)) begin
+        twice_late_b = 1;
+        fail($sformatf("B's terminator did not leave out1 within %0d cycles of the cut of B", TWICE_BOUND_B));
+      end
+    end
+  endtask
+
   // every port is sampled and driven at the falling edge, so an input set in cycle n is taken at the
   // rising edge that ends it
   always @(negedge clk) begin
@@ -508,6 +601,8 @@ module xpb_terminator_tb #(
       for (int o = 0; o < OUTPUTS; o++)
         check_output(o);
       check_bounds();
+      if (twice_active)
+        watch_cut_twice();
     end
     for (int i = 0; i < INPUTS; i++)
       drive_input(i);
@@ -606,7 +701,33 @@ module xpb_terminator_tb #(
     return (limits & ~mask) | (32'(value) << (4 * prio));
   endfunction
 
-  initial begin
+  task automatic bring_up(logic [31:0] shared_limit, logic [31:0] threshold);
+    #60;
+    rst_n = 1;
+    cfg_rst_n = 1;
+    wait_until_cycle(cycle + 8);
+    for (int i = 0; i < INPUTS; i++)
+      if (!in_ready[i])
+        fail($sformatf("in%0d_ready is 0 after the reset", i));
+
+    register_expect(REG_ID, 32'h5850_0C00 | 32'(CLASSES), "ID");
+    register_write(REG_SHARED_LIMIT, shared_limit);
+    register_write(REG_THRESHOLD, threshold);
+    register_expect(REG_SHARED_LIMIT, shared_limit, "settings");
+    register_expect(REG_THRESHOLD, threshold, "settings");
+    origin = cycle;
+    note($sformatf("origin, SHARED_LIMIT %h, THRESHOLD %h", shared_limit, threshold));
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic run_shared_slots();
     longint first_flit;
     longint first_delay;
     longint second_flit;
@@ -652,21 +773,7 @@ module xpb_terminator_tb #(
       withheld[block_output][class_of(block_prio)] = 1;
 
     // reset
-    #60;
-    rst_n = 1;
-    cfg_rst_n = 1;
-    wait_until_cycle(cycle + 8);
-    for (int i = 0; i < INPUTS; i++)
-      if (!in_ready[i])
-        fail($sformatf("in%0d_ready is 0 after the reset", i));
-
-    register_expect(REG_ID, 32'h5850_0C00 | 32'(CLASSES), "ID");
-    register_write(REG_SHARED_LIMIT, shared_limit);
-    register_write(REG_THRESHOLD, threshold);
-    register_expect(REG_SHARED_LIMIT, shared_limit, "settings");
-    register_expect(REG_THRESHOLD, threshold, "settings");
-    origin = cycle;
-    note($sformatf("origin, SHARED_LIMIT %h, THRESHOLD %h", shared_limit, threshold));
+    bring_up(shared_limit, threshold);
 
     // first cell of P, which opens the packet and holds its class on the output
     wait_credit(cut_port, cut_prio, "the first cell of P");
@@ -779,11 +886,155 @@ module xpb_terminator_tb #(
         else
           $display("in%0d: no cell left", i);
       end
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
+    finish_bench();
+  endtask
+
+  task automatic run_cut_twice();
+    int share = 0;
+    int held;
+    longint start;
+    longint cut_b;
+    logic [31:0] status_expected = (32'd1 << TWICE_PORT) | (32'd1 << (4 + TWICE_PORT));
+
+    case_name = "cut_twice";
+    cut_port = TWICE_PORT;
+    cut_prio = TWICE_PRIO;
+    cut_output = 1;
+    other_ports = '0;
+    twice_active = 1;
+    $display("case %s, CLASSES = %0d", case_name, CLASSES);
+    withheld[0][class_of(TWICE_PRIO)] = 1;
+    bring_up(32'h4444_4444, 32'h1111_1111);
+
+    // cells that X(1,0) admits of one class at threshold 1 while out0 reads none
+    while ((share << 1) < 64 - share && (share == 0 || 64 - share > CLASSES - 1))
+      share++;
+    for (int n = 0; n < share; n++)
+      add_packet(TWICE_PORT, TWICE_PRIO, 0, 2);
+    wait_sent(TWICE_PORT, "the cells that fill X(1,0)");
+    wait_until_cycle(cycle + 16);
+    register_expect(REG_FREE + 8'(2 * TWICE_PORT), 32'(64 - share), "X(1,0) at its share");
+
+    // the out0 packet, whose cells stay queued ahead of A
+    add_packet(TWICE_PORT, TWICE_PRIO, 0, 2 * TWICE_AHEAD);
+    wait_sent(TWICE_PORT, "the out0 packet");
+    wait_until_cycle(cycle + 16);
+    register_expect(REG_FREE + 8'(2 * TWICE_PORT), 32'(64 - share), "out0 packet held in the slots");
+    register_expect(REG_STATUS, 32'd0, "STATUS before the cuts");
+
+    // A: one complete cell, then a two-flit packet for out0 where A's third flit is due
+    wait_credit(TWICE_PORT, TWICE_PRIO, "the first cell of A");
+    start = cycle + 1;
+    schedule(TWICE_PORT, start, 1, 0, TWICE_PRIO, 1, flit_data(TWICE_PORT, TWICE_PRIO, 200, 0));
+    schedule(TWICE_PORT, start + 1, 0, 0, TWICE_PRIO, 1, flit_data(TWICE_PORT, TWICE_PRIO, 200, 1));
+    schedule(TWICE_PORT, start + 2, 1, 0, TWICE_PRIO, 0, flit_data(TWICE_PORT, TWICE_PRIO, 201, 0), 0, 1, 1, 1);
+    schedule(TWICE_PORT, start + 3, 0, 1, TWICE_PRIO, 0, flit_data(TWICE_PORT, TWICE_PRIO, 201, 1), 0, 1);
+    wait_until_cycle(start + 8);
+    register_expect(REG_STATUS, status_expected, "STATUS after the cut of A");
+    register_write(REG_STATUS, 32'h3FF);
+    register_expect(REG_STATUS, 32'd0, "STATUS cleared between the cuts");
+
+    // four cells in the slots leave one credit of the five, and A's terminator holds none
+    wait_credit(TWICE_PORT, TWICE_PRIO, "the first cell of B");
+    wait_until_cycle(cycle + 16);
+    held = credits[TWICE_PORT][TWICE_PRIO];
+    note($sformatf("in%0d holds %0d credit of priority %0d after the cut of A", TWICE_PORT, held, TWICE_PRIO));
+    if (held != 1)
+      fail($sformatf("in%0d holds %0d credits of priority %0d with four cells in the slots, expected 1", TWICE_PORT,
+                     held, TWICE_PRIO));
+    register_expect(REG_FREE + 8'(2 * TWICE_PORT), 32'(64 - share), "out0 packet and A held in the slots");
+
+    // once out0 reads a cell in every read slot, the out0 cells are granted one slot apart and A's cell
+    // TWICE_AHEAD slots after the first of them, so B is cut in that cycle
+    twice_release = cycle;
+    withheld[0][class_of(TWICE_PRIO)] = 0;
+    note($sformatf("out0 returns credits of class %0d", class_of(TWICE_PRIO)));
+    while (twice_first_grant < 0 && cycle < twice_release + 40)
+      @(posedge clk);
+    if (twice_first_grant < 0 || twice_first_dest) begin
+      fail("setup: the first grant after out0 resumed was missing or not for out0");
+      finish_bench();
+      return;
+    end
+    cut_b = twice_first_grant + 2 * TWICE_AHEAD;
+    note($sformatf("first out0 cell granted, B's cut set for cycle %0d", cut_b - origin));
+    schedule(TWICE_PORT, cut_b - 3, 1, 0, TWICE_PRIO, 1, flit_data(TWICE_PORT, TWICE_PRIO, 202, 0));
+    schedule(TWICE_PORT, cut_b - 2, 0, 0, TWICE_PRIO, 1, flit_data(TWICE_PORT, TWICE_PRIO, 202, 1));
+    schedule(TWICE_PORT, cut_b - 1, 1, 0, TWICE_PRIO, 0, flit_data(TWICE_PORT, TWICE_PRIO, 203, 0), 0, 1, 1, 1);
+    schedule(TWICE_PORT, cut_b, 0, 1, TWICE_PRIO, 0, flit_data(TWICE_PORT, TWICE_PRIO, 203, 1), 0, 1);
+
+    // a later packet of the priority is taken as usual
+    wait_until_cycle(cut_b + 1);
+    add_packet(TWICE_PORT, TWICE_PRIO, 1, 3);
+    wait_until_cycle(cut_b + TWICE_BOUND_B + 4);
+
+    // drain
+    start = cycle;
+    while (!all_delivered() && cycle < start + DRAIN_CYCLES)
+      @(posedge clk);
+    if (!all_delivered())
+      for (int o = 0; o < OUTPUTS; o++)
+        for (int p = 0; p < PRIORITIES; p++)
+          if (expected[o][TWICE_PORT][p].size() != 0)
+            fail($sformatf("in%0d priority %0d to out%0d: %0d flits still wait after %0d cycles of draining",
+                           TWICE_PORT, p, o, expected[o][TWICE_PORT][p].size(), DRAIN_CYCLES));
+    wait_until_cycle(cycle + 16);
+
+    // registers and credits after the traffic
+    register_expect(REG_STATUS, status_expected, "STATUS after the cut of B");
+    register_write(REG_STATUS, 32'h3FF);
+    register_expect(REG_STATUS, 32'd0, "STATUS after clearing");
+    if (all_delivered())
+      for (int x = 0; x < 2 * INPUTS; x++)
+        register_expect(REG_FREE + 8'(x), 32'd64, "FREE after the traffic");
+
+    // every idle priority keeps its private credit, and the one that fell idle at most one shared credit
+    for (int i = 0; i < INPUTS; i++)
+      for (int p = 0; p < PRIORITIES; p++) begin
+        bit busy = i == TWICE_PORT && p == TWICE_PRIO;
+        held = credits[i][p];
+        if (held < 1 || held > (busy ? 2 : 1))
+          fail($sformatf("in%0d holds %0d credits of idle priority %0d", i, held, p));
+      end
+
+    // the two cuts and the grant between them
+    if (twice_cuts_due.size() != 2 || twice_cuts_seen.size() != 2 || twice_cuts_seen[0] != twice_cuts_due[0] ||
+        twice_cuts_seen[1] != twice_cuts_due[1])
+      fail($sformatf("%0d cuts seen, the first two in cycles %0d and %0d, expected in cycles %0d and %0d",
+                     twice_cuts_seen.size(), twice_cuts_seen.size() > 0 ? twice_cuts_seen[0] - origin : -1,
+                     twice_cuts_seen.size() > 1 ? twice_cuts_seen[1] - origin : -1,
+                     twice_cuts_due.size() > 0 ? twice_cuts_due[0] - origin : -1,
+                     twice_cuts_due.size() > 1 ? twice_cuts_due[1] - origin : -1));
+    if (twice_a_grant < 0)
+      fail("A's cell was never granted");
+    else if (twice_cuts_due.size() == 2 && (twice_a_grant != twice_cuts_due[1] || !twice_a_cut))
+      fail($sformatf("stimulus: B was cut in cycle %0d and A's cell granted in cycle %0d, not in one cycle",
+                     twice_cuts_due[1] - origin, twice_a_grant - origin));
+    if (terminator_cycles.size() != 2)
+      fail($sformatf("%0d terminators left, expected 2", terminator_cycles.size()));
+
+    // summary
+    if (twice_cuts_due.size() == 2)
+      $display("cuts of A and B in cycles %0d and %0d, A's cell granted in cycle %0d", twice_cuts_due[0] - origin,
+               twice_cuts_due[1] - origin, twice_a_grant - origin);
+    if (twice_cuts_due.size() == 2 && terminator_cycles.size() == 2)
+      $display("terminators of A and B left out1 %0d and %0d cycles after the cut of B (bounds %0d and %0d)",
+               terminator_cycles[0] - twice_cuts_due[1], terminator_cycles[1] - twice_cuts_due[1], TWICE_BOUND_A,
+               TWICE_BOUND_B);
+    finish_bench();
+  endtask
+
+  initial begin
+    if ($value$plusargs("case=%s", requested_case)) begin
+      if (requested_case == "cut_twice")
+        run_cut_twice();
+      else begin
+        $display("BENCH FAIL no case %s", requested_case);
+        $finish;
+      end
+    end else begin
+      run_shared_slots();
+    end
   end
 
   // watchdog

@@ -174,7 +174,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan and scan check with its bad-input test, the four-state reset simulation, the RTL assertion runs, the terminator runs and their bad-input test, the throughput script (its miss is listed in `signoff/pending`), and `signoff run --early` on the placed design |
-| `make check_terminator check_terminator_bad` | Two packets cut short while the slots are held, at `CLASSES` 6 and 8 (`scripts/terminator_sim`), and the same runs on a copy of the RTL whose terminator waits for a slot, which must fail |
+| `make check_terminator check_terminator_bad` | A packet cut short while the slots are held, and two packets of one priority cut back to back, the second in the cycle in which the first one's marked cell is granted, at `CLASSES` 6 and 8 (`scripts/terminator_sim`, RTL assertions on), and the same runs on a copy of the RTL whose terminator waits for a slot and on one whose mark assertion reads the entry after the shift, which must fail |
 | `make check_throughput` | The egress rate under loaded even-length traffic, 200 runs (`scripts/throughput_sim`, about two minutes) |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
 | `make cts global_route route swap final gds views` | The later stages, each restarting from the stage whose inputs changed |
