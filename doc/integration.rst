@@ -363,9 +363,14 @@ model in a wrapper in OpenSTA, as the array will, and moves every arc by
 the arrivals at its pins there. Each setup and hold value also gets the
 spread that the slice's 5% derates give its own clock and data paths, found
 from the same layout with and without them, and each output delay table is
-moved to the nominal arrival at its port. The scalar setup and hold values
-hold for the slew of ``BUFx4_ASAP7_75t_R``, and another driver moves them by
-the amounts in the table below.
+moved to the nominal arrival at its port. The setup and hold values are
+tables of the transition at the data pin and at the clock pin, and each
+clock-to-output delay is a table of the clock pin's transition and the
+load. The view flow fills them behind a ladder of seven driving cells, set
+on the data and the clock inputs apart: ``HB1xp67``, ``BUFx3``, ``BUFx4``,
+``BUFx6f``, ``BUFx10``, ``BUFx16f`` and ``BUFx24``, all RVT. Transitions
+within 1% of each other share one index point, so a small pin has fewer
+than seven. Clock insertion stays a single value.
 
 The kit's Liberty gives every cell input a capacitance range, and OpenSTA
 loads each net with the low end of the range in min analysis and with the
@@ -414,13 +419,17 @@ constraints' ``BUFx4_ASAP7_75t_R`` on every input, and with
 ``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` in its place. The model's
 slack is taken with the array's registers clocked where the layout has
 them, so the difference is the model's own error, positive where the model
-is optimistic. Behind ``BUFx4`` the two agree by construction, so that
-comparison finds a wrong parasitic file, corner or model, and the other two
-find the error of the scalar arcs. The tolerance is 10 ps. It covers the
-slew of ``BUFx4`` held in the scalar arcs (up to 5.3 ps at SS behind the
-other cells), the pin loads lumped against the port nets' parasitics (3.2
-ps) and the spread of the derates (0.4 ps). The output delay tables are
-compared at the constraints' output load only, and TT is not compared.
+is optimistic. ``BUFx4`` is a point of the ladder, so that comparison
+finds a wrong parasitic file, corner or model. ``BUFx2`` and ``BUFx12f``
+are not, so the other two find the error of the tables between their
+points. The tolerance is 10 ps. It covers that interpolation, the pin loads
+lumped against the port nets' parasitics and the spread of the derates.
+The output delay tables are compared at the constraints' output load only,
+and TT is not compared. An array that drives neighbouring inputs with
+different cells is not characterised, and the ladder's slowest points at SS
+(about 440 ps at the clock pins and 270 ps at the data pins behind
+``HB1xp67``) lie beyond the kit cells' own tables, which are extrapolated
+there.
 
 The table gives, for each group of ports, the worst slack of flat timing
 behind the constraints' driving cell and the range of the model's

@@ -88,8 +88,7 @@ read_spef $spef
 report_parasitic_annotation
 
 # The driving cells of the constraints stay in place while the model is written, since an ideal edge at a port
-# makes the cells behind it up to 13 ps fast at SS, the clock tree's root included. The scalar constraints then hold
-# for that driving cell and cannot follow the slew of another.
+# makes the cells behind it up to 13 ps fast at SS, the clock tree's root included.
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -117,10 +116,47 @@ foreach net {VDD VSS} type {primary_power primary_ground} {
   }
 }
 
-# pin arrivals in the array
-# Every arc holds the delay of the driving cell into the port's RC network. A timer that reads the model puts that
-# cell on the pin with the pin capacitance as its whole load and adds its delay ahead of the arc, so the model is
-# timed in a wrapper in sta, as the array times it, and each arc leaves out the arrivals at its pins there.
+# driving cell ladder
+# write_timing_model holds the edge of the constraints' driving cell in scalar setup and hold values. These
+# become tables of the transitions at the data and the clock pin, and the clock-to-output arcs tables of the clock
+# pin's transition, filled behind a ladder of cells from a hold buffer, slower than BUFx2, to BUFx24, set on the
+# data and the clock inputs apart. BUFx2 and BUFx12f stay off the ladder, so check_liberty finds the error of the
+# tables between their points.
+set channel [open $func_sdc]
+set drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)} [read $channel]]
+close $channel
+if {[llength $drivers] != 2} {
+  error "$func_sdc must set exactly one driving cell"
+}
+set driver [lindex $drivers 1]
+set ladder [lsort -unique [list HB1xp67_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R $driver]]
+set clock_ports [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+set clock_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? $port : [continue]}}]
+set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+
+proc port_times {} {
+  set times {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin_error port $port]
+    foreach check {max min} {
+      foreach edge {rise fall} {
+        set slack [get_property $pin slack_${check}_$edge]
+        set arrival [get_property $pin arrival_${check}_$edge]
+        if {[string is double -strict $slack] && abs($slack) < 1e29 && [string is double -strict $arrival]} {
+          dict set times $name,$check,$edge [list $slack $arrival]
+        }
+      }
+    }
+  }
+  return $times
+}
+
+# the model in the array
+# A timer that reads the model puts each driving cell on its pin with the pin capacitance as its whole load, where
+# the layout has the port's RC network, and looks the tables up at the transition that it computes there. The
+# model as written is therefore timed behind the same ladder in a wrapper in sta, as the array times it.
 set pin_session {
   source $::env(PIN_CONFIG)
   suppress_msg 1212
@@ -133,24 +169,40 @@ set pin_session {
   link_design ${design}_wrapper
   set ::clock_tree_built 1
   read_sdc $func_sdc
+  set clock_ports $::env(PIN_CLOCKS)
+  set clock_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? $port : [continue]}}]
+  set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
   set channel [open $::env(PIN_TABLE) w]
-  foreach derates {derated nominal} {
-    if {$derates eq "nominal"} {
-      unset_timing_derate
-    }
-    foreach pin [get_pins -of_objects [get_cells slice]] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
+  foreach clock_cell $::env(PIN_LADDER) {
+    set_driving_cell -lib_cell $clock_cell -pin Y $clock_inputs
+    foreach data_cell $::env(PIN_LADDER) {
+      set_driving_cell -lib_cell $data_cell -pin Y $data_inputs
+      foreach port [concat $clock_inputs $data_inputs] {
+        set name [get_full_name $port]
+        set outside [sta::get_port_pin_error port $port]
+        set inside [get_pins slice/$name]
+        foreach check {max min} {
+          foreach edge {rise fall} {
+            set slack [get_property $outside slack_${check}_$edge]
+            set arrival [get_property $outside arrival_${check}_$edge]
+            set slew [get_property $inside slew_${check}_$edge]
+            puts $channel [list $clock_cell,$data_cell,$name,$check,$edge [list $slack $arrival $slew]]
+          }
+        }
       }
-      set name [get_property $pin lib_pin_name]
-      set port [sta::get_port_pin_error port [get_ports $name]]
+    }
+  }
+  unset_timing_derate
+  foreach clock_cell $::env(PIN_LADDER) {
+    set_driving_cell -lib_cell $clock_cell -pin Y $clock_inputs
+    foreach port $clock_inputs {
+      set name [get_full_name $port]
+      set outside [sta::get_port_pin_error port $port]
+      set inside [get_pins slice/$name]
       foreach check {max min} {
         foreach edge {rise fall} {
-          set inside [get_property $pin arrival_${check}_$edge]
-          set outside [get_property $port arrival_${check}_$edge]
-          if {[string is double -strict $inside] && [string is double -strict $outside] && abs($inside) < 1e29 && abs($outside) < 1e29} {
-            puts $channel [list $name,$derates,$check,$edge [expr {$inside - $outside}]]
-          }
+          set delay [expr {[get_property $inside arrival_${check}_$edge] - [get_property $outside arrival_${check}_$edge]}]
+          puts $channel [list nominal,$clock_cell,$name,$check,$edge $delay]
         }
       }
     }
@@ -183,65 +235,70 @@ puts $channel $pin_session
 close $channel
 set channel [file tempfile table ${design}_pins.txt]
 close $channel
+set channel [file tempfile log ${design}_pins.log]
+close $channel
 set ::env(PIN_CONFIG) $flow_dir/config.tcl
 set ::env(PIN_CORNER) $view
 set ::env(PIN_MODEL) $raw_model
 set ::env(PIN_WRAPPER) $wrapper
 set ::env(PIN_TABLE) $table
-if {[catch {exec sta -no_init -threads 1 -exit $script 2>@1} output]} {
+set ::env(PIN_CLOCKS) $clock_ports
+set ::env(PIN_LADDER) $ladder
+# the wrapper's session runs beside the flat timing
+set session [open "|sta -no_init -threads 1 -exit $script >& $log" w]
+
+# flat timing behind every pair of cells, with the derates for the constraints and without them for the arcs
+set late {}
+foreach clock_cell $ladder {
+  set_driving_cell -lib_cell $clock_cell -pin Y $clock_inputs
+  foreach data_cell $ladder {
+    set_driving_cell -lib_cell $data_cell -pin Y $data_inputs
+    dict set late $clock_cell,$data_cell [port_times]
+  }
+}
+unset_timing_derate
+set_driving_cell -lib_cell $driver -pin Y $data_inputs
+set nominal {}
+foreach clock_cell $ladder {
+  set_driving_cell -lib_cell $clock_cell -pin Y $clock_inputs
+  dict set nominal $clock_cell [port_times]
+}
+set_driving_cell -lib_cell $driver -pin Y $clock_inputs
+
+set failed [catch {close $session}]
+set channel [open $log]
+set output [read $channel]
+close $channel
+if {$failed} {
   puts $output
   error "the session of the model in its wrapper failed"
 }
-set pins {}
+set array {}
 set channel [open $table]
 while {[gets $channel line] >= 0} {
-  dict set pins {*}$line
+  dict set array {*}$line
 }
 close $channel
-file delete $wrapper $raw_model $script $table
-if {![dict exists $pins clk,nominal,max,rise]} {
+file delete $wrapper $raw_model $script $table $log
+if {![dict exists $array nominal,$driver,clk,max,rise]} {
   puts $output
   error "the session of the model in its wrapper gives no arrival at the clock pin"
 }
-puts [format "arrival at the clock pin in the array %.1f ps, nominal" [dict get $pins clk,nominal,max,rise]]
+puts [format "arrival at the clock pin in the array %.1f ps, nominal" [dict get $array nominal,$driver,clk,max,rise]]
 
-proc pin_arrival {pins name derates check edge} {
-  if {![dict exists $pins $name,$derates,$check,$edge]} {
-    error "the session of the model in its wrapper gives no $derates $check $edge arrival at pin $name"
+proc array_value {array key} {
+  if {![dict exists $array $key]} {
+    error "the session of the model in its wrapper gives no $key"
   }
-  return [dict get $pins $name,$derates,$check,$edge]
+  return [dict get $array $key]
 }
 
-# on-chip variation
-# write_timing_model leaves the derates out, so every arc is nominal. The array's derates then cover the delay arcs
-# but never the setup and hold values, so each of these gets the spread that the derates give its own clock and data
-# paths here, less the spread that the array's derates give the arrivals at its pins. Each delay table is also moved
-# to the nominal arrival at its port, which the written arcs place up to 13 ps late at SS.
-proc port_times {} {
-  set times {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set pin [sta::get_port_pin_error port $port]
-    foreach check {max min} {
-      foreach edge {rise fall} {
-        set slack [get_property $pin slack_${check}_$edge]
-        set arrival [get_property $pin arrival_${check}_$edge]
-        if {[string is double -strict $slack] && abs($slack) < 1e29 && [string is double -strict $arrival]} {
-          dict set times $name,$check,$edge [list $slack $arrival]
-        }
-      }
-    }
+# required time at an input, for its latest or earliest arrival
+proc required {slack arrival check} {
+  if {![string is double -strict $slack] || abs($slack) > 1e29 || ![string is double -strict $arrival]} {
+    return ""
   }
-  return $times
-}
-
-# the latest and earliest arrival at an input that still meets setup and hold, and the arrival at an output
-proc port_figure {times key direction} {
-  lassign [dict get $times $key] slack arrival
-  if {$direction eq "output"} {
-    return $arrival
-  }
-  return [expr {[string match *,max,* $key] ? $arrival + $slack : $arrival - $slack}]
+  return [expr {$check eq "max" ? $arrival + $slack : $arrival - $slack}]
 }
 
 proc block_end {text start} {
@@ -261,19 +318,11 @@ proc block_end {text start} {
   error "unbalanced braces after $start"
 }
 
-proc shift_values {group table shift} {
-  if {![regexp -indices [format {%s\([^)]*\)\s*\{[^\}]*?values\("([^"]*)"\)} $table] $group - values]} {
-    return $group
-  }
-  lassign $values low high
-  set shifted [lmap value [split [string range $group $low $high] ,] {format %.5f [expr {[string trim $value] + $shift}]}]
-  return [string replace $group $low $high [join $shifted ,]]
+proc numbers {text} {
+  return [lmap value [split $text ,] {string trim $value}]
 }
 
-proc interpolate {group table load} {
-  regexp [format {%s\([^)]*\)\s*\{\s*index_1\("([^"]*)"\)\s*;\s*values\("([^"]*)"\)} $table] $group - indices values
-  set indices [lmap value [split $indices ,] {string trim $value}]
-  set values [lmap value [split $values ,] {string trim $value}]
+proc interpolate {indices values load} {
   set last [expr {[llength $indices] - 1}]
   for {set i 0} {$i < $last - 1 && $load > [lindex $indices [expr {$i + 1}]]} {incr i} {}
   lassign [lrange $indices $i [expr {$i + 1}]] x1 x2
@@ -281,11 +330,59 @@ proc interpolate {group table load} {
   return [expr {$y1 + ($load - $x1) * ($y2 - $y1) / ($x2 - $x1)}]
 }
 
-# setup and hold values with the spread of the derates, output delay tables at the nominal arrival of one side, and
-# every arc after the arrivals at its pins in the array
-proc correct_tables {text late nominal pins side} {
-  set corrected 0
-  set largest {constraint 0.0 delay 0.0}
+# Cells whose edges at a pin lie within 1% of each other share one index point at their mean, so that the index
+# rises strictly. Behind a small pin several cells give nearly the same edge.
+proc axis {transitions} {
+  set points {}
+  foreach index [lsort -real -indices $transitions] {
+    set transition [lindex $transitions $index]
+    if {[llength $points] && $transition - [lindex $points end 0] < 0.01 * $transition} {
+      lset points end 1 [concat [lindex $points end 1] $index]
+    } else {
+      lappend points [list $transition [list $index]]
+    }
+  }
+  return [lmap point $points {
+    lassign $point - members
+    list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $transitions $member}]] / [llength $members]}] $members
+  }]
+}
+
+# a table of values(row, column) over two merged axes, and the name of its template
+proc table {group kind rows columns values} {
+  upvar templates templates
+  set name ${kind}_[llength $rows]x[llength $columns]
+  dict set templates $name [list $kind [llength $rows] [llength $columns]]
+  set lines {}
+  foreach row $rows {
+    set line {}
+    foreach column $columns {
+      set sum 0.0
+      foreach i [lindex $row 1] {
+        foreach j [lindex $column 1] {
+          set sum [expr {$sum + [lindex $values $i $j]}]
+        }
+      }
+      lappend line [format %.5f [expr {$sum / ([llength [lindex $row 1]] * [llength [lindex $column 1]])}]]
+    }
+    lappend lines "\"[join $line ,]\""
+  }
+  set index_1 [join [lmap point $rows {format %.5f [lindex $point 0]}] ", "]
+  set index_2 [join [lmap point $columns {format %.5f [lindex $point 0]}] ", "]
+  return [format "%s(%s) {\n          index_1(\"%s\");\n          index_2(\"%s\");\n          values(%s);\n        }" \
+    $group $name $index_1 $index_2 [join $lines ", \\\n            "]]
+}
+
+# Each setup and hold value is moved at every pair of cells by what the wrapper's required time differs from the
+# layout's there, with the derates of both, so the values carry the spread that the derates give the clock and
+# data paths inside. The arcs stay nominal, since the array derates them. Each row of a clock-to-output table is
+# moved by what the nominal arrival at its port in the layout differs from the written arc at the port's load, less
+# the nominal arrival at the clock pin in the array.
+proc model_tables {text side} {
+  global late nominal array ladder driver
+  set templates {}
+  set counts {constraint 0 delay 0 scalar 0}
+  set largest {span 0.0 where {} delay 0.0}
   set result {}
   set position 0
   while {[regexp -indices -start $position {pin\("([^"]+)"\)\s*\{} $text match name]} {
@@ -310,33 +407,82 @@ proc correct_tables {text late nominal pins side} {
         regexp {related_pin\s*:\s*"([^"]+)"} $timing -> related
         foreach edge {rise fall} {
           if {$direction eq "input" && [regexp {^(setup|hold)_} $type -> check]} {
-            set key $port,[expr {$check eq "setup" ? "max" : "min"}],$edge
-            if {![dict exists $late $key] || ![dict exists $nominal $key]} {
+            set check [expr {$check eq "setup" ? "max" : "min"}]
+            set other [expr {$check eq "max" ? "min" : "max"}]
+            set pattern [format {%s_constraint\(scalar\)\s*\{\s*values\("([^"]*)"\)\s*;\s*\}} $edge]
+            if {![regexp -indices $pattern $timing scalar written]} {
               continue
             }
-            set spread [expr {[port_figure $nominal $key input] - [port_figure $late $key input]}]
-            if {$check eq "setup"} {
-              set shift [expr {$spread + [pin_arrival $pins $related derated min $clock_edge] - [pin_arrival $pins $port derated max $edge]}]
-            } else {
-              set shift [expr {-$spread - [pin_arrival $pins $related derated max $clock_edge] + [pin_arrival $pins $port derated min $edge]}]
+            set written [string range $timing {*}$written]
+            set values {}
+            foreach clock_cell $ladder {
+              set row {}
+              foreach data_cell $ladder {
+                set key $clock_cell,$data_cell,$port,$check,$edge
+                set flat [expr {[dict exists $late $clock_cell,$data_cell $port,$check,$edge] ?
+                  [required {*}[dict get $late $clock_cell,$data_cell $port,$check,$edge] $check] : ""}]
+                set wrapped [required {*}[lrange [array_value $array $key] 0 1] $check]
+                if {$flat eq "" || $wrapped eq ""} {
+                  break
+                }
+                lappend row [expr {$written + ($check eq "max" ? $wrapped - $flat : $flat - $wrapped)}]
+              }
+              if {[llength $row] < [llength $ladder]} {
+                break
+              }
+              lappend values $row
             }
-            set timing [shift_values $timing ${edge}_constraint $shift]
-            dict set largest constraint [expr {max([dict get $largest constraint], abs($shift))}]
-            incr corrected
+            if {[llength $values] < [llength $ladder]} {
+              dict incr counts scalar
+              continue
+            }
+            set data_axis [axis [lmap data_cell $ladder {lindex [array_value $array $driver,$data_cell,$port,$check,$edge] 2}]]
+            set clock_axis [axis [lmap clock_cell $ladder {lindex [array_value $array $clock_cell,$driver,$related,$other,$clock_edge] 2}]]
+            set transposed [lmap j [lsearch -all $ladder *] {lmap row $values {lindex $row $j}}]
+            set new [table ${edge}_constraint constraint $data_axis $clock_axis $transposed]
+            set timing [string replace $timing {*}$scalar $new]
+            set all [concat {*}$values]
+            set span [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+            if {$span > [dict get $largest span]} {
+              dict set largest span $span
+              dict set largest where "$port [expr {$check eq "max" ? "setup" : "hold"}] $edge"
+            }
+            dict incr counts constraint
           } elseif {$direction eq "input" && [regexp {^(min|max)_clock_tree_path$} $type -> check]} {
-            set timing [shift_values $timing cell_$edge [expr {-[pin_arrival $pins $port nominal $check $edge]}]]
-            incr corrected
+            set pattern [format {cell_%s\(scalar\)\s*\{\s*values\("([^"]*)"\)} $edge]
+            if {[regexp -indices $pattern $timing - value]} {
+              set shifted [expr {[string range $timing {*}$value] - [array_value $array nominal,$driver,$port,$check,$edge]}]
+              set timing [string replace $timing {*}$value [format %.5f $shifted]]
+            }
           } elseif {$direction eq "output" && [regexp {edge$} $type]} {
-            set key $port,$side,$edge
-            if {![dict exists $nominal $key]} {
+            set pattern [format {cell_%s\([^)]*\)\s*\{\s*index_1\("([^"]*)"\)\s*;\s*values\("([^"]*)"\)\s*;\s*\}} $edge]
+            if {![regexp -indices $pattern $timing found loads written]} {
               continue
             }
+            set loads [numbers [string range $timing {*}$loads]]
+            set written [numbers [string range $timing {*}$written]]
             set load [expr {[sta::port_ext_pin_cap [get_ports $port] $side] * 1e15 + $pin_load}]
-            set shift [expr {[port_figure $nominal $key output] - [interpolate $timing cell_$edge $load]}]
-            dict set largest delay [expr {max([dict get $largest delay], abs($shift))}]
-            set shift [expr {$shift - [pin_arrival $pins $related nominal $side $clock_edge]}]
-            set timing [shift_values $timing cell_$edge $shift]
-            incr corrected
+            set at_load [interpolate $loads $written $load]
+            set rows {}
+            foreach clock_cell $ladder {
+              if {![dict exists $nominal $clock_cell $port,$side,$edge]} {
+                break
+              }
+              set arrival [lindex [dict get $nominal $clock_cell $port,$side,$edge] 1]
+              set shift [expr {$arrival - $at_load - [array_value $array nominal,$clock_cell,$related,$side,$clock_edge]}]
+              if {$clock_cell eq $driver} {
+                dict set largest delay [expr {max([dict get $largest delay], abs($arrival - $at_load))}]
+              }
+              lappend rows [lmap value $written {expr {$value + $shift}}]
+            }
+            if {[llength $rows] < [llength $ladder]} {
+              continue
+            }
+            set clock_axis [axis [lmap clock_cell $ladder {lindex [array_value $array $clock_cell,$driver,$related,$side,$clock_edge] 2}]]
+            set load_axis [lmap value $loads i [lsearch -all $loads *] {list $value [list $i]}]
+            set new [table cell_$edge delay $clock_axis $load_axis $rows]
+            set timing [string replace $timing {*}$found $new]
+            dict incr counts delay
           }
         }
         append edited $timing
@@ -347,26 +493,43 @@ proc correct_tables {text late nominal pins side} {
     append result $block
   }
   append result [string range $text $position end]
-  return [list $result $corrected $largest]
+
+  # templates of the new tables
+  set variables {
+    constraint {constrained_pin_transition related_pin_transition}
+    delay {input_net_transition total_output_net_capacitance}
+  }
+  set definitions {}
+  foreach name [lsort [dict keys $templates]] {
+    lassign [dict get $templates $name] kind rows columns
+    lassign [dict get $variables $kind] first second
+    set index_1 [join [lmap i [lsearch -all [lrepeat $rows -] -] {expr {$i + 1.0}}] ", "]
+    set index_2 [join [lmap i [lsearch -all [lrepeat $columns -] -] {expr {$i + 1.0}}] ", "]
+    append definitions [format "  lu_table_template(%s) {\n    variable_1 : %s;\n    variable_2 : %s;\n    index_1(\"%s\");\n    index_2(\"%s\");\n  }\n" \
+      $name $first $second $index_1 $index_2]
+  }
+  if {![regsub {(\n\s*voltage_map \(VSS[^\n]*\n)} $result "\\1$definitions" result]} {
+    error "no place for the table templates in the model"
+  }
+  return [list $result $counts $largest]
 }
 
-set late [port_times]
-unset_timing_derate
-set nominal [port_times]
-lassign [correct_tables $text $late $nominal $pins min] earliest_text -
-lassign [correct_tables $text $late $nominal $pins max] text corrected largest
-puts "corrected $corrected constraint and delay tables for on-chip variation, the nominal arrival and the arrivals at the pins"
-puts [format "constraints moved by up to %.1f ps, delay tables %.1f ps from the nominal arrival" {*}[dict values $largest]]
+lassign [model_tables $text min] earliest_text
+lassign [model_tables $text max] text counts largest
+puts [format "%d constraint tables and %d clock-to-output tables over %d driving cells, %d constraints left scalar" \
+  [dict get $counts constraint] [dict get $counts delay] [llength $ladder] [dict get $counts scalar]]
+puts [format "constraints span up to %.1f ps over the transitions (%s), delay tables %.1f ps from the nominal arrival" \
+  [dict get $largest span] [dict get $largest where] [dict get $largest delay]]
 
 # model for min analysis
 # The kit's input pins carry capacitance ranges, and min analysis loads every net with the low end, so the earliest
 # nominal arrival at an output lies up to 47 ps before the latest at SS. One arc cannot hold both, so a second model of
 # the corner gives each output its earliest arrival, for read_liberty -min.
 set spread {0.0 {}}
-dict for {key times} $nominal {
+dict for {key times} [dict get $nominal $driver] {
   lassign [split $key ,] port side edge
-  if {$side eq "max" && [dict exists $nominal $port,min,$edge] && [get_property [get_ports $port] direction] eq "output"} {
-    set difference [expr {[lindex $times 1] - [lindex [dict get $nominal $port,min,$edge] 1]}]
+  if {$side eq "max" && [dict exists $nominal $driver $port,min,$edge] && [get_property [get_ports $port] direction] eq "output"} {
+    set difference [expr {[lindex $times 1] - [lindex [dict get $nominal $driver $port,min,$edge] 1]}]
     if {$difference > [lindex $spread 0]} {
       set spread [list $difference "$port $edge"]
     }
