@@ -28,12 +28,13 @@ CTS_REPAIR_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts_
 	constraints/xpb_slice_func.sdc
 GRT_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/global_route.tcl constraints/xpb_slice_func.sdc
 ROUTE_INPUTS := $(FLOW_COMMON) flow/detail_route.tcl flow/rail_stacks.tcl
+REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl
 SWAP_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl flow/swap.tcl flow/swap_apply.tcl flow/swap_hold.tcl flow/swap_report.tcl \
 	constraints/xpb_slice_func.sdc
 ECO_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/eco.tcl constraints/xpb_slice_func.sdc
 FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/layout_image.py flow/floorplan_image.py constraints/xpb_slice_func.sdc
 
-.PHONY: all platform synth floorplan place cts global_route route swap eco final check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
+.PHONY: all platform synth floorplan place cts global_route route repair swap eco final check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
 	check_scan check_scan_bad clean FORCE
 
 all: place check_floorplan
@@ -45,6 +46,7 @@ place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_timing.rpt
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+repair: $(BUILD)/5_2_repair.odb
 swap: $(BUILD)/5_3_swap.odb
 eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
@@ -64,6 +66,7 @@ $(STAMPS)/cts.sha: STAGE_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/cts_repair.sha: STAGE_INPUTS = $(CTS_REPAIR_INPUTS)
 $(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(STAMPS)/repair.sha: STAGE_INPUTS = $(REPAIR_INPUTS)
 $(STAMPS)/swap.sha: STAGE_INPUTS = $(SWAP_INPUTS)
 $(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
 # the stage also reruns when it takes another database; the database itself is a prerequisite made here
@@ -99,8 +102,12 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha $(BUILD)/4_cts.odb
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# the nets of the router's last markers routed again alone
+$(BUILD)/5_2_repair.odb: $(STAMPS)/repair.sha $(BUILD)/5_2_route.odb
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
+
 # setup repaired by threshold swaps on extracted parasitics of the routed design, with no new routing
-$(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/5_2_route.odb
+$(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/5_2_repair.odb
 	$(OPENROAD) flow/swap.tcl 2>&1 | tee $(LOGS)/5_3_swap.log
 	SWAP_STEP=setup $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_apply.log
 	SWAP_STEP=hold $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_hold.log

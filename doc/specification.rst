@@ -737,6 +737,30 @@ relieved spine, the router left 7 markers, all against the grid, and all 7
 stacks were taken out; sign-off's routing, LVS and grid checks passed, and
 the static drop read VDD 2.54% and VSS 2.95%.
 
+The markers that the stacks leave are repaired on the routed database, in
+a stage of its own between the route and the threshold swaps
+(``flow/route_repair.tcl``, ``make repair``, listed in
+``5_2_repair.rpt``). The router's rule check first finds which of the
+router's markers are still there. For each one, a session of its own cuts
+the die and the gcell grid down to a window of 15 by 15 gcells (8.55 um)
+around the marker and gives only the marker's signal nets guides, their
+own clipped to the window. The router then works in the window alone, with
+every wire outside it as a fixed shape: its first iteration finds the
+marker, and its later ones rip up and route again what the marker touches.
+The rule check then reads the whole window before and after, and the
+result stands when the marker is gone and no marker is new; otherwise the
+marker gets a window of 23 gcells, then 31. A check over a box finds some
+markers only when the box is large enough (on run 026's layout a corner
+spacing at 41.895, 28.683 um showed in the window around its V3 marker,
+and neither in a box of 2 um around it nor in sign-off's check), so the
+window's markers are compared, not counted. The router's windows are
+checked again on the result. The
+router over the whole die, with only the marked nets left to route, took
+about 17 minutes for its first iteration and stopped on pins of untouched
+nets without an access point (DRT-1231), and a window routed in a session
+that had already run the rule check took the whole die as its window, so
+each check and each window runs in a session of its own.
+
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from
 the power check of run 010), so no power is added for the macros in the

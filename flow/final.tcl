@@ -36,13 +36,13 @@ report_to $report_dir/6_final_timing.rpt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-set route_drc [open $report_dir/[string map {5_3_eco 5_3_eco_drc 5_3_swap 5_2_route_drc 5_2_route 5_2_route_drc} $source].rpt]
+set route_drc [open $report_dir/[string map {5_3_eco 5_3_eco_drc 5_3_swap 5_2_repair_drc 5_2_repair 5_2_repair_drc 5_2_route 5_2_route_drc} $source].rpt]
 set violations [regexp -all {violation type} [read $route_drc]]
 close $route_drc
 report_to $report_dir/6_final_summary.rpt {
   puts "design area [format %.0f [std_cell_area $block]] um2"
   puts "instances [llength [$block getInsts]]"
-  puts "route drc violations $violations"
+  puts "route markers left $violations"
 }
 
 # pictures of the units' placement and of the upper routing layers; a failed picture stops nothing

@@ -1,0 +1,324 @@
+source [file join [file dirname [info script]] library.tcl]
+
+# The router's last markers are repaired on the routed database, each by the router in a window around it. Markers
+# against the supply rails were cleared by their stacks in the route stage, and the others are found again by the
+# router's rule check. Each check and each window runs in a session of its own: the router keeps the design that it
+# loaded first for the rest of a session, and routing a window in a session that had checked the whole die took the
+# whole die as its window (33 GB). Like the router, every session runs with a fixed thread count, so that its result
+# repeats.
+set repair_threads 6
+set_thread_count $repair_threads
+set margin 1.0
+set gcells {7 11 15}
+set step [expr {[info exists ::env(REPAIR_STEP)] ? $::env(REPAIR_STEP) : "driver"}]
+
+# markers of a router or check report, as {type layer sources x0 y0 x1 y1} in microns
+proc read_markers {report} {
+  set markers {}
+  set type ""
+  set sources {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+      if {$type eq ""} {
+        error "$report: a box without its violation type"
+      }
+      lappend markers [list $type $layer $sources $x0 $y0 $x1 $y1]
+      set type ""
+    } elseif {[string trim $line] ne ""} {
+      error "unread line in $report: $line"
+    }
+  }
+  close $stream
+  if {$type ne ""} {
+    error "$report: a violation without its box"
+  }
+  return $markers
+}
+
+proc write_markers {markers report} {
+  set stream [open $report w]
+  foreach marker $markers {
+    lassign $marker type layer sources x0 y0 x1 y1
+    puts $stream "violation type: $type"
+    puts $stream "\tsrcs: $sources"
+    puts $stream [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" $x0 $y0 $x1 $y1 $layer]
+  }
+  close $stream
+}
+
+# a marker's box and a margin, in microns
+proc marker_window {marker} {
+  global margin
+  lassign $marker type layer sources x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc place_of {marker} {
+  lassign $marker type layer sources x0 y0 x1 y1
+  return [format "%s on %s at %.3f %.3f um" $type $layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# one session of a step, with its settings in the environment
+proc run_step {name database settings log} {
+  global flow_dir repair_threads
+  set command [list env REPAIR_STEP=$name REPAIR_DB=$database {*}$settings \
+    openroad -exit -no_init -threads $repair_threads [file join $flow_dir route_repair.tcl]]
+  if {[catch {exec {*}$command > $log 2>@1} message]} {
+    error "repair: the $name session failed: $message (see $log)"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {REPAIR STEP DONE} $text]} {
+    error "repair: the $name session did not finish (see $log)"
+  }
+}
+
+# check: the router's rule check in each window of a list, its markers gathered into one report
+proc step_check {} {
+  global block
+  set found [dict create]
+  set channel [open $::env(REPAIR_WINDOWS)]
+  set windows [read $channel]
+  close $channel
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach window $windows {
+    incr index
+    set box [lmap value $window {expr {round($value * $dbu)}}]
+    set file $::env(REPAIR_OUT).$index
+    file delete $file
+    drt::check_drc -box $box -output_file $file -marker_name check$index
+    if {[file exists $file]} {
+      foreach marker [read_markers $file] {
+        dict set found $marker 1
+      }
+      file delete $file
+    }
+  }
+  write_markers [dict keys $found] $::env(REPAIR_OUT)
+  puts "[dict size $found] markers in [llength $windows] windows"
+}
+
+# The router works over the whole die in its first iteration, which on the routed database took about 17 minutes and
+# stopped on pins of untouched nets without an access point (DRT-1231). With the die and the gcell grid cut down to a
+# window of whole gcells around the marker, its workers stay in the window and see the wires outside it as fixed
+# shapes: it finds the marker in its first iteration, and its later ones rip up and route again what the marker
+# touches. Only the marker's nets get guides, their own clipped to the window, since the router loads no design
+# without one, and the other guides are kept aside and put back for the swap stage's global router. The pin access
+# points are those of the route stage, kept in the database.
+proc step_window {} {
+  global block report_dir
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  foreach lines [list $grid_x $grid_y] {
+    for {set i 1} {$i < [llength $lines]} {incr i} {
+      if {[lindex $lines $i] - [lindex $lines [expr {$i - 1}]] != $pitch} {
+        error "the gcell grid is not uniform, so no window of whole gcells can be cut from it"
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  lassign $die_box dx0 dy0 dx1 dy1
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $::env(REPAIR_CENTER) {expr {round($value * $dbu)}}] cx cy
+  set half $::env(REPAIR_HALF)
+  set gx0 [lindex $grid_x 0]
+  set gy0 [lindex $grid_y 0]
+  set x0 [expr {max($gx0, $gx0 + (($cx - $gx0) / $pitch - $half) * $pitch)}]
+  set y0 [expr {max($gy0, $gy0 + (($cy - $gy0) / $pitch - $half) * $pitch)}]
+  set nx [expr {min(2 * $half + 1, ($dx1 - $x0) / $pitch)}]
+  set ny [expr {min(2 * $half + 1, ($dy1 - $y0) / $pitch)}]
+  set x1 [expr {$x0 + ($nx + 1) * $pitch > $dx1 ? $dx1 : $x0 + $nx * $pitch}]
+  set y1 [expr {$y0 + ($ny + 1) * $pitch > $dy1 ? $dy1 : $y0 + $ny * $pitch}]
+
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    dict set held [$net getName] $boxes
+    $net clearGuides
+  }
+  set names {}
+  foreach name $::env(REPAIR_NETS) {
+    set net [$block findNet $name]
+    foreach box [dict get $held $name] {
+      lassign $box layer via bx0 by0 bx1 by1 congested
+      if {$bx1 <= $x0 || $bx0 >= $x1 || $by1 <= $y0 || $by0 >= $y1} {
+        continue
+      }
+      odb::dbGuide_create $net $layer $via [odb::new_Rect [expr {max($bx0, $x0)}] [expr {max($by0, $y0)}] \
+        [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}]] $congested
+    }
+    if {[llength [$net getGuides]]} {
+      lappend names $name
+    }
+  }
+  set window [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]
+  puts [format "window %.3f %.3f %.3f %.3f um, nets with guides: %s" {*}$window [join $names {, }]]
+  set channel [open $::env(REPAIR_OUT).window w]
+  puts $channel $window
+  close $channel
+  if {![llength $names]} {
+    puts "no net of the marker has a guide in the window"
+    return
+  }
+
+  $block setDieArea [odb::new_Rect $x0 $y0 $x1 $y1]
+  $grid resetGrid
+  $grid addGridPatternX $x0 $nx $pitch
+  $grid addGridPatternY $y0 $ny $pitch
+  set failed [catch {detailed_route -no_pin_access -output_drc $::env(REPAIR_OUT).rpt -droute_end_iter 12 -or_seed 1 \
+    -verbose 1} message]
+  $block setDieArea [odb::new_Rect {*}$die_box]
+  $grid resetGrid
+  $grid addGridPatternX $gx0 [llength $grid_x] $pitch
+  $grid addGridPatternY $gy0 [llength $grid_y] $pitch
+  if {$failed} {
+    puts "the router stopped: $message"
+    return
+  }
+
+  dict for {name boxes} $held {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach box $boxes {
+      lassign $box layer via bx0 by0 bx1 by1 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $bx0 $by0 $bx1 $by1] $congested
+    }
+  }
+  write_stage $::env(REPAIR_OUT)
+}
+
+# fill: filler of each threshold flavour, as in the route stage
+proc step_fill {} {
+  global vt_tags
+  set fill_cells {}
+  foreach size {FILLER FILLERxp5} {
+    foreach tag $vt_tags {
+      lappend fill_cells ${size}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  write_stage $::env(REPAIR_OUT)
+}
+
+if {$step ne "driver"} {
+  read_db $::env(REPAIR_DB)
+  set block [ord::get_db_block]
+  step_$step
+  puts "REPAIR STEP DONE"
+  exit
+}
+
+# the driver
+set work $build_dir/repair
+file delete -force $work
+file mkdir $work
+set database $build_dir/5_2_route_unfilled.odb
+set router [read_markers $report_dir/5_2_route_drc.rpt]
+set windows [lmap marker $router {marker_window $marker}]
+set channel [open $work/windows.txt w]
+puts $channel $windows
+close $channel
+run_step check $database [list REPAIR_WINDOWS=$work/windows.txt REPAIR_OUT=$report_dir/5_2_repair_before.rpt] \
+  $work/check_before.log
+set first [read_markers $report_dir/5_2_repair_before.rpt]
+puts "repair: [llength $first] of the router's [llength $router] markers are left on the routed database"
+
+set notes {}
+set left {}
+set index 0
+foreach marker $first {
+  set nets {}
+  foreach source [lindex $marker 2] {
+    if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+      lappend nets $name
+    }
+  }
+  set repaired 0
+  foreach half $gcells {
+    if {![llength $nets]} {
+      lappend notes "[place_of $marker]: no signal net to route again"
+      break
+    }
+    incr index
+    lassign $marker type layer sources x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    run_step window $database [list "REPAIR_CENTER=$cx $cy" REPAIR_HALF=$half "REPAIR_NETS=$nets" \
+      REPAIR_OUT=$work/window_$index.odb] $work/window_$index.log
+    set channel [open $work/window_$index.log]
+    regexp {window [^\n]*} [read $channel] note
+    close $channel
+    if {![file exists $work/window_$index.odb]} {
+      lappend notes "[place_of $marker], $half gcells each side: $note, not routed"
+      break
+    }
+    # The whole window is checked before and after, and the result stands when the marker is gone and no other
+    # one is new. A check over a box finds some markers only when the box is large enough: on run 026's layout a
+    # corner spacing at 41.895 28.683 um showed in the window around the V3 marker and not in a box of 2 um around
+    # it, nor in sign-off's check.
+    set channel [open $work/window_$index.odb.window]
+    set routed_window [string trim [read $channel]]
+    close $channel
+    set channel [open $work/check_$index.txt w]
+    puts $channel [list [marker_window $marker] $routed_window]
+    close $channel
+    run_step check $database [list REPAIR_WINDOWS=$work/check_$index.txt REPAIR_OUT=$work/before_$index.rpt] \
+      $work/before_$index.log
+    run_step check $work/window_$index.odb [list REPAIR_WINDOWS=$work/check_$index.txt \
+      REPAIR_OUT=$work/check_$index.rpt] $work/check_$index.log
+    set before [read_markers $work/before_$index.rpt]
+    set found [read_markers $work/check_$index.rpt]
+    set new [lmap other $found {expr {$other in $before ? [continue] : $other}}]
+    set kept [expr {$marker in $found}]
+    lappend notes "[place_of $marker], $half gcells each side: $note; [llength $before] markers in the window before,\
+      [llength $found] after, [llength $new] of them new[expr {$kept ? ", the marker kept" : ""}]"
+    puts "repair: [lindex $notes end]"
+    foreach other $new {
+      lappend notes "  new: [place_of $other], [lindex $other 2]"
+    }
+    if {!$kept && ![llength $new]} {
+      set database $work/window_$index.odb
+      set repaired 1
+      break
+    }
+  }
+  if {!$repaired} {
+    lappend left $marker
+  }
+}
+
+# the router's windows checked again on the repaired database, then filled
+run_step check $database [list REPAIR_WINDOWS=$work/windows.txt REPAIR_OUT=$report_dir/5_2_repair_drc.rpt] \
+  $work/check_after.log
+set final [read_markers $report_dir/5_2_repair_drc.rpt]
+report_to $report_dir/5_2_repair.rpt {
+  puts "router markers [llength $router], left after the rail stacks [llength $first], left after the repair\
+    [llength $final]"
+  foreach note $notes {
+    puts $note
+  }
+  foreach marker $final {
+    puts "left: [place_of $marker], [lindex $marker 2]"
+  }
+}
+puts "repair: [llength $final] of [llength $first] markers left"
+run_step fill $database [list REPAIR_OUT=$build_dir/5_2_repair.odb] $work/fill.log

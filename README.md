@@ -177,7 +177,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 | `make check_terminator check_terminator_bad` | A packet cut short while the slots are held, and two packets of one priority cut back to back, the second in the cycle in which the first one's marked cell is granted, at `CLASSES` 6 and 8 (`scripts/terminator_sim`, RTL assertions on), and the same runs on a copy of the RTL whose terminator waits for a slot and on one whose mark assertion reads the entry after the shift, which must fail |
 | `make check_throughput` | The egress rate under loaded even-length traffic, 200 runs (`scripts/throughput_sim`, about two minutes) |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
-| `make cts global_route route swap final gds views` | The later stages, each restarting from the stage whose inputs changed |
+| `make cts global_route route repair swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `repair` routes the router's last markers again, each in a window of its own (`flow/route_repair.tcl`) |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
 | `make check_views_bad check_liberty_bad check_port_skew_bad` | The bad-input tests of the two view checks and of the flow's port-skew stage check |
 | `make layout_digest` | Digests of the placed, tree and global-route databases (`scripts/layout_digest`), to compare two builds of one commit |
