@@ -274,3 +274,11 @@ are beside this table.
      - 0
      - 2 markers (sign-off's routing check: a V3 cut spacing and an M3 spacing at a macro pin; 42 router markers, 40 stacks out, none kept); DRC pass; LVS pass
      - 17,920
+   * - Probes on run 026: repair of the router's markers in windows, timing models as tables of the input transitions (run 027)
+     - run 026's routed database; repair, swaps, final, GDS, views
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (sign-off's routing check after the repair stage; both markers repaired, none new); LVS pass; timing models within 3.3 ps
+     - as run 026

@@ -124,8 +124,13 @@ Open items and weaknesses (the first three stand in `signoff/pending`):
   a branch between two tree levels (about 27 ps apart) cannot get closer
   than half a level.
 - The terminator runs drive a terminator queued alone at the head of its
-  queue; the terminator marked on a queued cell is driven by the bench's
-  directed cases in `peer` and by random traffic.
+  queue (the shared-slot cases) and terminators marked on queued cells
+  (`cut_twice`). The `cut_twice` case times the second cut on the
+  assumption that `out0` reads a cell in every read slot once it resumes,
+  so a legal change of that timing makes it fail as a stimulus miss, and it
+  knows the first packet's cell as the first grant to `out1` without
+  reading the mark itself. The shared-slot cases check their bound one
+  cycle late (a terminator at cut + bound + 1 still passes).
 - Mutant 110 of the control draw survives in sign-off's check (108 in
   earlier draws, the same edit of the output scheduler); the project's
   formal check proves that edit equivalent at the scheduler and its egress,
