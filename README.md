@@ -23,34 +23,35 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 **The design is not signed off.** The layout of commit ac4603e (run 026,
 `runs/026_terminator_without_slot.rst`) was built by `make signoff` from a
-clean clone; sign-off ran on the bench, models and documents of 3288c9e,
-which change no input of the flow. It ended SIGNOFF FAIL with 27 checks
-passed and one failed: routing, on two markers that the router left, a V3
-cut spacing on `net21428` and an M3 spacing between `net15621` and the
-macro of X(3,0) at its pin. LVS, DRC, timing at every corner, clocks and IR
-drop pass. The flow has no scripted repair of single markers on the routed
-database yet. Of the project's own scripts, the timing models miss their
-10 ps tolerance by 0.8 ps at one ingress pin behind `BUFx12f`. The
-throughput target is missed, from head-of-line blocking in the ingress
-queues (below). These misses stand in `signoff/pending` with their figures,
-one row for each routing marker.
+clean clone and ended SIGNOFF FAIL with 27 checks passed and one failed:
+routing, on two markers that the router left. The flow now has a repair
+stage that routes each of the router's last markers again in a window of
+its own (`flow/route_repair.tcl`), and the timing models are tables of the
+input transitions. Run 027 (`runs/027_probes_on_run_026.rst`) ran both on
+run 026's build: the repair cleared both markers, sign-off's routing check
+then found no marker, open or short, LVS passed, and the timing models
+read at most 3.3 ps from flat timing, against their tolerance of 10 ps.
+The throughput target is missed, from head-of-line blocking in the ingress
+queues (below), and stands in `signoff/pending`.
 
-The RTL of ac4603e queues the terminator of a packet cut short at ingress
-without a slot or a credit, so it no longer waits for a slot that can stay
-taken for ever and stop its class on its output for every input (design
-review, terminator wait). The outline frozen at RTL freeze is set in the
-flow's settings (core 266.112 x 190.080 um), and the netlist of ac4603e
-fills it to 56.1%.
+The RTL of 3a6d716 mends an assertion of the ingress queue that read the
+wrong entry when a cut packet's marked cell was granted in the cycle of
+the next cut of its priority, and stopped simulations of legal traffic
+(design review W3). No logic changed, but the synthesized netlist is not
+the one of ac4603e, so the block is being laid out again from a clean
+clone of 3a6d716 (run 028), with the repair stage and the new views
+taken in after its detailed route; its result is not in this README.
 
 Release 1.4 (run 021, commit e986f6d) was signed off, but its RTL has the
 terminator that can wait for ever, and a clean clone of it did not rebuild
 to SIGNOFF PASS (run 022). No release has been made of the current RTL.
 
 The figures below are run 026's on commit ac4603e, and `runs/signoff.csv`
-holds them. CI runs the RTL checks, the terminator runs, the throughput
-script and the flow through placement: a clean-clone CI of 8d33774 passed
-7 of 7 with the throughput check open, in 23.3 minutes alone (3288c9e in
-23.9 minutes beside run 026's route), over the aim of 20 minutes.
+holds them, except where a row names run 027. CI runs the RTL checks, the
+terminator runs, the throughput script and the flow through placement: a
+clean-clone CI of 2a8a59c passed 7 of 7 with the throughput check open, in
+28.4 minutes beside run 028's detailed route (8d33774 in 23.3 minutes
+alone), over the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -66,7 +67,7 @@ script and the flow through placement: a clean-clone CI of 8d33774 passed
 | Data slew | at most 0.32 ns | 0 pins over, worst 0.243 ns at SS | run 026 |
 | Clock slew | at most 60 ps | 42.0 ps at TT (0 of 24,217 pins over); port skew 23.8 ps at SS (at most 47.05) | run 026 |
 | Static IR drop | at most 3% per rail | VDD 2.54% (17.8 mV), VSS 2.94% (20.6 mV) | run 026 |
-| Routing | no violation | **fail**: 2 rule markers (V3 cut spacing, M3 spacing at a macro pin); 0 shorts, 0 opens of 115,690 signal nets | run 026 |
+| Routing | no violation | run 026: **fail**, 2 rule markers (V3 cut spacing, M3 spacing at a macro pin); run 027, after the repair stage on run 026's routed database: no marker, 0 shorts, 0 opens (`--only routing,lvs`) | runs 026 and 027 |
 | Power at TT, bench workload | | 60.5 mW (macros 24.0 mW, estimate) | run 026 |
 | DRC (kit deck) and LVS | clean | DRC 0 markers (112 of 560 windows); LVS 0 shorts, 0 opens | run 026 |
 | Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 026 |
@@ -77,20 +78,27 @@ script and the flow through placement: a clean-clone CI of 8d33774 passed
 | Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 026, own script |
 | Four-state reset simulation of the final netlist | no unknown output | pass | run 026, own script |
 | Hand-off views against the layout | all agree | pass (970 ports) | run 026, own script |
-| Timing models against flat timing | within 10 ps | **fail**: -10.8 ps at `in1_data[69]` at SS behind `BUFx12f`; 0.0 ps behind the constraints' `BUFx4_ASAP7_75t_R`, -5.3 to +8.5 ps behind `BUFx2` | run 026, own script |
+| Timing models against flat timing | within 10 ps | run 026: **fail**, -10.8 ps at `in1_data[69]` at SS behind `BUFx12f`; run 027, models as tables: pass, -3.3 to +2.0 ps behind `BUFx12f`, -2.0 to +2.0 behind `BUFx2`, -0.5 to +0.5 behind `BUFx4` at SS | runs 026 and 027, own script |
 | Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,307,615 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 026, own script |
 | Cells | about 50,000 planned, about 100,000 measured | 100,827 at synthesis, 114,205 after repair | run 026 |
 
-Open items and weaknesses (the first three stand in `signoff/pending`):
-- Routing: the two markers of run 026 (sign-off's routing check, above).
-  The router's other 40 markers lay against the supply rails and were
-  cleared with their rail stacks, none kept, now that the 4.4 um row pieces
-  beside the outer macro columns are out of the floorplan.
-- The timing models hold the slew of `BUFx4_ASAP7_75t_R` at every input in
-  scalar setup and hold values, so behind `BUFx12f` they differ from flat
-  timing by -10.8 ps at one pin, against a tolerance of 10 ps, and behind
-  `BUFx2` by -5.3 to +8.5 ps (run 026). Their output tables are compared at
-  the constraints' load only, TT not at all.
+Open items and weaknesses (the first stands in `signoff/pending`):
+- Run 028, the layout of the mended RTL from a clean clone, had not ended
+  when this README was written, so no layout of the current RTL has been
+  through sign-off. Its detailed route went into the stubborn-tile
+  iteration (44 markers at the 8th iteration), which runs 024 and 026 did
+  not reach, and the router grew past 28 GB there.
+- The repair stage was run on one routed database only (run 027). It
+  trusts the router's rule check in a box, which finds some markers only
+  when the box is large enough, so it compares the markers of each window
+  before and after rather than counting them; a marker that no box shows
+  is not found. A marker with no signal net, or one that three windows do
+  not clear, is left and listed in `5_2_repair.rpt`.
+- The timing models are filled behind a ladder of seven driving cells and
+  interpolated between them (worst 3.3 ps at SS in run 027). An array that
+  drives neighbouring inputs with different cells is not characterised,
+  and the slowest ladder points at SS lie beyond the kit cells' tables.
+  Output tables are compared at the constraints' load only, TT not at all.
 - The throughput target is missed. Each ingress port keeps one queue and
   one credit pool per priority for both outputs, so a cell that one
   output's crosspoint refuses holds back the port's cells of that priority
