@@ -282,3 +282,11 @@ are beside this table.
      - not judged
      - 0 (sign-off's routing check after the repair stage; both markers repaired, none new); LVS pass; timing models within 3.3 ps
      - as run 026
+   * - Mended queue assertion (another netlist); clean checkout (run 028)
+     - detailed route; the swap stage stopped on the port-skew check
+     - +7.74 (global route, flow's estimate)
+     - 0
+     - +4.48 (global route)
+     - 0
+     - 0 markers after the route and the repair stage (11 router markers, all against the grid, 11 stacks out); port skew 70.8 ps after the route, from a clock leaf net that global routing sent 31 um north; not signed off
+     - not measured (no final stage)

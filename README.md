@@ -37,10 +37,15 @@ queues (below), and stands in `signoff/pending`.
 The RTL of 3a6d716 mends an assertion of the ingress queue that read the
 wrong entry when a cut packet's marked cell was granted in the cycle of
 the next cut of its priority, and stopped simulations of legal traffic
-(design review W3). No logic changed, but the synthesized netlist is not
-the one of ac4603e, so the block is being laid out again from a clean
-clone of 3a6d716 (run 028), with the repair stage and the new views
-taken in after its detailed route; its result is not in this README.
+(design review W3). No logic changed, but synthesis gave another netlist
+than ac4603e's, so the block was laid out again from a clean clone of
+3a6d716 (run 028, `runs/028_mended_assertion_clean_clone.rst`). Its route
+left no marker after the rail stacks, and the repair stage found nothing
+to repair, but the swap stage stopped on the flow's port-skew check: 70.8
+ps after the route (sign-off's limit is 47.05 ps), from a leaf net of
+ingress 1's flit clock that global routing sent 31 um north and back. That
+layout has no final database and was not signed off, so no layout of the
+current RTL has been through sign-off.
 
 Release 1.4 (run 021, commit e986f6d) was signed off, but its RTL has the
 terminator that can wait for ever, and a clean clone of it did not rebuild
@@ -82,12 +87,14 @@ alone), over the aim of 20 minutes.
 | Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,307,615 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 026, own script |
 | Cells | about 50,000 planned, about 100,000 measured | 100,827 at synthesis, 114,205 after repair | run 026 |
 
-Open items and weaknesses (the first stands in `signoff/pending`):
-- Run 028, the layout of the mended RTL from a clean clone, had not ended
-  when this README was written, so no layout of the current RTL has been
-  through sign-off. Its detailed route went into the stubborn-tile
-  iteration (44 markers at the 8th iteration), which runs 024 and 026 did
-  not reach, and the router grew past 28 GB there.
+Open items and weaknesses (the throughput miss stands in `signoff/pending`):
+- The layout of the current RTL (run 028) stops on the port skew after
+  the route, 70.8 ps at `gen_input[1].u_ingress.flit_data[96]_reg`. The
+  leaf net of ingress 1's flit clock that feeds it has two port registers
+  40 um from its driver, and its global-route guides detour to y = 180.1
+  um. The flow checks the port skew after the tree (11.4 ps there, on
+  placement estimates) and after the route, not after the global route,
+  so the miss shows only after the detailed route. No repair exists yet.
 - The repair stage was run on one routed database only (run 027). It
   trusts the router's rule check in a box, which finds some markers only
   when the box is large enough, so it compares the markers of each window
@@ -119,8 +126,10 @@ Open items and weaknesses (the first stands in `signoff/pending`):
   nine workers for every box of markers of a batch at once, so the peak
   follows the markers at that iteration, not the thread count (run 023);
   the command has no bound on it. In runs 024 and 026 that iteration did
-  not run and the peak was 19.2 and 19.6 GB, but the flow does nothing to
-  keep it so.
+  not run and the peak was 19.2 and 19.6 GB. In run 028 it ran (44
+  markers at the 8th iteration), and the router grew from 18 to 39.6 GB,
+  7 GB short of the machine's 48 GB; a swap file was added by hand during
+  that iteration and not used. The flow does nothing to bound it.
 - Repeatability: two clean clones of b51ef66 gave the same placed, tree,
   repaired-tree and global-route layout, by DEF and guides (run 024). The
   routed layouts were not compared, and the CI does not place the design
