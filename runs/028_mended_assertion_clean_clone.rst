@@ -73,3 +73,11 @@ checks the port skew after the tree, where it read 11.4 ps on placement
 estimates, and after the route, not after the global route, so the miss
 showed only after the 172 minutes of detailed routing. No repair of it was
 made in this run.
+
+A probe after the run took that leaf net's wire out of run 028's routed
+database and routed it again alone, with the die and the gcell grid cut to
+its pins' box and 3 um (98 by 16 gcells) and a guide over the whole window
+on M2 to M6. The new wire stays between y = 146.3 and 148.8 um, but the
+router ended its 12 iterations with 25 metal-spacing markers between other
+nets in the window, none naming the clock net, which were not examined;
+the port skew of that database was not measured.
