@@ -54,9 +54,10 @@ to SIGNOFF PASS (run 022). No release has been made of the current RTL.
 The figures below are run 026's on commit ac4603e, and `runs/signoff.csv`
 holds them, except where a row names run 027. CI runs the RTL checks, the
 terminator runs, the throughput script and the flow through placement: a
-clean-clone CI of 2a8a59c passed 7 of 7 with the throughput check open, in
-28.4 minutes beside run 028's detailed route (8d33774 in 23.3 minutes
-alone), over the aim of 20 minutes.
+clean-clone CI of 12e8cf3 passed 7 of 7 with the throughput check open, in
+25.3 minutes beside a routing probe (2a8a59c in 28.4 minutes beside run
+028's detailed route, 8d33774 in 23.3 minutes alone), over the aim of 20
+minutes. Later commits change run records and this README only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
