@@ -28,7 +28,7 @@ CTS_REPAIR_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/cts_
 	constraints/xpb_slice_func.sdc
 GRT_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/global_route.tcl constraints/xpb_slice_func.sdc
 ROUTE_INPUTS := $(FLOW_COMMON) flow/detail_route.tcl flow/rail_stacks.tcl
-REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl
+REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl
 SWAP_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl flow/swap.tcl flow/swap_apply.tcl flow/swap_hold.tcl flow/swap_report.tcl \
 	constraints/xpb_slice_func.sdc
 ECO_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/eco.tcl constraints/xpb_slice_func.sdc

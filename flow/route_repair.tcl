@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 # The router's last markers are repaired on the routed database, each by the router in a window around it. Markers
 # against the supply rails were cleared by their stacks in the route stage, and the others are found again by the
@@ -10,6 +11,19 @@ set repair_threads 6
 set_thread_count $repair_threads
 set margin 1.0
 set gcells {7 11 15}
+# port skew: a clock net counts as detoured when its wire leaves the box of its pins by more than detour um in all;
+# it is routed again in the box of its pins and a pad of skew_pads um, first the one and then the other, in a
+# window of at most skew_max_area um2, for at most skew_rounds rounds
+set detour 5.0
+set skew_pads {3.0 8.0}
+set skew_max_area 6000.0
+set skew_rounds 2
+# The router's last iteration in a clock net's window. In the window of the root net of ingress 1's flit clock on run
+# 028's layout, the router's own count stood at 48 markers after its second iteration, all on M1 and M2 between
+# other nets' pins and the rails, which its rule check of the written database does not show (13 markers in that
+# window before and after, the same ones), and its guide-tile and stubborn-tile iterations then ran for over 20
+# minutes without a change. The window's markers are compared before and after all the same.
+set skew_iterations 2
 set step [expr {[info exists ::env(REPAIR_STEP)] ? $::env(REPAIR_STEP) : "driver"}]
 
 # markers of a router or check report, as {type layer sources x0 y0 x1 y1} in microns
@@ -110,7 +124,9 @@ proc step_check {} {
 # shapes: it finds the marker in its first iteration, and its later ones rip up and route again what the marker
 # touches. Only the marker's nets get guides, their own clipped to the window, since the router loads no design
 # without one, and the other guides are kept aside and put back for the swap stage's global router. The pin access
-# points are those of the route stage, kept in the database.
+# points are those of the route stage, kept in the database. A marker's window is a square of gcells around its
+# centre (REPAIR_CENTER, REPAIR_HALF); a clock net's is the gcells under a box (REPAIR_BOX), and the nets in
+# REPAIR_CLEAR lose their wire and are routed anew there (clear_and_guide).
 proc step_window {} {
   global block report_dir
   set grid [$block getGCellGrid]
@@ -128,14 +144,24 @@ proc step_window {} {
   set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   lassign $die_box dx0 dy0 dx1 dy1
   set dbu [$block getDbUnitsPerMicron]
-  lassign [lmap value $::env(REPAIR_CENTER) {expr {round($value * $dbu)}}] cx cy
-  set half $::env(REPAIR_HALF)
   set gx0 [lindex $grid_x 0]
   set gy0 [lindex $grid_y 0]
-  set x0 [expr {max($gx0, $gx0 + (($cx - $gx0) / $pitch - $half) * $pitch)}]
-  set y0 [expr {max($gy0, $gy0 + (($cy - $gy0) / $pitch - $half) * $pitch)}]
-  set nx [expr {min(2 * $half + 1, ($dx1 - $x0) / $pitch)}]
-  set ny [expr {min(2 * $half + 1, ($dy1 - $y0) / $pitch)}]
+  if {[info exists ::env(REPAIR_BOX)]} {
+    # the whole gcells that a box touches
+    lassign [lmap value $::env(REPAIR_BOX) {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+    set x0 [expr {max($gx0, $gx0 + (($bx0 - $gx0) / $pitch) * $pitch)}]
+    set y0 [expr {max($gy0, $gy0 + (($by0 - $gy0) / $pitch) * $pitch)}]
+    set nx [expr {min(($bx1 - $x0 + $pitch - 1) / $pitch, ($dx1 - $x0) / $pitch)}]
+    set ny [expr {min(($by1 - $y0 + $pitch - 1) / $pitch, ($dy1 - $y0) / $pitch)}]
+  } else {
+    # a square of gcells around the gcell of a centre
+    lassign [lmap value $::env(REPAIR_CENTER) {expr {round($value * $dbu)}}] cx cy
+    set half $::env(REPAIR_HALF)
+    set x0 [expr {max($gx0, $gx0 + (($cx - $gx0) / $pitch - $half) * $pitch)}]
+    set y0 [expr {max($gy0, $gy0 + (($cy - $gy0) / $pitch - $half) * $pitch)}]
+    set nx [expr {min(2 * $half + 1, ($dx1 - $x0) / $pitch)}]
+    set ny [expr {min(2 * $half + 1, ($dy1 - $y0) / $pitch)}]
+  }
   set x1 [expr {$x0 + ($nx + 1) * $pitch > $dx1 ? $dx1 : $x0 + $nx * $pitch}]
   set y1 [expr {$y0 + ($ny + 1) * $pitch > $dy1 ? $dy1 : $y0 + $ny * $pitch}]
 
@@ -154,6 +180,15 @@ proc step_window {} {
     $net clearGuides
   }
   set names {}
+  set cleared [expr {[info exists ::env(REPAIR_CLEAR)] ? $::env(REPAIR_CLEAR) : {}}]
+  foreach name $cleared {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to route again"
+    }
+    clear_and_guide $net $x0 $y0 $x1 $y1
+    lappend names $name
+  }
   foreach name $::env(REPAIR_NETS) {
     set net [$block findNet $name]
     foreach box [dict get $held $name] {
@@ -182,7 +217,7 @@ proc step_window {} {
   $grid resetGrid
   $grid addGridPatternX $x0 $nx $pitch
   $grid addGridPatternY $y0 $ny $pitch
-  set failed [catch {detailed_route -no_pin_access -output_drc $::env(REPAIR_OUT).rpt -droute_end_iter 12 -or_seed 1 \
+  set failed [catch {detailed_route -no_pin_access -output_drc $::env(REPAIR_OUT).rpt -droute_end_iter $::env(REPAIR_ITERS) -or_seed 1 \
     -verbose 1} message]
   $block setDieArea [odb::new_Rect {*}$die_box]
   $grid resetGrid
@@ -193,7 +228,15 @@ proc step_window {} {
     return
   }
 
+  foreach name $cleared {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "the router left $name without a wire"
+    }
+  }
   dict for {name boxes} $held {
+    if {$name in $cleared} {
+      continue
+    }
     set net [$block findNet $name]
     $net clearGuides
     foreach box $boxes {
@@ -202,6 +245,153 @@ proc step_window {} {
     }
   }
   write_stage $::env(REPAIR_OUT)
+}
+
+# A clock net that the global router took round a macro is routed again in the window of its pins: its wire is
+# taken out, and its guides cover the whole window on the clock layers and, on the layers below them, the gcells
+# of its pins, through which the router reaches them.
+proc clear_and_guide {net x0 y0 x1 y1} {
+  global block clock_layers
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  lassign [split $clock_layers -] low high
+  set routing {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend routing $layer
+    }
+  }
+  set layer_names [lmap layer $routing {$layer getName}]
+  set first_clock [lsearch $layer_names $low]
+  set last_clock [lsearch $layer_names $high]
+  if {$first_clock < 0 || $last_clock < $first_clock} {
+    error "clock layers $clock_layers not found among $layer_names"
+  }
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set gx0 [lindex $grid_x 0]
+  set gy0 [lindex $grid_y 0]
+  set pin_boxes {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend pin_boxes [list \
+      [expr {max($x0, $gx0 + (([$box xMin] - $gx0) / $pitch) * $pitch)}] \
+      [expr {max($y0, $gy0 + (([$box yMin] - $gy0) / $pitch) * $pitch)}] \
+      [expr {min($x1, $gx0 + (([$box xMax] - $gx0) / $pitch + 1) * $pitch)}] \
+      [expr {min($y1, $gy0 + (([$box yMax] - $gy0) / $pitch + 1) * $pitch)}]]
+  }
+  for {set index 0} {$index <= $last_clock} {incr index} {
+    set layer [lindex $routing $index]
+    set boxes [expr {$index >= $first_clock ? [list [list $x0 $y0 $x1 $y1]] : $pin_boxes}]
+    foreach box $boxes {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+      if {$index < $last_clock} {
+        odb::dbGuide_create $net $layer [lindex $routing [expr {$index + 1}]] [odb::new_Rect {*}$box] 0
+      }
+    }
+  }
+}
+
+# the box of a net's routed wire, in dbu, or {} without a wire
+proc wire_box {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set xs {}
+  set ys {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
+# skew: the port skew on the extracted layout at the slow corner, as the swap stage measures it, and the clock nets
+# on the way to each port register beyond the target whose wire leaves the box of their pins by more than
+# detour um in all. The first line of the output is {skew pin arrival mean count}; each further line is
+# {net driver_arrival excess x0 y0 x1 y1}, the box of the net's pins in um.
+proc step_skew {} {
+  global block func_sdc kit_dir port_skew_target detour
+  set ::clock_tree_built 1
+  read_constraints $func_sdc
+  free_scan_enable
+  set_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $::env(REPAIR_OUT).spef
+  read_spef $::env(REPAIR_OUT).spef
+  file delete $::env(REPAIR_OUT).spef
+  set figure [port_skew clk]
+  set mean [lindex $figure 3]
+  set dbu [$block getDbUnitsPerMicron]
+  set arrivals [dict create]
+  foreach pin [port_register_pins clk] {
+    if {abs([get_property $pin arrival_max_rise] - $mean) <= $port_skew_target} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && ![dict exists $arrivals [$net getName]]} {
+      set driver [clock_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      dict set arrivals [$net getName] [get_property [get_pins [$driver getName]] arrival_max_rise]
+      set inst [$driver getInst]
+      set master [master_of $inst]
+      if {[string match ICG* $master]} {
+        set input [$inst findITerm CLK]
+      } elseif {[string match BUF* $master]} {
+        set input [$inst findITerm A]
+      } else {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  set channel [open $::env(REPAIR_OUT) w]
+  puts $channel $figure
+  dict for {name arrival} $arrivals {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set px0 [tcl::mathfunc::min {*}$xs]
+    set py0 [tcl::mathfunc::min {*}$ys]
+    set px1 [tcl::mathfunc::max {*}$xs]
+    set py1 [tcl::mathfunc::max {*}$ys]
+    set box [wire_box $net]
+    if {![llength $box]} {
+      error "clock net $name has no wire"
+    }
+    lassign $box wx0 wy0 wx1 wy1
+    set excess [expr {(max(0, $px0 - $wx0) + max(0, $wx1 - $px1) + max(0, $py0 - $wy0) + max(0, $wy1 - $py1)) \
+      / double($dbu)}]
+    if {$excess > $detour} {
+      puts $channel [list $name $arrival $excess {*}[lmap value [list $px0 $py0 $px1 $py1] \
+        {expr {$value / double($dbu)}}]]
+    }
+  }
+  close $channel
+  puts [format "port skew %.1f ps at %s" [lindex $figure 0] [lindex $figure 1]]
 }
 
 # fill: filler of each threshold flavour, as in the route stage
@@ -220,6 +410,12 @@ proc step_fill {} {
 }
 
 if {$step ne "driver"} {
+  if {$step eq "skew"} {
+    source [file join $flow_dir post_place.tcl]
+    source [file join $flow_dir clock.tcl]
+    source [file join $flow_dir port_clock.tcl]
+    read_views slow
+  }
   read_db $::env(REPAIR_DB)
   set block [ord::get_db_block]
   step_$step
@@ -262,7 +458,7 @@ foreach marker $first {
     lassign $marker type layer sources x0 y0 x1 y1
     set cx [expr {($x0 + $x1) / 2.0}]
     set cy [expr {($y0 + $y1) / 2.0}]
-    run_step window $database [list "REPAIR_CENTER=$cx $cy" REPAIR_HALF=$half "REPAIR_NETS=$nets" \
+    run_step window $database [list "REPAIR_CENTER=$cx $cy" REPAIR_HALF=$half "REPAIR_NETS=$nets" REPAIR_ITERS=12 \
       REPAIR_OUT=$work/window_$index.odb] $work/window_$index.log
     set channel [open $work/window_$index.log]
     regexp {window [^\n]*} [read $channel] note
@@ -321,4 +517,97 @@ report_to $report_dir/5_2_repair.rpt {
   }
 }
 puts "repair: [llength $final] of [llength $first] markers left"
+
+# Port skew. The global router can take a clock net round a macro whose pins lie on both sides of it, as in run 028,
+# where the gated flit clock of ingress 1 crossed macro X(1,0) on three levels: the routed detours put 70.8 ps of
+# port skew on two port registers and over 40 ps on nine more, against 11.4 ps on the tree's placement estimates.
+# Each detoured clock net on the clock path of a port register beyond the target is routed again in the window of
+# its pins, nearest the root first, and a window stands when it adds no marker; the port skew is then measured
+# again. The repair is taken back whole if it leaves the figure worse.
+set skew_database $database
+set skew_notes {}
+set routed_again {}
+set skew_first ""
+for {set round 0} {1} {incr round} {
+  run_step skew $database [list REPAIR_OUT=$work/skew_$round.txt] $work/skew_$round.log
+  set channel [open $work/skew_$round.txt]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  lassign [lindex $lines 0] skew skew_pin skew_arrival skew_mean skew_count
+  if {$skew_first eq ""} {
+    set skew_first $skew
+  }
+  lappend skew_notes [format "port skew %s: %.1f ps at %s (arrival %.1f ps, mean %.1f ps, %d port registers),\
+    %d detoured clock nets on the paths of the port registers beyond %.1f ps" \
+    [expr {$round ? "after round $round" : "before the repair"}] $skew $skew_pin $skew_arrival $skew_mean \
+    $skew_count [expr {[llength $lines] - 1}] $port_skew_target]
+  puts "repair: [lindex $skew_notes end]"
+  if {$skew <= $port_skew_target || $round == $skew_rounds} {
+    break
+  }
+  set todo {}
+  foreach entry [lsort -real -index 1 [lrange $lines 1 end]] {
+    if {[lindex $entry 0] ni $routed_again} {
+      lappend todo $entry
+    }
+  }
+  if {![llength $todo]} {
+    lappend skew_notes "no detoured clock net is left that was not routed again"
+    break
+  }
+  foreach entry $todo {
+    lassign $entry name driver_arrival excess px0 py0 px1 py1
+    lappend routed_again $name
+    foreach pad $skew_pads {
+      set place [format "%s (driver arrival %.1f ps, wire %.1f um outside its pins' box), pad %.1f um" $name \
+        $driver_arrival $excess $pad]
+      if {($px1 - $px0 + 2 * $pad) * ($py1 - $py0 + 2 * $pad) > $skew_max_area} {
+        lappend skew_notes "$place: window over $skew_max_area um2, not routed"
+        break
+      }
+      incr index
+      set box [list [expr {$px0 - $pad}] [expr {$py0 - $pad}] [expr {$px1 + $pad}] [expr {$py1 + $pad}]]
+      run_step window $database [list "REPAIR_BOX=$box" "REPAIR_CLEAR=[list $name]" REPAIR_NETS= \
+        REPAIR_ITERS=$skew_iterations \
+        REPAIR_OUT=$work/window_$index.odb] $work/window_$index.log
+      if {![file exists $work/window_$index.odb]} {
+        lappend skew_notes "$place: the router stopped (see $work/window_$index.log)"
+        break
+      }
+      set channel [open $work/window_$index.odb.window]
+      set routed_window [string trim [read $channel]]
+      close $channel
+      set channel [open $work/check_$index.txt w]
+      puts $channel [list $routed_window]
+      close $channel
+      run_step check $database [list REPAIR_WINDOWS=$work/check_$index.txt REPAIR_OUT=$work/before_$index.rpt] \
+        $work/before_$index.log
+      run_step check $work/window_$index.odb [list REPAIR_WINDOWS=$work/check_$index.txt \
+        REPAIR_OUT=$work/check_$index.rpt] $work/check_$index.log
+      set before [read_markers $work/before_$index.rpt]
+      set found [read_markers $work/check_$index.rpt]
+      set new [lmap other $found {expr {$other in $before ? [continue] : $other}}]
+      lappend skew_notes "$place: window [format {%.3f %.3f %.3f %.3f} {*}$routed_window] um;\
+        [llength $before] markers in the window before, [llength $found] after, [llength $new] of them new"
+      puts "repair: [lindex $skew_notes end]"
+      foreach other $new {
+        lappend skew_notes "  new: [place_of $other], [lindex $other 2]"
+      }
+      if {![llength $new]} {
+        set database $work/window_$index.odb
+        break
+      }
+    }
+  }
+}
+if {$skew > $skew_first} {
+  lappend skew_notes [format "the port-skew repair is taken back: %.1f ps after it against %.1f ps before" $skew \
+    $skew_first]
+  set database $skew_database
+}
+report_to $report_dir/5_2_repair_skew.rpt {
+  foreach note $skew_notes {
+    puts $note
+  }
+}
 run_step fill $database [list REPAIR_OUT=$build_dir/5_2_repair.odb] $work/fill.log
