@@ -454,7 +454,10 @@ from the mean over all registers of ``clk``, as sign-off's check takes it;
 on run 021's routed layout it read 43.0 ps against sign-off's 40.2. The
 flow stops after the tree, after its repair and after the route when its
 figure passes 30 ps: the 47.05 ps less the 13.5 ps by which two builds of
-one commit differed and the 3.5 ps between the two figures.
+one commit differed and the 3.5 ps between the two figures. Before the check
+after the route, the repair stage routes again the clock nets that global
+routing took round a macro on the way to the port registers beyond it
+(Routing and repair).
 
 The chains are stitched by location after global placement, before the
 tree exists, so a hop between neighbours often crossed two leaves of
@@ -760,6 +763,33 @@ about 17 minutes for its first iteration and stopped on pins of untouched
 nets without an access point (DRT-1231), and a window routed in a session
 that had already run the rule check took the whole die as its window, so
 each check and each window runs in a session of its own.
+
+The same stage then measures the port skew on the extracted layout at
+the slow corner, as the swap stage does, and routes again the clock nets
+that global routing took round a macro on the way to a port register
+beyond the 30 ps target. A gated tree whose registers lie on both sides of
+a macro has nets that cross it, and over a macro only M5 to M7 are free
+for the clock (its layers are M4 to M7, and the macros block M1 to M4).
+In run 028 the tree of ingress 1's flit clock crossed macro X(1,0) on
+three levels, from its clock gate on the east side to flit registers on
+the west, global routing sent all three nets north round the macro, and
+the port skew read 70.8 ps after the route against 11.4 ps on the tree's
+placement estimates. A clock net on the clock path of a port register
+beyond the target counts as detoured when its routed wire leaves the box
+of its pins by more than 5 um in all. Nearest the root first, each loses
+its wire and is routed anew in a window of the gcells under its pins' box
+and a pad of 3 um, then 8 um, with guides over the whole window on M4 to
+M7 and over its pins' gcells below, and the window stands when the rule
+check of the window shows no new marker. The router gets three
+iterations there: in the first window of run 028 its own count stood at
+48 markers after the second, all between other nets' pins and the rails
+on M1 and M2, which the rule check of the written database does not show,
+and its later iterations ran for over 20 minutes without a change. The
+port skew is then measured again, for at most two rounds, and the repair
+is taken back if it leaves the figure worse (``5_2_repair_skew.rpt``). On
+run 028's routed database the three nets took three windows (two at the
+8 um pad, after one new via-cut marker each at 3 um) and the figure went
+from 70.8 to 26.7 ps, in 27 minutes.
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from

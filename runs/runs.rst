@@ -290,3 +290,11 @@ are beside this table.
      - 0
      - 0 markers after the route and the repair stage (11 router markers, all against the grid, 11 stacks out); port skew 70.8 ps after the route, from a clock leaf net that global routing sent 31 um north; not signed off
      - not measured (no final stage)
+   * - Port-skew repair in the repair stage, on run 028's routed database (run 029)
+     - repair, swaps, final, GDS, views, whole sign-off
+     - +24.5 (sign-off)
+     - 0
+     - -7.02 at FF (6 endpoints, -14.6 in all)
+     - 0 (run 028's global route)
+     - 0 markers (sign-off's routing check; three clock nets routed again, no new marker); DRC pass; LVS pass; port skew 24.0 ps at SS; clock slew 60.9 ps at TT, 2 pins over
+     - 17,781

@@ -21,43 +21,42 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 
 ## Status
 
-**The design is not signed off.** The layout of commit ac4603e (run 026,
-`runs/026_terminator_without_slot.rst`) was built by `make signoff` from a
-clean clone and ended SIGNOFF FAIL with 27 checks passed and one failed:
-routing, on two markers that the router left. The flow now has a repair
-stage that routes each of the router's last markers again in a window of
-its own (`flow/route_repair.tcl`), and the timing models are tables of the
-input transitions. Run 027 (`runs/027_probes_on_run_026.rst`) ran both on
-run 026's build: the repair cleared both markers, sign-off's routing check
-then found no marker, open or short, LVS passed, and the timing models
-read at most 3.3 ps from flat timing, against their tolerance of 10 ps.
-The throughput target is missed, from head-of-line blocking in the ingress
-queues (below), and stands in `signoff/pending`.
+**The design is not signed off.** The layout of the current RTL (commit
+3a6d716's netlist, built from a clean clone in run 028 and finished in run
+029 with the flow of 4359ff8, `runs/029_port_skew_repair_on_run_028.rst`)
+ended SIGNOFF FAIL with 26 checks passed and two failed:
 
-The RTL of 3a6d716 mends an assertion of the ingress queue that read the
-wrong entry when a cut packet's marked cell was granted in the cycle of
-the next cut of its priority, and stopped simulations of legal traffic
-(design review W3). No logic changed, but synthesis gave another netlist
-than ac4603e's, so the block was laid out again from a clean clone of
-3a6d716 (run 028, `runs/028_mended_assertion_clean_clone.rst`). Its route
-left no marker after the rail stacks, and the repair stage found nothing
-to repair, but the swap stage stopped on the flow's port-skew check: 70.8
-ps after the route (sign-off's limit is 47.05 ps), from a leaf net of
-ingress 1's flit clock that global routing sent 31 um north and back. That
-layout has no final database and was not signed off, so no layout of the
-current RTL has been through sign-off.
+- slack: hold at FF -7.0 ps on 6 of 50,676 endpoints, from ingress 1's
+  flit registers into its cell slots;
+- clocks: clock slew 60.9 ps at TT on 2 of 24,217 clock pins (at most 60).
+
+Routing (0 violations, shorts or opens), LVS, DRC, IR drop, port skew
+(24.0 ps at SS against 47.05) and every other sign-off check passed, and
+the project's own scripts all pass. Both misses stand in `signoff/pending`
+with the throughput miss.
+
+Run 028 stopped on the flow's port-skew check after the route (70.8 ps):
+global routing had sent three nets of ingress 1's flit clock, which cross
+macro X(1,0), north round it. The repair stage now measures the port skew
+on the extracted layout and routes such clock nets again in the window of
+their pins (`flow/route_repair.tcl`, specification, Routing and repair);
+in run 029 it took the figure to 26.7 ps. The flit registers' clock then
+arrives about 45 ps earlier than at the hold repair of global route, and
+the threshold swaps after routing could not make up all of the hold that
+this costs; that is the hold miss. The clock-slew miss was not traced.
 
 Release 1.4 (run 021, commit e986f6d) was signed off, but its RTL has the
 terminator that can wait for ever, and a clean clone of it did not rebuild
 to SIGNOFF PASS (run 022). No release has been made of the current RTL.
 
-The figures below are run 026's on commit ac4603e, and `runs/signoff.csv`
-holds them, except where a row names run 027. CI runs the RTL checks, the
+The figures below are run 029's (sign-off of 4359ff8 on run 028's routed
+database; `runs/signoff.csv` holds its record) where a row names run 029,
+and run 026's on commit ac4603e otherwise. CI runs the RTL checks, the
 terminator runs, the throughput script and the flow through placement: a
-clean-clone CI of 12e8cf3 passed 7 of 7 with the throughput check open, in
-25.3 minutes beside a routing probe (2a8a59c in 28.4 minutes beside run
-028's detailed route, 8d33774 in 23.3 minutes alone), over the aim of 20
-minutes. Later commits change run records and this README only.
+clean-clone CI of 4359ff8 passed 7 of 7 with the throughput check open, in
+27.9 minutes beside run 029 (12e8cf3 in 25.3 minutes beside a routing
+probe), over the aim of 20 minutes. Later commits change documents, run
+records and the pending list only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -68,14 +67,14 @@ minutes. Later commits change run records and this README only.
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | run 026 |
 | Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 026 |
 | Equivalence, final to synthesized and to RTL | proved | pass | run 026 |
-| Setup at SS with 5% OCV, extracted | no negative slack | +13.57 ps, TNS 0; +173.2 ps at TT, +222.9 ps at FF | run 026 |
-| Hold, extracted | no negative slack | +2.55 ps at FF, +7.47 ps at TT, +13.87 ps at SS | run 026 |
-| Data slew | at most 0.32 ns | 0 pins over, worst 0.243 ns at SS | run 026 |
-| Clock slew | at most 60 ps | 42.0 ps at TT (0 of 24,217 pins over); port skew 23.8 ps at SS (at most 47.05) | run 026 |
-| Static IR drop | at most 3% per rail | VDD 2.54% (17.8 mV), VSS 2.94% (20.6 mV) | run 026 |
-| Routing | no violation | run 026: **fail**, 2 rule markers (V3 cut spacing, M3 spacing at a macro pin); run 027, after the repair stage on run 026's routed database: no marker, 0 shorts, 0 opens (`--only routing,lvs`) | runs 026 and 027 |
-| Power at TT, bench workload | | 60.5 mW (macros 24.0 mW, estimate) | run 026 |
-| DRC (kit deck) and LVS | clean | DRC 0 markers (112 of 560 windows); LVS 0 shorts, 0 opens | run 026 |
+| Setup at SS with 5% OCV, extracted | no negative slack | +24.5 ps, TNS 0; +163.6 ps at TT, +217.4 ps at FF | run 029 |
+| Hold, extracted | no negative slack | **fail**: -7.0 ps at FF (6 of 50,676 endpoints, listed in `signoff/pending`); +8.3 ps at TT, +11.2 ps at SS | run 029 |
+| Data slew | at most 0.32 ns | 0 pins over, worst 0.276 ns at FF | run 029 |
+| Clock slew | at most 60 ps | **fail**: 60.9 ps at TT (2 of 24,217 pins over, listed in `signoff/pending`); port skew 24.0 ps at SS (at most 47.05) | run 029 |
+| Static IR drop | at most 3% per rail | VDD 2.64% (18.4 mV), VSS 2.90% (20.3 mV) | run 029 |
+| Routing | no violation | 0 rule violations, 0 shorts, 0 opens (after the repair stage, three clock nets routed again) | run 029 |
+| Power at TT, bench workload | | 60.2 mW (macros 24.0 mW, estimate) | run 029 |
+| DRC (kit deck) and LVS | clean | DRC 0 judged markers (112 of 560 windows); LVS 0 shorts, 0 opens | run 029 |
 | Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 026 |
 | Starting utilization | 56% | 56.08% at the floorplan, 60.3% after repair | run 026, own script |
 | Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | flow settings |
@@ -84,19 +83,21 @@ minutes. Later commits change run records and this README only.
 | Scan shift through every chain | all chains | 9 chains pass on the final netlist | run 026, own script |
 | Four-state reset simulation of the final netlist | no unknown output | pass | run 026, own script |
 | Hand-off views against the layout | all agree | pass (970 ports) | run 026, own script |
-| Timing models against flat timing | within 10 ps | run 026: **fail**, -10.8 ps at `in1_data[69]` at SS behind `BUFx12f`; run 027, models as tables: pass, -3.3 to +2.0 ps behind `BUFx12f`, -2.0 to +2.0 behind `BUFx2`, -0.5 to +0.5 behind `BUFx4` at SS | runs 026 and 027, own script |
+| Timing models against flat timing | within 10 ps | pass: -3.2 to +2.3 ps behind `BUFx12f`, -2.7 to +2.3 behind `BUFx2` at SS | run 029, own script |
 | Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,307,615 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 026, own script |
 | Cells | about 50,000 planned, about 100,000 measured | 100,827 at synthesis, 114,205 after repair | run 026 |
 
 Open items and weaknesses (the throughput miss stands in `signoff/pending`):
-- The layout of the current RTL (run 028) stops on the port skew after
-  the route, 70.8 ps at `gen_input[1].u_ingress.flit_data[96]_reg`. The
-  leaf net of ingress 1's flit clock that feeds it has two port registers
-  40 um from its driver, and its global-route guides detour to y = 180.1
-  um. The flow checks the port skew after the tree (11.4 ps there, on
-  placement estimates) and after the route, not after the global route,
-  so the miss shows only after the detailed route. No repair exists yet.
-- The repair stage was run on one routed database only (run 027). It
+- Hold at FF (-7.0 ps, 6 endpoints) and clock slew at TT (60.9 ps, 2 pins)
+  fail in run 029. The port-skew repair moves clock arrival after the
+  hold repair of global route, and only threshold swaps follow it; the
+  flow does not repair hold with new buffers on the routed database in
+  `make signoff`. The clock-slew pin was not traced. The flow still
+  checks the port skew only after the tree and after the route, not after
+  the global route, and the tree builder still crosses macros with gated
+  trees whose registers lie on both sides.
+- The repair stage's marker windows were run on one routed database only
+  (run 027), its clock-net windows on one (run 029). It
   trusts the router's rule check in a box, which finds some markers only
   when the box is large enough, so it compares the markers of each window
   before and after rather than counting them; a marker that no box shows
@@ -135,9 +136,9 @@ Open items and weaknesses (the throughput miss stands in `signoff/pending`):
   repaired-tree and global-route layout, by DEF and guides (run 024). The
   routed layouts were not compared, and the CI does not place the design
   the way the full run does, so it is not compared with it.
-- Thin margins in run 026: hold +2.55 ps at FF and static drop of VSS 2.94%
-  against 3%. The flow's own extraction in the final stage reads hold
-  -1.68 ps at FF at an input register, where sign-off reads +2.55 ps.
+- Thin margins: static drop of VSS 2.90% against 3% (run 029). In run 026
+  hold read +2.55 ps at FF in sign-off and -1.68 ps at an input register
+  in the flow's own extraction of the final stage.
 - The port-branch balancing only changes which tree net feeds a branch, so
   a branch between two tree levels (about 27 ps apart) cannot get closer
   than half a level.
