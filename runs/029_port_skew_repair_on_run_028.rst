@@ -77,5 +77,13 @@ hold passes, by threshold swaps only, left 7 endpoints below its 3 ps
 margin, and sign-off reads 6 below zero at FF, all from the flit registers
 of ingress 1 into its cell slots. The capture side of the worst path runs
 through ``clkbuf_4_1__f_gen_input[1].u_ingress.gen_slot[0].second_clock``
-with 55.9 ps of delay at FF on 6.3 fF. The clock-slew miss was not traced;
-run 026 read 42.0 ps at TT. Neither was repaired in this run.
+with 55.9 ps of delay at FF on 6.3 fF.
+
+The clock-slew miss has the same shape as the port-skew detours: after
+the run, a read of the final database showed that the pin's leaf net,
+``clknet_4_12__leaf_gen_input[1].u_ingress.gen_slot[4].first_clock``, has
+its driver at 102.6, 144.0 um, east of macro X(1,0), and sinks west of it
+from x = 60.6 um, and that its routed wire reaches north to y = 164.4 um,
+round the macro (its pins lie between y = 138.4 and 149.4 um). It feeds
+no port register, so the repair stage does not take it. Run 026 read
+42.0 ps at TT. Neither miss was repaired in this run.

@@ -43,7 +43,9 @@ their pins (`flow/route_repair.tcl`, specification, Routing and repair);
 in run 029 it took the figure to 26.7 ps. The flit registers' clock then
 arrives about 45 ps earlier than at the hold repair of global route, and
 the threshold swaps after routing could not make up all of the hold that
-this costs; that is the hold miss. The clock-slew miss was not traced.
+this costs; that is the hold miss. The clock-slew miss comes from a leaf
+net of another clock of ingress 1 that also crosses macro X(1,0) and was
+routed round it; it feeds no port register, so the repair does not take it.
 
 Release 1.4 (run 021, commit e986f6d) was signed off, but its RTL has the
 terminator that can wait for ever, and a clean clone of it did not rebuild
@@ -92,7 +94,9 @@ Open items and weaknesses (the throughput miss stands in `signoff/pending`):
   fail in run 029. The port-skew repair moves clock arrival after the
   hold repair of global route, and only threshold swaps follow it; the
   flow does not repair hold with new buffers on the routed database in
-  `make signoff`. The clock-slew pin was not traced. The flow still
+  `make signoff`. The clock-net windows take only the clock paths of port
+  registers beyond the port-skew target, not detoured clock nets that
+  break the clock-slew limit (the slew miss of run 029). The flow still
   checks the port skew only after the tree and after the route, not after
   the global route, and the tree builder still crosses macros with gated
   trees whose registers lie on both sides.
