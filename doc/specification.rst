@@ -456,7 +456,7 @@ flow stops after the tree, after its repair and after the route when its
 figure passes 30 ps: the 47.05 ps less the 13.5 ps by which two builds of
 one commit differed and the 3.5 ps between the two figures. Before the check
 after the route, the repair stage routes again the clock nets that global
-routing took round a macro on the way to the port registers beyond it
+routing took round a macro where the port skew, hold or clock slew needs it
 (Routing and repair).
 
 The chains are stitched by location after global placement, before the
@@ -764,32 +764,49 @@ nets without an access point (DRT-1231), and a window routed in a session
 that had already run the rule check took the whole die as its window, so
 each check and each window runs in a session of its own.
 
-The same stage then measures the port skew on the extracted layout at
-the slow corner, as the swap stage does, and routes again the clock nets
-that global routing took round a macro on the way to a port register
-beyond the 30 ps target. A gated tree whose registers lie on both sides of
-a macro has nets that cross it, and over a macro only M5 to M7 are free
-for the clock (its layers are M4 to M7, and the macros block M1 to M4).
-In run 028 the tree of ingress 1's flit clock crossed macro X(1,0) on
-three levels, from its clock gate on the east side to flit registers on
-the west, global routing sent all three nets north round the macro, and
-the port skew read 70.8 ps after the route against 11.4 ps on the tree's
-placement estimates. A clock net on the clock path of a port register
-beyond the target counts as detoured when its routed wire leaves the box
-of its pins by more than 5 um in all. Nearest the root first, each loses
-its wire and is routed anew in a window of the gcells under its pins' box
-and a pad of 3 um, then 8 um, with guides over the whole window on M4 to
-M7 and over its pins' gcells below, and the window stands when the rule
-check of the window shows no new marker. The router gets three
-iterations there: in the first window of run 028 its own count stood at
-48 markers after the second, all between other nets' pins and the rails
-on M1 and M2, which the rule check of the written database does not show,
-and its later iterations ran for over 20 minutes without a change. The
-port skew is then measured again, for at most two rounds, and the repair
-is taken back if it leaves the figure worse (``5_2_repair_skew.rpt``). On
-run 028's routed database the three nets took three windows (two at the
-8 um pad, after one new via-cut marker each at 3 um) and the figure went
-from 70.8 to 26.7 ps, in 27 minutes.
+The same stage then routes again the clock nets that global routing took
+round a macro where a figure needs it. A gated tree whose registers lie on
+both sides of a macro has nets that cross it, and over a macro only M5 to
+M7 are free for the clock (its layers are M4 to M7, and the macros block M1
+to M4); M6 alone runs east to west there, and it carries the write and read
+buses and, at a macro's west edge, the via stacks down to its pins. In run
+028 the tree of ingress 1's flit clock crossed macro X(1,0) on three
+levels, from its clock gate on the east side to flit registers on the west,
+global routing sent all three nets north round the macro, and the port skew
+read 70.8 ps after the route against 11.4 ps on the tree's placement
+estimates. With those three nets routed again (run 029), the flit
+registers' clock came about 45 ps earlier, six endpoints in ingress 1's
+cell slots missed hold at FF behind detours of their own capture clock
+nets (up to 32.6 um), and a detoured leaf broke the clock slew limit at TT;
+31 nets of the gated trees of ingress 1 and 2 had detours of 6 to 38 um.
+
+A clock net counts as detoured when its routed wire leaves the box of its
+pins and ports by more than 5 um in all. Each round measures, on one
+extraction of the layout, the port skew at SS (as the swap stage does),
+hold at FF and the slew at the clock pins of registers, macros and clock
+gates at TT, each in a session with that corner alone loaded, as sign-off
+loads it. A detoured net is routed again when it lies on the clock path of
+a port register beyond the 30 ps target, on the capture clock path of an
+endpoint below 3 ps of hold at FF, or drives a clock pin over 57 ps at TT
+(the 60 ps limit less 3 ps). On run 029's final layout the worst hold read
+-0.9 ps here and -7.0 ps at sign-off (with its 5% derates); the 7
+endpoints below 3 ps held sign-off's 6 misses, and the clock slew read
+60.9 ps at the same pin in both; a floor of 5 ps would have taken 15
+detoured nets there, and 10 ps 24. Nearest the root first, each net loses
+its wire and is routed anew alone, in a window of the gcells under its
+pins' box and a pad of 3 um, then 8 um, with guides over the whole window
+on M4 to M7 and over its pins' gcells below, and the window stands when the
+rule check of the window shows no new marker. The router gets three
+iterations there: in the first window of run 028 its own count stood at 48
+markers after the second, all between other nets' pins and the rails on M1
+and M2, which the rule check of the written database does not show, and
+its later iterations ran for over 20 minutes without a change. Routed
+together in one window, 26 detoured nets round macro X(1,0) left 10 new M6
+shorts with the buses at the macro's west edge even after 8 iterations
+(20 minutes), so each net has a window of its own. A repaired clock moves
+other paths, so the figures are measured again after each round, for at
+most three rounds, and the repair is taken back whole if it leaves the
+port skew over the target and worse than before (``5_2_repair_skew.rpt``).
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from

@@ -11,13 +11,22 @@ set repair_threads 6
 set_thread_count $repair_threads
 set margin 1.0
 set gcells {7 11 15}
-# port skew: a clock net counts as detoured when its wire leaves the box of its pins by more than detour um in all;
-# it is routed again in the box of its pins and a pad of skew_pads um, first the one and then the other, in a
-# window of at most skew_max_area um2, for at most skew_rounds rounds
+# clock nets: a clock net counts as detoured when its wire leaves the box of its pins by more than detour um in all;
+# it is routed again in the box of its pins (with its group's nets, or alone) and a pad of skew_pads um, first the
+# one and then the other, alone in a window of at most skew_max_area um2, for at most skew_rounds rounds
 set detour 5.0
 set skew_pads {3.0 8.0}
 set skew_max_area 6000.0
-set skew_rounds 2
+set skew_rounds 3
+# a clock net is routed again when it is detoured and lies on the clock path of a port register beyond the port-skew
+# target, on the capture clock path of an endpoint whose hold slack at FF is below hold_floor ps, or drives a clock
+# pin whose slew at TT is over clock_slew_floor ps (the specification's 60 ps limit less 3 ps). On run 029's final
+# layout the worst hold here read -0.9 ps and sign-off's -7.0 ps (with its 5% derates); the 7 endpoints below 3 ps
+# here held sign-off's 6 misses, and the clock slew read 60.9 ps at the same pin in both. At 3 ps 4 detoured nets
+# were to be routed again there, at 5 ps 15 and at 10 ps 24.
+set hold_floor 3.0
+set clock_slew_floor 57.0
+set typ_libs [corner_libs TT]
 # The router's last iteration in a clock net's window. In the window of the root net of ingress 1's flit clock on run
 # 028's layout, the router's own count stood at 48 markers after its second iteration, all on M1 and M2 between
 # other nets' pins and the rails, which its rule check of the written database does not show (13 markers in that
@@ -321,10 +330,52 @@ proc wire_box {net} {
     [tcl::mathfunc::max {*}$ys]]
 }
 
-# skew: the port skew on the extracted layout at the slow corner, as the swap stage measures it, and the clock nets
-# on the way to each port register beyond the target whose wire leaves the box of their pins by more than
-# detour um in all. The first line of the output is {skew pin arrival mean count}; each further line is
-# {net driver_arrival excess x0 y0 x1 y1}, the box of the net's pins in um.
+# the box of a net's pins, ports included, in dbu
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
+# the clock nets from a net back to the root of its tree, through buffers and clock gates
+proc clock_path_nets {net} {
+  set nets {}
+  while {$net ne "NULL" && $net ni $nets} {
+    lappend nets $net
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [master_of $inst]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+# skew: the port skew on the extracted layout at the slow corner, as the swap stage measures it, and the detoured
+# clock nets: those on the way to each port register beyond the target, and every other net of the clock trees,
+# whose wire leaves the box of their pins by more than detour um in all. The first line of the output is
+# {skew pin arrival mean count}; each further line is {net driver_arrival excess x0 y0 x1 y1 kind}, the box of the
+# net's pins in um, and kind "port" for a net on a port register's clock path beyond the target, "tree" otherwise.
 proc step_skew {} {
   global block func_sdc kit_dir port_skew_target detour
   set ::clock_tree_built 1
@@ -335,49 +386,35 @@ proc step_skew {} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $::env(REPAIR_OUT).spef
   read_spef $::env(REPAIR_OUT).spef
-  file delete $::env(REPAIR_OUT).spef
   set figure [port_skew clk]
   set mean [lindex $figure 3]
   set dbu [$block getDbUnitsPerMicron]
-  set arrivals [dict create]
+  set kinds [dict create]
   foreach pin [port_register_pins clk] {
     if {abs([get_property $pin arrival_max_rise] - $mean) <= $port_skew_target} {
       continue
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {$net ne "NULL" && ![dict exists $arrivals [$net getName]]} {
-      set driver [clock_driver $net]
-      if {$driver eq ""} {
-        break
-      }
-      dict set arrivals [$net getName] [get_property [get_pins [$driver getName]] arrival_max_rise]
-      set inst [$driver getInst]
-      set master [master_of $inst]
-      if {[string match ICG* $master]} {
-        set input [$inst findITerm CLK]
-      } elseif {[string match BUF* $master]} {
-        set input [$inst findITerm A]
-      } else {
-        break
-      }
-      set net [$input getNet]
+    foreach net [clock_path_nets [[sta::sta_to_db_pin $pin] getNet]] {
+      dict set kinds [$net getName] port
     }
+  }
+  set tree 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $kinds [$net getName]]} {
+      dict set kinds [$net getName] tree
+      incr tree
+    }
+  }
+  if {!$tree} {
+    error "no net of the clock trees is marked as a clock net"
   }
   set channel [open $::env(REPAIR_OUT) w]
   puts $channel $figure
-  dict for {name arrival} $arrivals {
+  dict for {name kind} $kinds {
     set net [$block findNet $name]
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      set box [$term getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    set px0 [tcl::mathfunc::min {*}$xs]
-    set py0 [tcl::mathfunc::min {*}$ys]
-    set px1 [tcl::mathfunc::max {*}$xs]
-    set py1 [tcl::mathfunc::max {*}$ys]
+    set driver [clock_driver $net]
+    set arrival [expr {$driver eq "" ? 0.0 : [get_property [get_pins [$driver getName]] arrival_max_rise]}]
+    lassign [pin_box $net] px0 py0 px1 py1
     set box [wire_box $net]
     if {![llength $box]} {
       error "clock net $name has no wire"
@@ -387,11 +424,75 @@ proc step_skew {} {
       / double($dbu)}]
     if {$excess > $detour} {
       puts $channel [list $name $arrival $excess {*}[lmap value [list $px0 $py0 $px1 $py1] \
-        {expr {$value / double($dbu)}}]]
+        {expr {$value / double($dbu)}}] $kind]
     }
   }
   close $channel
   puts [format "port skew %.1f ps at %s" [lindex $figure 0] [lindex $figure 1]]
+}
+
+# timing: on the skew session's parasitics, with one corner loaded as sign-off loads it, the clock nets of the
+# endpoints whose hold slack at FF is below hold_floor (REPAIR_CORNER fast: the capture clock path of each such
+# endpoint's cell), or of the clock pins of registers, macros and clock gates whose slew at TT is over
+# clock_slew_floor (typ: the net that drives each).
+# Each line of the output is {net reason}.
+proc step_timing {} {
+  global block func_sdc hold_floor clock_slew_floor
+  set ::clock_tree_built 1
+  read_constraints $func_sdc
+  free_scan_enable
+  set_parasitics
+  read_spef $::env(REPAIR_SPEF)
+  set reasons [dict create]
+  set count 0
+  if {$::env(REPAIR_CORNER) eq "fast"} {
+    foreach pin [get_pins [all_registers -data_pins]] {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= $hold_floor} {
+        continue
+      }
+      incr count
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          foreach path_net [clock_path_nets $net] {
+            if {![dict exists $reasons [$path_net getName]]} {
+              dict set reasons [$path_net getName] [format "hold %.1f ps at FF at %s" $slack [get_full_name $pin]]
+            }
+          }
+        }
+      }
+    }
+    puts "$count endpoints below $hold_floor ps of hold at FF"
+  } else {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach term [$net getITerms] {
+        # the sinks of the trees, as sign-off counts clock pins: registers, macros and clock gates
+        if {[$term isOutputSignal] || [string match BUF* [master_of [$term getInst]]]} {
+          continue
+        }
+        set pin [get_pins [$term getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $clock_slew_floor} {
+          incr count
+          if {![dict exists $reasons [$net getName]]} {
+            dict set reasons [$net getName] [format "clock slew %.1f ps at TT at %s" $slew [$term getName]]
+          }
+        }
+      }
+    }
+    puts "$count clock pins over $clock_slew_floor ps of slew at TT"
+  }
+  set channel [open $::env(REPAIR_OUT) w]
+  puts $channel $count
+  dict for {name reason} $reasons {
+    puts $channel [list $name $reason]
+  }
+  close $channel
 }
 
 # fill: filler of each threshold flavour, as in the route stage
@@ -410,11 +511,30 @@ proc step_fill {} {
 }
 
 if {$step ne "driver"} {
-  if {$step eq "skew"} {
+  if {$step in {skew timing}} {
     source [file join $flow_dir post_place.tcl]
     source [file join $flow_dir clock.tcl]
     source [file join $flow_dir port_clock.tcl]
-    read_views slow
+    switch $::env(REPAIR_CORNER) {
+      slow - fast {
+        read_views $::env(REPAIR_CORNER)
+      }
+      typ {
+        # read_views knows the slow and fast lists only
+        read_lef $tech_lef
+        foreach lef $cell_lefs {
+          read_lef $lef
+        }
+        read_lef $macro_lef
+        suppress_message STA 1212
+        foreach lib [concat $typ_libs [list $macro_lib]] {
+          read_liberty $lib
+        }
+      }
+      default {
+        error "no views for corner $::env(REPAIR_CORNER)"
+      }
+    }
   }
   read_db $::env(REPAIR_DB)
   set block [ord::get_db_block]
@@ -518,18 +638,82 @@ report_to $report_dir/5_2_repair.rpt {
 }
 puts "repair: [llength $final] of [llength $first] markers left"
 
-# Port skew. The global router can take a clock net round a macro whose pins lie on both sides of it, as in run 028,
-# where the gated flit clock of ingress 1 crossed macro X(1,0) on three levels: the routed detours put 70.8 ps of
-# port skew on two port registers and over 40 ps on nine more, against 11.4 ps on the tree's placement estimates.
-# Each detoured clock net on the clock path of a port register beyond the target is routed again in the window of
-# its pins, nearest the root first, and a window stands when it adds no marker; the port skew is then measured
-# again. The repair is taken back whole if it leaves the figure worse.
+# Detoured clock nets. The global router can take a clock net round a macro whose pins lie on both sides of it: the
+# upper layers are the only way across a macro, and M6 alone runs east to west there, where it carries the write
+# and read buses. In run 028 the gated flit clock of ingress 1 crossed macro X(1,0) on three levels, and the routed
+# detours put 70.8 ps of port skew on two port registers and over 40 ps on nine more, against 11.4 ps on the tree's
+# placement estimates. On run 029's layout, after those three nets had been routed again, the flit registers'
+# clock came about 45 ps earlier, and six endpoints in ingress 1's cell slots missed hold at FF behind their own
+# capture clock nets' detours (up to 32.6 um), and a detoured leaf broke the clock slew limit at TT; 31 nets of the
+# gated trees of ingress 1 and 2 had detours of 6 to 38 um. Routed together in one window (26 of them, round
+# macro X(1,0)), they left 10 new M6 shorts with the buses at the macro's west edge after 8 router iterations. So a
+# detoured clock net is routed again, alone in the window of its pins, when the port skew, hold at FF or clock
+# slew at TT needs it (see above), nearest the root first; a window stands when it adds no marker. After each
+# round the figures are measured again, since a repaired clock moves other paths. The repair is taken back whole
+# if it leaves the port skew over the target and worse than before.
+
+# one window over a box of pins for some nets; the database moves on when the window adds no marker
+proc clock_window {names px0 py0 px1 py1 what max_area} {
+  global database index work skew_notes skew_pads skew_iterations
+  foreach pad $skew_pads {
+    set place [format "%s, pad %.1f um" $what $pad]
+    if {($px1 - $px0 + 2 * $pad) * ($py1 - $py0 + 2 * $pad) > $max_area} {
+      lappend skew_notes "$place: window over $max_area um2, not routed"
+      return 0
+    }
+    incr index
+    set box [list [expr {$px0 - $pad}] [expr {$py0 - $pad}] [expr {$px1 + $pad}] [expr {$py1 + $pad}]]
+    run_step window $database [list "REPAIR_BOX=$box" "REPAIR_CLEAR=$names" REPAIR_NETS= \
+      REPAIR_ITERS=$skew_iterations REPAIR_OUT=$work/window_$index.odb] $work/window_$index.log
+    if {![file exists $work/window_$index.odb]} {
+      lappend skew_notes "$place: the router stopped (see $work/window_$index.log)"
+      continue
+    }
+    set channel [open $work/window_$index.odb.window]
+    set routed_window [string trim [read $channel]]
+    close $channel
+    set channel [open $work/check_$index.txt w]
+    puts $channel [list $routed_window]
+    close $channel
+    run_step check $database [list REPAIR_WINDOWS=$work/check_$index.txt REPAIR_OUT=$work/before_$index.rpt] \
+      $work/before_$index.log
+    run_step check $work/window_$index.odb [list REPAIR_WINDOWS=$work/check_$index.txt \
+      REPAIR_OUT=$work/check_$index.rpt] $work/check_$index.log
+    set before [read_markers $work/before_$index.rpt]
+    set found [read_markers $work/check_$index.rpt]
+    set new [lmap other $found {expr {$other in $before ? [continue] : $other}}]
+    lappend skew_notes "$place: window [format {%.3f %.3f %.3f %.3f} {*}$routed_window] um;\
+      [llength $before] markers in the window before, [llength $found] after, [llength $new] of them new"
+    puts "repair: [lindex $skew_notes end]"
+    foreach other $new {
+      lappend skew_notes "  new: [place_of $other], [lindex $other 2]"
+    }
+    if {![llength $new]} {
+      set database $work/window_$index.odb
+      return 1
+    }
+  }
+  return 0
+}
+
+# the output of a timing session: {count reasons}
+proc read_timing {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set reasons [dict create]
+  foreach line [lrange $lines 1 end] {
+    dict set reasons [lindex $line 0] [lindex $line 1]
+  }
+  return [list [lindex $lines 0] $reasons]
+}
+
 set skew_database $database
 set skew_notes {}
 set routed_again {}
 set skew_first ""
 for {set round 0} {1} {incr round} {
-  run_step skew $database [list REPAIR_OUT=$work/skew_$round.txt] $work/skew_$round.log
+  run_step skew $database [list REPAIR_CORNER=slow REPAIR_OUT=$work/skew_$round.txt] $work/skew_$round.log
   set channel [open $work/skew_$round.txt]
   set lines [split [string trim [read $channel]] "\n"]
   close $channel
@@ -537,72 +721,52 @@ for {set round 0} {1} {incr round} {
   if {$skew_first eq ""} {
     set skew_first $skew
   }
-  lappend skew_notes [format "port skew %s: %.1f ps at %s (arrival %.1f ps, mean %.1f ps, %d port registers),\
-    %d detoured clock nets on the paths of the port registers beyond %.1f ps" \
-    [expr {$round ? "after round $round" : "before the repair"}] $skew $skew_pin $skew_arrival $skew_mean \
-    $skew_count [expr {[llength $lines] - 1}] $port_skew_target]
-  puts "repair: [lindex $skew_notes end]"
-  if {$skew <= $port_skew_target || $round == $skew_rounds} {
-    break
+  set timing [dict create]
+  foreach corner {fast typ} {
+    run_step timing $database [list REPAIR_CORNER=$corner REPAIR_SPEF=$work/skew_$round.txt.spef \
+      REPAIR_OUT=$work/timing_${corner}_$round.txt] $work/timing_${corner}_$round.log
+    dict set timing $corner [read_timing $work/timing_${corner}_$round.txt]
   }
+  file delete $work/skew_$round.txt.spef
+  lassign [dict get $timing fast] hold_count hold_reasons
+  lassign [dict get $timing typ] slew_count slew_reasons
+  set entries [lrange $lines 1 end]
   set todo {}
-  foreach entry [lsort -real -index 1 [lrange $lines 1 end]] {
-    if {[lindex $entry 0] ni $routed_again} {
-      lappend todo $entry
+  foreach entry [lsort -real -index 1 $entries] {
+    lassign $entry name driver_arrival excess px0 py0 px1 py1 kind
+    set why {}
+    if {$kind eq "port"} {
+      lappend why "port register beyond the port-skew target"
+    }
+    foreach reasons [list $hold_reasons $slew_reasons] {
+      if {[dict exists $reasons $name]} {
+        lappend why [dict get $reasons $name]
+      }
+    }
+    if {[llength $why] && $name ni $routed_again} {
+      lappend todo [list $entry [join $why {; }]]
     }
   }
-  if {![llength $todo]} {
-    lappend skew_notes "no detoured clock net is left that was not routed again"
+  lappend skew_notes [format "%s: port skew %.1f ps at %s (arrival %.1f ps, mean %.1f ps, %d port registers); %d\
+    endpoints below %.1f ps of hold at FF; %d clock pins over %.1f ps of slew at TT; %d detoured clock nets, %d of\
+    them to be routed again" [expr {$round ? "after round $round" : "before the repair"}] $skew $skew_pin \
+    $skew_arrival $skew_mean $skew_count $hold_count $hold_floor $slew_count $clock_slew_floor [llength $entries] \
+    [llength $todo]]
+  puts "repair: [lindex $skew_notes end]"
+  if {![llength $todo] || $round == $skew_rounds} {
     break
   }
-  foreach entry $todo {
-    lassign $entry name driver_arrival excess px0 py0 px1 py1
+  foreach item $todo {
+    lassign $item entry why
+    lassign $entry name driver_arrival excess px0 py0 px1 py1 kind
     lappend routed_again $name
-    foreach pad $skew_pads {
-      set place [format "%s (driver arrival %.1f ps, wire %.1f um outside its pins' box), pad %.1f um" $name \
-        $driver_arrival $excess $pad]
-      if {($px1 - $px0 + 2 * $pad) * ($py1 - $py0 + 2 * $pad) > $skew_max_area} {
-        lappend skew_notes "$place: window over $skew_max_area um2, not routed"
-        break
-      }
-      incr index
-      set box [list [expr {$px0 - $pad}] [expr {$py0 - $pad}] [expr {$px1 + $pad}] [expr {$py1 + $pad}]]
-      run_step window $database [list "REPAIR_BOX=$box" "REPAIR_CLEAR=[list $name]" REPAIR_NETS= \
-        REPAIR_ITERS=$skew_iterations \
-        REPAIR_OUT=$work/window_$index.odb] $work/window_$index.log
-      if {![file exists $work/window_$index.odb]} {
-        lappend skew_notes "$place: the router stopped (see $work/window_$index.log)"
-        break
-      }
-      set channel [open $work/window_$index.odb.window]
-      set routed_window [string trim [read $channel]]
-      close $channel
-      set channel [open $work/check_$index.txt w]
-      puts $channel [list $routed_window]
-      close $channel
-      run_step check $database [list REPAIR_WINDOWS=$work/check_$index.txt REPAIR_OUT=$work/before_$index.rpt] \
-        $work/before_$index.log
-      run_step check $work/window_$index.odb [list REPAIR_WINDOWS=$work/check_$index.txt \
-        REPAIR_OUT=$work/check_$index.rpt] $work/check_$index.log
-      set before [read_markers $work/before_$index.rpt]
-      set found [read_markers $work/check_$index.rpt]
-      set new [lmap other $found {expr {$other in $before ? [continue] : $other}}]
-      lappend skew_notes "$place: window [format {%.3f %.3f %.3f %.3f} {*}$routed_window] um;\
-        [llength $before] markers in the window before, [llength $found] after, [llength $new] of them new"
-      puts "repair: [lindex $skew_notes end]"
-      foreach other $new {
-        lappend skew_notes "  new: [place_of $other], [lindex $other 2]"
-      }
-      if {![llength $new]} {
-        set database $work/window_$index.odb
-        break
-      }
-    }
+    clock_window [list $name] $px0 $py0 $px1 $py1 [format "%s (driver arrival %.1f ps, wire %.1f um outside its\
+      pins' box; %s)" $name $driver_arrival $excess $why] $skew_max_area
   }
 }
-if {$skew > $skew_first} {
-  lappend skew_notes [format "the port-skew repair is taken back: %.1f ps after it against %.1f ps before" $skew \
-    $skew_first]
+if {$skew > $port_skew_target && $skew > $skew_first} {
+  lappend skew_notes [format "the clock-net repair is taken back: port skew %.1f ps after it against %.1f ps before" \
+    $skew $skew_first]
   set database $skew_database
 }
 report_to $report_dir/5_2_repair_skew.rpt {
