@@ -31,10 +31,12 @@ ROUTE_INPUTS := $(FLOW_COMMON) flow/detail_route.tcl flow/rail_stacks.tcl
 REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl
 SWAP_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl flow/swap.tcl flow/swap_apply.tcl flow/swap_hold.tcl flow/swap_report.tcl \
 	constraints/xpb_slice_func.sdc
+HOLD_INPUTS := $(FLOW_COMMON) flow/hold_eco.tcl flow/route_repair.tcl flow/post_place.tcl flow/clock.tcl \
+	constraints/xpb_slice_func.sdc
 ECO_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/eco.tcl constraints/xpb_slice_func.sdc
 FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/layout_image.py flow/floorplan_image.py constraints/xpb_slice_func.sdc
 
-.PHONY: all platform synth floorplan place cts global_route route repair swap eco final check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
+.PHONY: all platform synth floorplan place cts global_route route repair swap hold eco final check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
 	check_scan check_scan_bad clean FORCE
 
 all: place check_floorplan
@@ -48,6 +50,7 @@ global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 repair: $(BUILD)/5_2_repair.odb
 swap: $(BUILD)/5_3_swap.odb
+hold: $(BUILD)/5_4_hold.odb
 eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 
@@ -68,6 +71,7 @@ $(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(STAMPS)/repair.sha: STAGE_INPUTS = $(REPAIR_INPUTS)
 $(STAMPS)/swap.sha: STAGE_INPUTS = $(SWAP_INPUTS)
+$(STAMPS)/hold.sha: STAGE_INPUTS = $(HOLD_INPUTS)
 $(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
 # the stage also reruns when it takes another database; the database itself is a prerequisite made here
 $(STAMPS)/final.sha: STAGE_INPUTS = $(FINAL_INPUTS)
@@ -112,12 +116,17 @@ $(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/5_2_repair.odb
 	SWAP_STEP=setup $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_apply.log
 	SWAP_STEP=hold $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_hold.log
 
+# hold repaired with new buffers after the swaps, each group's nets routed again in a window of their pins
+$(BUILD)/5_4_hold.odb: $(STAMPS)/hold.sha $(BUILD)/5_3_swap.odb
+	$(OPENROAD) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_4_hold.log
+
 # the ECO round with new buffers, outside the sign-off chain (its detailed route does not converge, see run 010)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_2_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-# The final stage takes the routed database after the threshold swaps; FINAL_FROM=5_3_eco takes the ECO round's.
-export FINAL_FROM ?= 5_3_swap
+# The final stage takes the routed database after the hold buffers; FINAL_FROM=5_3_swap takes the threshold swaps'
+# and FINAL_FROM=5_3_eco the ECO round's.
+export FINAL_FROM ?= 5_4_hold
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha $(BUILD)/$(FINAL_FROM).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 

@@ -552,6 +552,25 @@ slew limit takes SLVT. A swap is undone if the cell's outputs fall below
 two slew pins of that run are driven by SLVT gates already, so no swap
 reaches them.
 
+Hold buffers follow the swaps (``flow/hold_eco.tcl``, ``make hold``),
+since the repair stage's clock-net windows move clock arrivals after the
+hold repair of global route, and on run 029's layout the swaps left 7
+endpoints below 3 ps and sign-off read 6 below zero at FF. The resizer
+repairs hold to 5 ps at FF on the swap stage's extraction at both corners,
+with 10 ps of setup kept. Its buffers are legalized with every other cell
+fixed, and the router's pin access is computed for them, since the window
+sessions take the pin access stored in the database (a window with a new
+cell and none stored stopped the router in its guide processing; computing
+pin access in the window's own session took 15 minutes). The buffers are
+gathered into groups whose windows touch, up to 2,500 um2 with an 8 um pad,
+and each group's nets lose their wires and are routed again in a window of
+their pins by the repair stage's window session, one after another. The
+rule check reads every group's window before and after the pass; a window
+with a new marker, or whose router stopped, is routed again at the 8 um
+pad, and if any still has one, the round is taken back and the swap
+stage's database goes on unchanged (``5_4_hold.rpt``). On run 029's swap
+database the resizer added 126 buffers at 5 ps, in 24 groups.
+
 Floorplan
 ---------
 
@@ -789,9 +808,9 @@ loads it. A detoured net is routed again when it lies on the clock path of
 a port register beyond the 30 ps target, on the capture clock path of an
 endpoint below 3 ps of hold at FF, or drives a clock pin over 57 ps at TT
 (the 60 ps limit less 3 ps). On run 029's final layout the worst hold read
--0.9 ps here and -7.0 ps at sign-off (with its 5% derates); the 7
-endpoints below 3 ps held sign-off's 6 misses, and the clock slew read
-60.9 ps at the same pin in both; a floor of 5 ps would have taken 15
+-0.9 ps here and -7.0 ps at sign-off, on its own extraction with the same
+derates; the 7 endpoints below 3 ps held sign-off's 6 misses, and the clock
+slew read 60.9 ps at the same pin in both; a floor of 5 ps would have taken 15
 detoured nets there, and 10 ps 24. Nearest the root first, each net loses
 its wire and is routed anew alone, in a window of the gcells under its
 pins' box and a pad of 3 um, then 8 um, with guides over the whole window

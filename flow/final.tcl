@@ -36,7 +36,7 @@ report_to $report_dir/6_final_timing.rpt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-set route_drc [open $report_dir/[string map {5_3_eco 5_3_eco_drc 5_3_swap 5_2_repair_drc 5_2_repair 5_2_repair_drc 5_2_route 5_2_route_drc} $source].rpt]
+set route_drc [open $report_dir/[string map {5_4_hold 5_4_hold_drc 5_3_eco 5_3_eco_drc 5_3_swap 5_2_repair_drc 5_2_repair 5_2_repair_drc 5_2_route 5_2_route_drc} $source].rpt]
 set violations [regexp -all {violation type} [read $route_drc]]
 close $route_drc
 report_to $report_dir/6_final_summary.rpt {
