@@ -116,7 +116,8 @@ $(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/5_2_repair.odb
 	SWAP_STEP=setup $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_apply.log
 	SWAP_STEP=hold $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_hold.log
 
-# hold repaired with new buffers after the swaps, each group's nets routed again in a window of their pins
+# hold repaired with new buffers after the swaps, each group's nets routed again in a window of their pins; outside
+# the sign-off chain until a sign-off run of its result (make final FINAL_FROM=5_4_hold)
 $(BUILD)/5_4_hold.odb: $(STAMPS)/hold.sha $(BUILD)/5_3_swap.odb
 	$(OPENROAD) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_4_hold.log
 
@@ -124,9 +125,10 @@ $(BUILD)/5_4_hold.odb: $(STAMPS)/hold.sha $(BUILD)/5_3_swap.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_2_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-# The final stage takes the routed database after the hold buffers; FINAL_FROM=5_3_swap takes the threshold swaps'
-# and FINAL_FROM=5_3_eco the ECO round's.
-export FINAL_FROM ?= 5_4_hold
+# The final stage takes the routed database after the threshold swaps; FINAL_FROM=5_4_hold takes the hold stage's,
+# which is not yet part of the sign-off chain (no sign-off run of its result yet), and FINAL_FROM=5_3_eco the ECO
+# round's.
+export FINAL_FROM ?= 5_3_swap
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha $(BUILD)/$(FINAL_FROM).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 

@@ -552,8 +552,10 @@ slew limit takes SLVT. A swap is undone if the cell's outputs fall below
 two slew pins of that run are driven by SLVT gates already, so no swap
 reaches them.
 
-Hold buffers follow the swaps (``flow/hold_eco.tcl``, ``make hold``),
-since the repair stage's clock-net windows move clock arrivals after the
+A hold stage with new buffers can follow the swaps (``flow/hold_eco.tcl``,
+``make hold``, then ``make final FINAL_FROM=5_4_hold``); it stays outside
+``make signoff`` until a sign-off run has judged its result. It is there
+because the repair stage's clock-net windows move clock arrivals after the
 hold repair of global route, and on run 029's layout the swaps left 7
 endpoints below 3 ps and sign-off read 6 below zero at FF. The resizer
 repairs hold to 5 ps at FF on the swap stage's extraction at both corners,
@@ -569,7 +571,15 @@ rule check reads every group's window before and after the pass; a window
 with a new marker, or whose router stopped, is routed again at the 8 um
 pad, and if any still has one, the round is taken back and the swap
 stage's database goes on unchanged (``5_4_hold.rpt``). On run 029's swap
-database the resizer added 126 buffers at 5 ps, in 24 groups.
+database the resizer added 126 buffers at 5 ps, in 24 groups; a trial of
+the whole stage with two of those groups routed both windows at the 3 um
+pad with no new marker. On run 030's swap database (run 031) the resizer
+took 28 minutes to add 121 buffers, and the router's pin access 8 more;
+the first window session then peaked at 18.4 GB, and the second grew to
+31 GB beside a sign-off run and was stopped by the kernel for want of
+memory, which ended the run. Windows of the repair stage and of the
+stage's trial peaked at 4.3 to 4.9 GB; the cause of the growth was not
+found. So the stage is not yet fit for the sign-off chain.
 
 Floorplan
 ---------

@@ -21,7 +21,7 @@ set skew_rounds 3
 # a clock net is routed again when it is detoured and lies on the clock path of a port register beyond the port-skew
 # target, on the capture clock path of an endpoint whose hold slack at FF is below hold_floor ps, or drives a clock
 # pin whose slew at TT is over clock_slew_floor ps (the specification's 60 ps limit less 3 ps). On run 029's final
-# layout the worst hold here read -0.9 ps and sign-off's -7.0 ps (with its 5% derates); the 7 endpoints below 3 ps
+# layout the worst hold here read -0.9 ps and sign-off's -7.0 ps (its own extraction, the same derates); the 7 endpoints below 3 ps
 # here held sign-off's 6 misses, and the clock slew read 60.9 ps at the same pin in both. At 3 ps 4 detoured nets
 # were to be routed again there, at 5 ps 15 and at 10 ps 24.
 set hold_floor 3.0

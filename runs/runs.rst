@@ -298,3 +298,19 @@ are beside this table.
      - 0 (run 028's global route)
      - 0 markers (sign-off's routing check; three clock nets routed again, no new marker); DRC pass; LVS pass; port skew 24.0 ps at SS; clock slew 60.9 ps at TT, 2 pins over
      - 17,781
+   * - Detoured clock nets routed again where port skew, hold or clock slew need them, on run 028's routed database (run 030)
+     - repair, swaps, final, GDS, views, whole sign-off
+     - +24.4 (sign-off)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0 (run 028's global route)
+     - routing check killed for want of memory in the whole run (run 031 beside it), then alone: 0 violations, 0 shorts, 0 opens; DRC pass; LVS pass; port skew 22.1 ps at SS; clock slew 61.2 ps at TT, 2 pins over
+     - 17,781 (as run 029: no cell added, and the swaps keep footprints)
+   * - Hold stage with new buffers on run 030's swap database (run 031)
+     - hold stage only: 121 buffers placed, then its second window session killed for want of memory (31 GB)
+     - not measured
+     - not measured
+     - not measured
+     - not applicable
+     - not measured
+     - not measured

@@ -10,7 +10,7 @@ It is built flat as `xpb_slice` on ASAP7 with M8, M9, V7 and V8 removed, at
 
 ![Placement by unit](doc/floorplan.png)
 
-The picture shows the routed design of run 026 by unit: the eight macros
+The picture shows the routed design of run 030 by unit: the eight macros
 (dark grey) in two clusters, ingress units and input arbiters (orange),
 crosspoint managers (blue), output schedulers (green), egress units
 (purple), register file and bridge (red), and clock, repair and port
@@ -22,43 +22,55 @@ the north edge. `doc/layout.png` shows the upper routing layers.
 ## Status
 
 **The design is not signed off.** The layout of the current RTL (commit
-3a6d716's netlist, built from a clean clone in run 028 and finished in run
-029 with the flow of 4359ff8, `runs/029_port_skew_repair_on_run_028.rst`)
+3a6d716's netlist, built from a clean clone in run 028, with the repair
+stage of cd76522 in run 030, `runs/030_clock_net_repair_by_need.rst`)
 ended SIGNOFF FAIL with 26 checks passed and two failed:
 
-- slack: hold at FF -7.0 ps on 6 of 50,676 endpoints, from ingress 1's
-  flit registers into its cell slots;
-- clocks: clock slew 60.9 ps at TT on 2 of 24,217 clock pins (at most 60).
+- clocks: clock slew 61.2 ps at TT at
+  `gen_input[1].u_ingress.gen_slot[4].first_half[115]_reg/CLK`, 2 of
+  24,217 clock pins over 60 ps, listed in `signoff/pending` with the
+  throughput miss;
+- routing: its rule check was killed for want of memory while run 031
+  shared the machine; run alone on the same build folder afterwards, the
+  routing check passed (0 violations, 0 shorts, 0 opens).
 
-Routing (0 violations, shorts or opens), LVS, DRC, IR drop, port skew
-(24.0 ps at SS against 47.05) and every other sign-off check passed, and
-the project's own scripts all pass. Both misses stand in `signoff/pending`
-with the throughput miss.
+Hold and setup (+1.4 ps at FF, +24.4 ps at SS), port skew, LVS, DRC, IR
+drop and every other check passed, and the project's own scripts all pass.
 
 Run 028 stopped on the flow's port-skew check after the route (70.8 ps):
-global routing had sent three nets of ingress 1's flit clock, which cross
-macro X(1,0), north round it. The repair stage now measures the port skew
-on the extracted layout and routes such clock nets again in the window of
-their pins (`flow/route_repair.tcl`, specification, Routing and repair);
-in run 029 it took the figure to 26.7 ps. The flit registers' clock then
-arrives about 45 ps earlier than at the hold repair of global route, and
-the threshold swaps after routing could not make up all of the hold that
-this costs; that is the hold miss. The clock-slew miss comes from a leaf
-net of another clock of ingress 1 that also crosses macro X(1,0) and was
-routed round it; it feeds no port register, so the repair does not take it.
+global routing had sent clock nets of gated trees that cross macro X(1,0)
+north round it, since over a macro only M6 runs east to west for the
+clock and it is full of buses and of the via stacks down to the macro's
+pins. The repair stage now routes such a detoured clock net again, alone
+in the window of its pins, when the port skew, hold at FF or the clock
+slew at TT needs it, and measures again after each round
+(`flow/route_repair.tcl`; specification, Routing and repair). In run 030
+it took the port skew to 24.7 ps and, with the threshold swaps after it,
+hold at FF to +1.4 ps at sign-off (run 029: -7.0 ps). The leaf net that
+breaks the clock slew limit could not be routed across the macro without
+an M6 short at the macro's west edge, and both its windows were refused;
+two of its seven registers sit west of the macro while every leaf of
+their clock lies east of it.
+
+A hold stage with new buffers after the swaps (`flow/hold_eco.tcl`,
+`make hold`) is in the tree but outside `make signoff`: its only run on
+the full design (run 031) stopped when one of its window sessions grew to
+31 GB beside a sign-off run and was killed for want of memory.
 
 Release 1.4 (run 021, commit e986f6d) was signed off, but its RTL has the
 terminator that can wait for ever, and a clean clone of it did not rebuild
 to SIGNOFF PASS (run 022). No release has been made of the current RTL.
 
-The figures below are run 029's (sign-off of 4359ff8 on run 028's routed
-database; `runs/signoff.csv` holds its record) where a row names run 029,
-and run 026's on commit ac4603e otherwise. CI runs the RTL checks, the
-terminator runs, the throughput script and the flow through placement: a
-clean-clone CI of 4359ff8 passed 7 of 7 with the throughput check open, in
-27.9 minutes beside run 029 (12e8cf3 in 25.3 minutes beside a routing
-probe), over the aim of 20 minutes. Later commits change documents, run
-records and the pending list only.
+The figures below are run 030's (sign-off of 3dde5fa, whose flow is that
+of cd76522, on run 028's routed database; `runs/signoff.csv` holds its
+record) where a row names run 030, run 029's or run 026's (commit ac4603e)
+otherwise. CI runs the RTL checks, the terminator runs, the throughput
+script and the flow through placement: a clean-clone CI of d89dd9d passed
+7 of 7 with the throughput check open, in 20.4 minutes (cd76522 in 28.7
+minutes beside run 030), over the aim of 20 minutes. Later commits change
+documents, run records, the pending list, one comment of the repair stage
+and the default of the final stage's input (back to the swaps' database,
+as run 030 used) only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -69,14 +81,14 @@ records and the pending list only.
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | run 026 |
 | Gate-level simulation, synthesized and final netlist | all pass | 24 of 24 | run 026 |
 | Equivalence, final to synthesized and to RTL | proved | pass | run 026 |
-| Setup at SS with 5% OCV, extracted | no negative slack | +24.5 ps, TNS 0; +163.6 ps at TT, +217.4 ps at FF | run 029 |
-| Hold, extracted | no negative slack | **fail**: -7.0 ps at FF (6 of 50,676 endpoints, listed in `signoff/pending`); +8.3 ps at TT, +11.2 ps at SS | run 029 |
-| Data slew | at most 0.32 ns | 0 pins over, worst 0.276 ns at FF | run 029 |
-| Clock slew | at most 60 ps | **fail**: 60.9 ps at TT (2 of 24,217 pins over, listed in `signoff/pending`); port skew 24.0 ps at SS (at most 47.05) | run 029 |
-| Static IR drop | at most 3% per rail | VDD 2.64% (18.4 mV), VSS 2.90% (20.3 mV) | run 029 |
-| Routing | no violation | 0 rule violations, 0 shorts, 0 opens (after the repair stage, three clock nets routed again) | run 029 |
-| Power at TT, bench workload | | 60.2 mW (macros 24.0 mW, estimate) | run 029 |
-| DRC (kit deck) and LVS | clean | DRC 0 judged markers (112 of 560 windows); LVS 0 shorts, 0 opens | run 029 |
+| Setup at SS with 5% OCV, extracted | no negative slack | +24.4 ps, TNS 0 | run 030 |
+| Hold, extracted | no negative slack | +1.4 ps at FF, in `func` and `shift` | run 030 |
+| Data slew | at most 0.32 ns | 0 pins over, worst 0.276 ns at FF | run 030 |
+| Clock slew | at most 60 ps | **fail**: 61.2 ps at TT (2 of 24,217 pins over, listed in `signoff/pending`); port skew 22.1 ps at SS (at most 47.05) | run 030 |
+| Static IR drop | at most 3% per rail | VDD 2.64% (18.4 mV), VSS 2.90% (20.3 mV) | run 030 |
+| Routing | no violation | 0 rule violations, 0 shorts, 0 opens (routing check alone after the whole run, whose own routing check was killed for want of memory) | run 030 |
+| Power at TT, bench workload | | 60.2 mW (macros 24.0 mW, estimate) | run 030 |
+| DRC (kit deck) and LVS | clean | DRC 0 judged markers; LVS 0 shorts, 0 opens | run 030 |
 | Die area, frozen outline | 52,571 to 52,572 um2 | 52,572 um2 (270.432 x 194.400 um) | run 026 |
 | Starting utilization | 56% | 56.08% at the floorplan, 60.3% after repair | run 026, own script |
 | Outline, about 1.4:1 | rectangle | core 266.112 x 190.080 um (1.400:1) | flow settings |
@@ -90,18 +102,27 @@ records and the pending list only.
 | Cells | about 50,000 planned, about 100,000 measured | 100,827 at synthesis, 114,205 after repair | run 026 |
 
 Open items and weaknesses (the throughput miss stands in `signoff/pending`):
-- Hold at FF (-7.0 ps, 6 endpoints) and clock slew at TT (60.9 ps, 2 pins)
-  fail in run 029. The port-skew repair moves clock arrival after the
-  hold repair of global route, and only threshold swaps follow it; the
-  flow does not repair hold with new buffers on the routed database in
-  `make signoff`. The clock-net windows take only the clock paths of port
-  registers beyond the port-skew target, not detoured clock nets that
-  break the clock-slew limit (the slew miss of run 029). The flow still
-  checks the port skew only after the tree and after the route, not after
-  the global route, and the tree builder still crosses macros with gated
-  trees whose registers lie on both sides.
+- Clock slew at TT fails in run 030 (61.2 ps, 2 pins). Its leaf net has
+  two of its seven registers west of macro X(1,0) and its driver east of
+  it, every leaf of that clock lies east of the macro, and the repair
+  stage's windows could not route the net across the macro without an M6
+  short at the macro's west edge, where the via stacks down to the macro's
+  pins take the tracks. The placement of those registers or the tree's
+  clustering across the macro would have to change. The tree builder still
+  crosses macros with gated trees whose registers lie on both sides, and
+  global routing then sends their nets round the macro; the flow checks
+  the port skew only after the tree and after the route, not after the
+  global route.
+- Hold after the repair stage rests on threshold swaps only: each round of
+  clock-net windows moves hold elsewhere (49 endpoints below 3 ps at FF
+  after the last round of run 030, worst -6.0 ps before the swaps), and the
+  swaps left +1.4 ps at sign-off. The hold stage with new buffers
+  (`flow/hold_eco.tcl`) stays outside `make signoff`: in run 031 one of
+  its window sessions grew to 31 GB and was killed, for a reason not found.
 - The repair stage's marker windows were run on one routed database only
-  (run 027), its clock-net windows on one (run 029). It
+  (run 027), its clock-net windows on one (runs 029 and 030). Its clock-net
+  windows stood for 13 of 20 selected nets in run 030; the other 7 kept new
+  V5 cut spacings or M6 shorts at a macro's west edge at both pads. It
   trusts the router's rule check in a box, which finds some markers only
   when the box is large enough, so it compares the markers of each window
   before and after rather than counting them; a marker that no box shows
@@ -126,7 +147,9 @@ Open items and weaknesses (the throughput miss stands in `signoff/pending`):
   output would not remove that part (design review, idle read slots of the
   mixed window). The locked goal is read at seed 1 of the workload run,
   where it gives 1.0000.
-- Router memory: the stubborn-tile iteration took the router from 16.6 GB
+- Memory: in run 030 sign-off's routing check (a 20 GB rule check of one
+  tile) and in run 031 a window session (31 GB) were killed while two runs
+  shared the machine. Router memory: the stubborn-tile iteration took the router from 16.6 GB
   to 46.0 GB at 6 threads in run 021 and to 44.1 GB in run 022, with 1.5
   and 3.6 GB of the 48 GB machine left at the lowest. The router holds
   nine workers for every box of markers of a batch at once, so the peak
@@ -205,10 +228,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 | `make check_terminator check_terminator_bad` | A packet cut short while the slots are held, and two packets of one priority cut back to back, the second in the cycle in which the first one's marked cell is granted, at `CLASSES` 6 and 8 (`scripts/terminator_sim`, RTL assertions on), and the same runs on a copy of the RTL whose terminator waits for a slot and on one whose mark assertion reads the entry after the shift, which must fail |
 | `make check_throughput` | The egress rate under loaded even-length traffic, 200 runs (`scripts/throughput_sim`, about two minutes) |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
-| `make cts global_route route repair swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `repair` routes the router's last markers again, each in a window of its own (`flow/route_repair.tcl`) |
+| `make cts global_route route repair swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `repair` routes the router's last markers again, each in a window of its own, and then the detoured clock nets that the port skew, hold or clock slew need (`flow/route_repair.tcl`) |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
 | `make check_views_bad check_liberty_bad check_port_skew_bad` | The bad-input tests of the two view checks and of the flow's port-skew stage check |
 | `make layout_digest` | Digests of the placed, tree and global-route databases (`scripts/layout_digest`), to compare two builds of one commit |
+| `make hold`, then `make final FINAL_FROM=5_4_hold` | The hold stage with new buffers after the swaps, outside `make signoff`: its one full run (run 031) was killed for want of memory in its second window session |
 | `make eco`, then `make final FINAL_FROM=5_3_eco` | The ECO round with new buffers on the routed database, outside `make signoff`: its detailed route stops on pins without an access point in a fresh session, and routes the whole design again even in the router's own session (runs 010 and 013) |
 | `make model` | The protocol models (outside CI, about seven minutes) |
 | `make -f formal.mk formal formal_bad` | The formal checks of mutant survivors and their bad-input runs |
