@@ -572,8 +572,9 @@ with a new marker, or whose router stopped, is routed again at the 8 um
 pad, and if any still has one, the round is taken back and the swap
 stage's database goes on unchanged (``5_4_hold.rpt``). On run 029's swap
 database the resizer added 126 buffers at 5 ps, in 24 groups; a trial of
-the whole stage with two of those groups routed both windows at the 3 um
-pad with no new marker. On run 030's swap database (run 031) the resizer
+the stage's windows, checks, fill and report with two of those buffers,
+each in a window of its own, routed both at the 3 um pad with no new
+marker. On run 030's swap database (run 031) the resizer
 took 28 minutes to add 121 buffers, and the router's pin access 8 more;
 the first window session then peaked at 18.4 GB, and the second grew to
 31 GB beside a sign-off run and was stopped by the kernel for want of
