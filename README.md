@@ -28,8 +28,11 @@ ended SIGNOFF FAIL with 26 checks passed and two failed:
 
 - clocks: clock slew 61.2 ps at TT at
   `gen_input[1].u_ingress.gen_slot[4].first_half[115]_reg/CLK`, 2 of
-  24,217 clock pins over 60 ps, listed in `signoff/pending` with the
-  throughput miss;
+  24,217 clock pins over 60 ps, in `func` and in `shift`. This is a miss:
+  `signoff/pending` lists it under sign-off's own items
+  (`xpb_slice:clocks:slew/func/TT` and `xpb_slice:clocks:slew/shift/TT`)
+  with its figure, so a run that fails on it alone ends SIGNOFF OPEN, not
+  SIGNOFF PASS;
 - routing: its rule check was killed for want of memory while run 031
   shared the machine; run alone on the same build folder afterwards, the
   routing check passed (0 violations, 0 shorts, 0 opens).
@@ -84,7 +87,7 @@ as run 030 used) only.
 | Setup at SS with 5% OCV, extracted | no negative slack | +24.4 ps, TNS 0 | run 030 |
 | Hold, extracted | no negative slack | +1.4 ps at FF, in `func` and `shift` | run 030 |
 | Data slew | at most 0.32 ns | 0 pins over, worst 0.276 ns at FF | run 030 |
-| Clock slew | at most 60 ps | **fail**: 61.2 ps at TT (2 of 24,217 pins over, listed in `signoff/pending`); port skew 22.1 ps at SS (at most 47.05) | run 030 |
+| Clock slew | at most 60 ps | **missed**: 61.2 ps at TT (2 of 24,217 pins over, in `func` and `shift`, listed in `signoff/pending` under sign-off's items); port skew 22.1 ps at SS (at most 47.05) | run 030 |
 | Static IR drop | at most 3% per rail | VDD 2.64% (18.4 mV), VSS 2.90% (20.3 mV) | run 030 |
 | Routing | no violation | 0 rule violations, 0 shorts, 0 opens (routing check alone after the whole run, whose own routing check was killed for want of memory) | run 030 |
 | Power at TT, bench workload | | 60.2 mW (macros 24.0 mW, estimate) | run 030 |
@@ -101,8 +104,8 @@ as run 030 used) only.
 | Signal wires on M2 to M7, no M8, M9, V7, V8 | none outside | none outside (1,307,615 shapes on M2 to M7); no shape on M8, M9, V7, V8 | run 026, own script |
 | Cells | about 50,000 planned, about 100,000 measured | 100,827 at synthesis, 114,205 after repair | run 026 |
 
-Open items and weaknesses (the throughput miss stands in `signoff/pending`):
-- Clock slew at TT fails in run 030 (61.2 ps, 2 pins). Its leaf net has
+Open items and weaknesses (the throughput and clock-slew misses stand in `signoff/pending`):
+- Clock slew at TT is missed in run 030 (61.2 ps, 2 pins). Its leaf net has
   two of its seven registers west of macro X(1,0) and its driver east of
   it, every leaf of that clock lies east of the macro, and the repair
   stage's windows could not route the net across the macro without an M6
