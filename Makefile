@@ -31,12 +31,14 @@ ROUTE_INPUTS := $(FLOW_COMMON) flow/detail_route.tcl flow/rail_stacks.tcl
 REPAIR_INPUTS := $(FLOW_COMMON) flow/route_repair.tcl flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl
 SWAP_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/port_clock.tcl flow/swap.tcl flow/swap_apply.tcl flow/swap_hold.tcl flow/swap_report.tcl \
 	constraints/xpb_slice_func.sdc
+SPLIT_INPUTS := $(FLOW_COMMON) flow/clock_split.tcl flow/route_repair.tcl flow/post_place.tcl flow/clock.tcl \
+	constraints/xpb_slice_func.sdc
 HOLD_INPUTS := $(FLOW_COMMON) flow/hold_eco.tcl flow/route_repair.tcl flow/post_place.tcl flow/clock.tcl \
 	constraints/xpb_slice_func.sdc
 ECO_INPUTS := $(FLOW_COMMON) flow/post_place.tcl flow/clock.tcl flow/eco.tcl constraints/xpb_slice_func.sdc
 FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/layout_image.py flow/floorplan_image.py constraints/xpb_slice_func.sdc
 
-.PHONY: all platform synth floorplan place cts global_route route repair swap hold eco final check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
+.PHONY: all platform synth floorplan place cts global_route route repair split swap hold eco final check_floorplan check_floorplan_bad check_xstate check_xstate_bad \
 	check_scan check_scan_bad clean FORCE
 
 all: place check_floorplan
@@ -49,6 +51,7 @@ cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 repair: $(BUILD)/5_2_repair.odb
+split: $(BUILD)/5_2_split.odb
 swap: $(BUILD)/5_3_swap.odb
 hold: $(BUILD)/5_4_hold.odb
 eco: $(BUILD)/5_3_eco.odb
@@ -70,6 +73,7 @@ $(STAMPS)/cts_repair.sha: STAGE_INPUTS = $(CTS_REPAIR_INPUTS)
 $(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(STAMPS)/repair.sha: STAGE_INPUTS = $(REPAIR_INPUTS)
+$(STAMPS)/split.sha: STAGE_INPUTS = $(SPLIT_INPUTS)
 $(STAMPS)/swap.sha: STAGE_INPUTS = $(SWAP_INPUTS)
 $(STAMPS)/hold.sha: STAGE_INPUTS = $(HOLD_INPUTS)
 $(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
@@ -110,8 +114,13 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair.sha $(BUILD)/5_2_route.odb
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
 
+# clock leaves split wherever a macro stands between a leaf buffer and some of its registers: a new buffer beside
+# those registers, fed by the leaf buffer's own feeding net, and the nets routed again in a window
+$(BUILD)/5_2_split.odb: $(STAMPS)/split.sha $(BUILD)/5_2_repair.odb
+	$(OPENROAD) flow/clock_split.tcl 2>&1 | tee $(LOGS)/5_2_split.log
+
 # setup repaired by threshold swaps on extracted parasitics of the routed design, with no new routing
-$(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/5_2_repair.odb
+$(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/5_2_split.odb
 	$(OPENROAD) flow/swap.tcl 2>&1 | tee $(LOGS)/5_3_swap.log
 	SWAP_STEP=setup $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_apply.log
 	SWAP_STEP=hold $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_hold.log

@@ -838,6 +838,46 @@ other paths, so the figures are measured again after each round, for at
 most three rounds, and the repair is taken back whole if it leaves the
 port skew over the target and worse than before (``5_2_repair_skew.rpt``).
 
+The tree builder clusters a gated tree's registers by place, and where a
+cell slot's registers lie on both sides of a macro it gives some leaf
+buffers a few registers on the far side. Such a leaf must cross the macro
+or go round it, and the repair stage cannot take it across: in run 030 the
+leaf of ingress 1's slot 4 first-half clock, driven east of macro X(1,0),
+gave its two registers west of it 61.2 ps of clock slew at TT, over the
+60 ps limit, and both its windows left an M6 short at the macro's west edge.
+A stage between the repair stage and the threshold swaps therefore splits
+every such leaf (``flow/clock_split.tcl``, ``make split``, listed in
+``5_2_split.rpt``). A leaf's flip-flop counts as across a macro when both
+L-shaped paths from the leaf buffer's output to its clock pin run through a
+macro's box; clock gates and buffers are left as they are. Those flip-flops
+get a new ``BUFx4`` SLVT buffer at their centroid, legalized with every
+other cell fixed, whose input hangs on the net that feeds the leaf buffer,
+so they keep the tree's depth, and the leaf keeps only the registers on its
+own side. The feeding net takes the leaf's global-route guides (the way
+round the macro) and a guide over the new buffer's gcells; it and the leaf
+lose their wires and are routed again on their guides, and each new net
+over the whole window, in one window session of the repair stage's over
+every split, at a pad of 3 um and then 8 um, with two router iterations.
+The window stands when its rule check shows no new marker, and the splits
+stand when no flip-flop clock pin of a split net is then over 57 ps at TT
+on the stage's own extraction; otherwise the repair stage's database goes
+on unchanged and the report says so. The swap stage then measures and
+repairs setup and hold on the result.
+
+In a probe on run 032's routed database (before its repair stage), 5 of
+the 2,156 clock nets with flip-flop sinks had flip-flops across macro
+X(1,0), two each, all in ingress 1's gated trees. The single window
+(53.0, 118.0 to 132.8, 183.5 um) routed at the 3 um pad with 69 markers in
+it before and after and none new; the insertion with the router's pin
+access took 20 minutes, the window 18 and the whole stage 48, at 6.4 GB.
+The flip-flops over 57 ps at TT went from 4 (79.1 ps at
+``flit_data[96]_reg``, 60.9 ps at ``first_half[115]_reg``) to none; the
+split flip-flops read 9.4 to 14.7 ps. The inputs of clock buffers are not
+in sign-off's clock-pin count, and the SDC sets no clock-path transition:
+on the nets that cross the macro they read up to 91.0 ps before the split
+and up to 98.0 ps after it, at the new buffer of slot 4's first-half clock
+(probe recorded with run 033).
+
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from
 the power check of run 010), so no power is added for the macros in the

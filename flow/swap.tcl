@@ -11,7 +11,7 @@ set_thread_count 4
 set setup_margin 5
 
 read_views slow fast
-read_db $build_dir/5_2_repair.odb
+read_db $build_dir/5_2_split.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_enable

@@ -55,6 +55,16 @@ an M6 short at the macro's west edge, and both its windows were refused;
 two of its seven registers sit west of the macro while every leaf of
 their clock lies east of it.
 
+The flow now has a clock-split stage between the repair stage and the
+threshold swaps (`flow/clock_split.tcl`, `make split`; specification,
+Routing and repair): every leaf of the clock tree with flip-flops across a
+macro from its leaf buffer gets a new buffer beside those flip-flops, fed
+by the leaf buffer's own feeding net, and the nets are routed again in a
+window. In a probe on run 032's routed database it split 5 leaves round
+macro X(1,0) with no new marker and took the flip-flops over 57 ps at TT
+from 4 to none. No sign-off run of a layout built with it has finished
+yet, so the figures below are still run 030's, without it.
+
 A hold stage with new buffers after the swaps (`flow/hold_eco.tcl`,
 `make hold`) is in the tree but outside `make signoff`: its only run on
 the full design (run 031) stopped when one of its window sessions grew to
@@ -231,7 +241,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 | `make check_terminator check_terminator_bad` | A packet cut short while the slots are held, and two packets of one priority cut back to back, the second in the cycle in which the first one's marked cell is granted, at `CLASSES` 6 and 8 (`scripts/terminator_sim`, RTL assertions on), and the same runs on a copy of the RTL whose terminator waits for a slot and on one whose mark assertion reads the entry after the shift, which must fail |
 | `make check_throughput` | The egress rate under loaded even-length traffic, 200 runs (`scripts/throughput_sim`, about two minutes) |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
-| `make cts global_route route repair swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `repair` routes the router's last markers again, each in a window of its own, and then the detoured clock nets that the port skew, hold or clock slew need (`flow/route_repair.tcl`) |
+| `make cts global_route route repair split swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `repair` routes the router's last markers again, each in a window of its own, and then the detoured clock nets that the port skew, hold or clock slew need (`flow/route_repair.tcl`); `split` gives flip-flops across a macro from their leaf buffer a buffer of their own (`flow/clock_split.tcl`) |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
 | `make check_views_bad check_liberty_bad check_port_skew_bad` | The bad-input tests of the two view checks and of the flow's port-skew stage check |
 | `make layout_digest` | Digests of the placed, tree and global-route databases (`scripts/layout_digest`), to compare two builds of one commit |
