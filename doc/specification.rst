@@ -876,7 +876,11 @@ split flip-flops read 9.4 to 14.7 ps. The inputs of clock buffers are not
 in sign-off's clock-pin count, and the SDC sets no clock-path transition:
 on the nets that cross the macro they read up to 91.0 ps before the split
 and up to 98.0 ps after it, at the new buffer of slot 4's first-half clock
-(probe recorded with run 033).
+(probe recorded with run 032). On run 033's repaired database the same
+five splits left 3 new cut-spacing markers on the feeding nets (V5 twice
+on slot 5's first-half clock, V3 on slot 4's) in the 3 um window, and in
+the 8 um window the router stopped on a pin without an access point
+(DRT-1231), so the stage kept its input.
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from
