@@ -314,3 +314,19 @@ are beside this table.
      - not applicable
      - not measured
      - not measured
+   * - Clean clone of a7c2578 (run 032)
+     - repair stage, stopped by the end of the session
+     - not measured
+     - not measured
+     - not measured
+     - 0 after global route
+     - 11 router markers, all against the grid, stacks out
+     - not measured
+   * - Clock-split stage on run 032's build (run 033)
+     - split stage kept its input (3 new markers at 3 um, router stopped at 8 um); swaps running at the time of the record
+     - not measured
+     - not measured
+     - 49 endpoints below 3 ps at FF after the repair stage
+     - not applicable
+     - not measured
+     - not measured
