@@ -857,7 +857,7 @@ own side. The feeding net takes the leaf's global-route guides (the way
 round the macro) and a guide over the new buffer's gcells; it and the leaf
 lose their wires and are routed again on their guides, and each new net
 over the whole window, in one window session of the repair stage's over
-every split, at a pad of 3 um and then 8 um, with two router iterations.
+every split, at a pad of 3 um and then 8 um, with four router iterations.
 The window stands when its rule check shows no new marker, and the splits
 stand when no flip-flop clock pin of a split net is then over 57 ps at TT
 on the stage's own extraction; otherwise the repair stage's database goes

@@ -26,7 +26,9 @@ set_thread_count $split_threads
 set slew_floor 57.0
 set split_buffer BUFx4_ASAP7_75t_SL
 set pads {3.0 8.0}
-set split_iterations 2
+# Router iterations in the window. Two left cut-spacing markers on the vias of the feeding nets over the macro on
+# the layout of this RTL; the fourth iteration clears them (the window's rule check then shows no new marker).
+set split_iterations 4
 set step [expr {[info exists ::env(SPLIT_STEP)] ? $::env(SPLIT_STEP) : "driver"}]
 set work $build_dir/split
 set source_db $build_dir/5_2_repair.odb
