@@ -841,10 +841,11 @@ port skew over the target and worse than before (``5_2_repair_skew.rpt``).
 The tree builder clusters a gated tree's registers by place, and where a
 cell slot's registers lie on both sides of a macro it gives some leaf
 buffers a few registers on the far side. Such a leaf must cross the macro
-or go round it, and the repair stage cannot take it across: in run 030 the
-leaf of ingress 1's slot 4 first-half clock, driven east of macro X(1,0),
-gave its two registers west of it 61.2 ps of clock slew at TT, over the
-60 ps limit, and both its windows left an M6 short at the macro's west edge.
+or go round it. Over a macro only M6 runs east to west for the clock, full
+of buses and of the via stacks down to the macro's pins, so global routing
+takes the leaf round the macro, its far registers see the slew of the whole
+detour (over the 60 ps limit at TT), and the repair stage's windows cannot
+take it across without a short at the macro's edge.
 A stage between the repair stage and the threshold swaps therefore splits
 every such leaf (``flow/clock_split.tcl``, ``make split``, listed in
 ``5_2_split.rpt``). A leaf's flip-flop counts as across a macro when both
@@ -864,23 +865,19 @@ on the stage's own extraction; otherwise the repair stage's database goes
 on unchanged and the report says so. The swap stage then measures and
 repairs setup and hold on the result.
 
-In a probe on run 032's routed database (before its repair stage), 5 of
-the 2,156 clock nets with flip-flop sinks had flip-flops across macro
-X(1,0), two each, all in ingress 1's gated trees. The single window
-(53.0, 118.0 to 132.8, 183.5 um) routed at the 3 um pad with 69 markers in
-it before and after and none new; the insertion with the router's pin
-access took 20 minutes, the window 18 and the whole stage 48, at 6.4 GB.
-The flip-flops over 57 ps at TT went from 4 (79.1 ps at
-``flit_data[96]_reg``, 60.9 ps at ``first_half[115]_reg``) to none; the
-split flip-flops read 9.4 to 14.7 ps. The inputs of clock buffers are not
-in sign-off's clock-pin count, and the SDC sets no clock-path transition:
-on the nets that cross the macro they read up to 91.0 ps before the split
-and up to 98.0 ps after it, at the new buffer of slot 4's first-half clock
-(probe recorded with run 032). On run 033's repaired database the same
-five splits left 3 new cut-spacing markers on the feeding nets (V5 twice
-on slot 5's first-half clock, V3 on slot 4's) in the 3 um window, and in
-the 8 um window the router stopped on a pin without an access point
-(DRT-1231), so the stage kept its input.
+On the current layout (run 034) 5 of the 2,156 clock nets with flip-flop
+sinks have flip-flops across macro X(1,0), two each, all in ingress 1's
+gated trees (slot 4's and slot 5's first-half clocks, slot 1's second-half
+clock and two leaves of the flit clock). The window (45.0, 118.0 to 132.8,
+172.7 um) routed at the 3 um pad with 50 markers in it before and 50 after,
+none new, and the stage took 56 minutes. Flip-flop clock pins over 57 ps
+at TT went from 2 (61.2 ps at slot 4's ``first_half[115]_reg``) to none;
+the split flip-flops read 9.4 to 15.0 ps. The way round the macro is now
+on the feeding nets, which drive one buffer input there: the new buffers'
+inputs read up to 102.8 ps at TT (``clkbuf_split_0``, slot 4). Clock-buffer
+inputs are not in sign-off's clock-pin count and the SDC sets no
+clock-path transition; they are held only to the cells' Liberty limit by
+sign-off's electrical check.
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from

@@ -25,5 +25,9 @@ access point (DRT-1231). The stage therefore kept the repair stage's
 database (``5_2_split.rpt``: "result: the repair stage's database,
 unchanged").
 
-At the time of this record the swap stage was running; the final stage
-and sign-off had not run.
+The swap stage (to 21:06) and the final stage (to 21:12) then ran on that
+database. The GDS stage stopped: the build folder's KLayout technology file,
+written by the platform stage of the clone that made run 032's build, names
+the reduced-stack LEF under that clone's path, which this clone did not
+have. Sign-off did not run. Run 034 took the same build in a clone at the
+first clone's path.

@@ -323,7 +323,7 @@ are beside this table.
      - 11 router markers, all against the grid, stacks out
      - not measured
    * - Clock-split stage on run 032's build (run 033)
-     - split stage kept its input (3 new markers at 3 um, router stopped at 8 um); swaps running at the time of the record
+     - split stage kept its input (3 new markers at 3 um, router stopped at 8 um); swaps and final ran; GDS stopped on the technology file's LEF path; no sign-off
      - not measured
      - not measured
      - 49 endpoints below 3 ps at FF after the repair stage

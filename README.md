@@ -55,21 +55,17 @@ an M6 short at the macro's west edge, and both its windows were refused;
 two of its seven registers sit west of the macro while every leaf of
 their clock lies east of it.
 
-The flow now has a clock-split stage between the repair stage and the
+The flow has a clock-split stage between the repair stage and the
 threshold swaps (`flow/clock_split.tcl`, `make split`; specification,
 Routing and repair): every leaf of the clock tree with flip-flops across a
 macro from its leaf buffer gets a new buffer beside those flip-flops, fed
 by the leaf buffer's own feeding net, and the nets are routed again in a
-window. It does not yet mend the miss. In a probe on run 032's routed
-database it split 5 leaves round macro X(1,0) with no new marker and took
-the flip-flops over 57 ps at TT from 4 to none. In run 033 (`make
-signoff` of 0eefc7b on run 032's build, from the repair stage on) the same
-5 splits left 3 new cut-spacing markers (V5 and V3, on the feeding nets of
-slots 4 and 5) in the 3 um window, and at the 8 um pad the router stopped
-on a pin without an access point (DRT-1231), so the stage kept the repair
-stage's database, and its own extraction still read 61.206 ps at
-`first_half[115]_reg/CLK`. The clock-slew miss stands in `signoff/pending`
-as before; the figures below are still run 030's.
+window. On the current layout (run 034, `make signoff` of c3d5687 on run
+032's build from the split stage on) it split 5 leaves round macro X(1,0)
+with no new marker in its window and took the flip-flop clock pins over
+57 ps at TT from 2 (61.2 ps) to none. That layout has not yet been through
+sign-off, so the clock-slew miss of run 030 still stands in
+`signoff/pending` and the figures below are still run 030's.
 
 A hold stage with new buffers after the swaps (`flow/hold_eco.tcl`,
 `make hold`) is in the tree but outside `make signoff`: its only run on
