@@ -330,3 +330,11 @@ are beside this table.
      - not applicable
      - not measured
      - not measured
+   * - Clock-split stage with four router iterations on run 032's build (run 034)
+     - split stood (5 splits, no new marker); swaps, final, GDS, views, sign-off running at the time of the record
+     - not measured
+     - not measured
+     - not measured
+     - not applicable
+     - not measured
+     - not measured

@@ -1,0 +1,36 @@
+Run 034: the clock-split stage with four router iterations on run 032's build
+============================================================================
+
+A clone of main at c3d5687 (split stage with four router iterations in its
+window, pending list without the two clock-slew rows), at the path of the
+clone that made run 032's build so that the build folder's KLayout
+technology file finds its LEF, took run 032's build folder (repaired in run
+033) and ran ``make signoff`` from 23:13 UTC. No input of the stages up to
+the repair stage changed, so make ran the split stage and every stage after
+it.
+
+Probe before the run (22:19 to 22:44): the window session of run 033's
+split stage, on that stage's own placed database and window, with four
+router iterations instead of two. The router's own count in the window went
+433, 205, 204, 201; the three cut-spacing markers of run 033 (V5 twice, V3)
+were still there after the third iteration and gone after the fourth. The
+window's rule check showed 50 markers, the same 50 as before the window.
+
+Clock-split stage (23:13 to 00:03, 50 minutes): 2 flip-flop clock pins over
+57 ps at TT before (``gen_slot[4].first_half[115]_reg`` 61.2 ps and
+``first_half[103]_reg`` 61.1 ps); the same 5 splits as in run 033 (slot 4's
+and slot 5's first-half clocks, slot 1's second-half clock, leaves 4_6 and
+4_0 of the flit clock, all in ingress 1 round macro X(1,0)). The window at
+the 3 um pad (45.030, 117.990 to 132.810, 172.710 um) had 50 markers before
+and 50 after, none new. After: no clock pin over 57 ps at TT; the split
+flip-flops read 9.4 to 15.0 ps; the inputs of the new buffers read 21.1 ps
+(``clkbuf_split_2``) to 102.8 ps (``clkbuf_split_0``, slot 4), and of the
+old leaf buffers on the feeding nets up to 86.6 ps
+(``5_2_split.rpt``).
+
+Swap stage: port skew after the route 22.2 ps at
+``gen_input[1].u_ingress.flit_data[104]_reg/CLK`` on the flow's SS
+extraction (target 30 ps); before the swaps one setup endpoint below zero
+(-4.63 ps at ``gen_input[1].gen_output[1].u_crosspoint.gen_class[4].ready_reg/D``),
+as in run 033. The global router's incremental start that the resizer needs
+ran for over 90 minutes in one thread.
