@@ -32,5 +32,21 @@ Swap stage: port skew after the route 22.2 ps at
 ``gen_input[1].u_ingress.flit_data[104]_reg/CLK`` on the flow's SS
 extraction (target 30 ps); before the swaps one setup endpoint below zero
 (-4.63 ps at ``gen_input[1].gen_output[1].u_crosspoint.gen_class[4].ready_reg/D``),
-as in run 033. The global router's incremental start that the resizer needs
-ran for over 90 minutes in one thread.
+as in run 033. The session ran from 00:03 to 03:09 (3 hours 6 minutes;
+47 minutes in run 033); sampled stacks showed the global router's
+incremental start, which the resizer needs, placing pins on the grid in
+one thread for most of it. The database the swap stage read was 4.9 GB
+(the repair stage's 2.6 GB, the route's 0.33 GB). After the setup swaps,
+the apply session (to 03:17) and the hold swaps (to 03:21), the stage's
+own extraction read hold at -4.14 ps at FF at
+``gen_input[1].u_ingress.gen_slot[5].first_half[103]_reg/SI``, a scan
+input on the leaf of slot 5's first-half clock that the split changed
+(TNS -4.14 ps, one endpoint; next worst +2.44 ps), and no setup endpoint
+below zero (``5_3_swap.rpt``). The final stage (to 03:28), GDS (to 03:31)
+and the views then ran, and sign-off started after them. Its verdict is
+not in this record: it had not finished when the record was written, and
+the hold figure above means it cannot pass.
+
+Cause read, not repaired: the split moves the clock arrival at the split
+flip-flops and at those left on their leaves, and only the threshold
+swaps repair hold after it.

@@ -331,10 +331,10 @@ are beside this table.
      - not measured
      - not measured
    * - Clock-split stage with four router iterations on run 032's build (run 034)
-     - split stood (5 splits, no new marker); swaps, final, GDS, views, sign-off running at the time of the record
-     - not measured
-     - not measured
-     - not measured
+     - split stood (5 splits, no new marker, no clock pin over 57 ps at TT); swaps, final, GDS, views; sign-off not finished at the time of the record
+     - 0 endpoints below zero at SS (flow's own extraction)
+     - 0
+     - -4.14 at FF (flow's own extraction), 1 endpoint
      - not applicable
      - not measured
      - not measured

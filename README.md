@@ -63,9 +63,13 @@ by the leaf buffer's own feeding net, and the nets are routed again in a
 window. On the current layout (run 034, `make signoff` of c3d5687 on run
 032's build from the split stage on) it split 5 leaves round macro X(1,0)
 with no new marker in its window and took the flip-flop clock pins over
-57 ps at TT from 2 (61.2 ps) to none. That layout has not yet been through
-sign-off, so the clock-slew miss of run 030 still stands in
-`signoff/pending` and the figures below are still run 030's.
+57 ps at TT from 2 (61.2 ps) to none. The threshold swaps after it left
+hold at -4.14 ps at FF on the flow's own extraction, at
+`gen_input[1].u_ingress.gen_slot[5].first_half[103]_reg/SI`, a scan input
+on the leaf of slot 5 that the split changed, so that layout does not meet
+hold. Its sign-off had not finished when this was written, so the
+clock-slew miss of run 030 still stands in `signoff/pending` and the
+figures below are still run 030's.
 
 A hold stage with new buffers after the swaps (`flow/hold_eco.tcl`,
 `make hold`) is in the tree but outside `make signoff`: its only run on
@@ -126,6 +130,22 @@ Open items and weaknesses (the throughput and clock-slew misses stand in `signof
   global routing then sends their nets round the macro; the flow checks
   the port skew only after the tree and after the route, not after the
   global route.
+- The clock-split stage moves the clock arrival at the split flip-flops
+  and at what stays on their leaves, and nothing after it but the
+  threshold swaps repairs hold: in run 034 they left -4.14 ps at FF at a
+  scan input on slot 5's split leaf. The stage judges only markers and
+  clock slew, not hold.
+- The database grows with every router session of the repair and split
+  stages (0.33 GB after the route, 2.6 GB after the repair stage, 4.9 GB
+  after the split stage in run 034; cause not traced), and the global
+  router's incremental start in the swap stage, which the resizer needs,
+  ran most of the swap session's 3 hours 6 minutes in one thread on the
+  split database in run 034 (sampled stacks: placing pins on the grid);
+  the whole session took 47 minutes on the repair stage's database in run
+  033.
+- The build folder cannot be moved to another checkout path: the KLayout
+  technology file that the platform stage writes names the reduced-stack
+  LEF by its absolute path (run 033's GDS stage stopped on it).
 - Hold after the repair stage rests on threshold swaps only: each round of
   clock-net windows moves hold elsewhere (49 endpoints below 3 ps at FF
   after the last round of run 030, worst -6.0 ps before the swaps), and the
