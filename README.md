@@ -84,10 +84,10 @@ The figures below are run 030's (sign-off of 3dde5fa, whose flow is that
 of cd76522, on run 028's routed database; `runs/signoff.csv` holds its
 record) where a row names run 030, run 029's or run 026's (commit ac4603e)
 otherwise. CI runs the RTL checks, the terminator runs, the throughput
-script and the flow through placement: a clean-clone CI of 0eefc7b passed
-7 of 7 with the throughput check open, in 27.8 minutes beside run 033,
-over the aim of 20 minutes. Later commits change documents and run records
-only.
+script and the flow through placement: a clean-clone CI of c3d5687 (the
+split stage's last change) passed 7 of 7 with the throughput check open,
+in 28.0 minutes beside run 034, over the aim of 20 minutes. Later commits
+change documents, run records and the pending list only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
