@@ -47,6 +47,15 @@ and the views then ran, and sign-off started after them. Its verdict is
 not in this record: it had not finished when the record was written, and
 the hold figure above means it cannot pass.
 
-Cause read, not repaired: the split moves the clock arrival at the split
-flip-flops and at those left on their leaves, and only the threshold
-swaps repair hold after it.
+Cause read, not repaired (timing of ``6_final.odb`` with ``6_final.spef``
+at FF, read after the record's first form): the path is launched by
+``gen_slot[7].second_half[117]_reg`` (clock at 183.3 ps) through three hold
+buffers to the scan input. Its capture clock reaches the register at 260.3
+ps: the feeding net ``clknet_2_3_0_gen_input[1].u_ingress.gen_slot[5].first_clock``
+now also runs round the macro to the new buffer ``clkbuf_split_4`` (40.2 fF,
+five loads), the slew at the leaf buffer's input is 86.6 ps at TT, and that
+buffer (``clkbuf_4_12__f``, BUFx16f) takes 46.1 ps. The split slowed the
+other leaves of the feeding net it extended, and only the threshold swaps
+repair hold after it. A split fed by a branch of its own, or a split stage
+that judges hold at FF and the slew at the other leaf buffers' inputs, would
+avoid it.

@@ -133,8 +133,11 @@ Open items and weaknesses (the throughput and clock-slew misses stand in `signof
 - The clock-split stage moves the clock arrival at the split flip-flops
   and at what stays on their leaves, and nothing after it but the
   threshold swaps repairs hold: in run 034 they left -4.14 ps at FF at a
-  scan input on slot 5's split leaf. The stage judges only markers and
-  clock slew, not hold.
+  scan input on slot 5's split leaf, whose capture clock came late because
+  the feeding net, extended round the macro to the new buffer, gave the
+  leaf buffer an input slew of 86.6 ps at TT. The stage judges only
+  markers and the flip-flops' clock slew, not hold or the other leaf
+  buffers' inputs.
 - The database grows with every router session of the repair and split
   stages (0.33 GB after the route, 2.6 GB after the repair stage, 4.9 GB
   after the split stage in run 034; cause not traced), and the global
