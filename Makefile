@@ -75,6 +75,7 @@ $(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
 $(STAMPS)/repair.sha: STAGE_INPUTS = $(REPAIR_INPUTS)
 $(STAMPS)/split.sha: STAGE_INPUTS = $(SPLIT_INPUTS)
 $(STAMPS)/swap.sha: STAGE_INPUTS = $(SWAP_INPUTS)
+$(STAMPS)/swap.sha: STAGE_SETTINGS = SWAP_FROM=$(SWAP_FROM)
 $(STAMPS)/hold.sha: STAGE_INPUTS = $(HOLD_INPUTS)
 $(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
 # the stage also reruns when it takes another database; the database itself is a prerequisite made here
@@ -114,13 +115,15 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair.sha $(BUILD)/5_2_route.odb
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_2_repair.log
 
-# clock leaves split wherever a macro stands between a leaf buffer and some of its registers: a new buffer beside
-# those registers, fed by the leaf buffer's own feeding net, and the nets routed again in a window
+# Clock leaves split on the routed database wherever a macro stands between a leaf buffer and some of its
+# registers, outside the sign-off chain since the tree stage splits such leaves before routing; the swaps take its
+# database with SWAP_FROM=5_2_split.
 $(BUILD)/5_2_split.odb: $(STAMPS)/split.sha $(BUILD)/5_2_repair.odb
 	$(OPENROAD) flow/clock_split.tcl 2>&1 | tee $(LOGS)/5_2_split.log
 
 # setup repaired by threshold swaps on extracted parasitics of the routed design, with no new routing
-$(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/5_2_split.odb
+export SWAP_FROM ?= 5_2_repair
+$(BUILD)/5_3_swap.odb: $(STAMPS)/swap.sha $(BUILD)/$(SWAP_FROM).odb
 	$(OPENROAD) flow/swap.tcl 2>&1 | tee $(LOGS)/5_3_swap.log
 	SWAP_STEP=setup $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_apply.log
 	SWAP_STEP=hold $(OPENROAD) flow/swap_apply.tcl 2>&1 | tee $(LOGS)/5_3_swap_hold.log

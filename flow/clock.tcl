@@ -57,3 +57,93 @@ proc clock_reports {stage} {
     report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 1
   }
 }
+
+# the centre of an instance terminal's box, in dbu
+proc term_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# true when an axis-parallel segment from (x0 y0) to (x1 y1) runs through the inside of one of the boxes
+proc through {boxes x0 y0 x1 y1} {
+  set ax0 [expr {min($x0, $x1)}]
+  set ax1 [expr {max($x0, $x1)}]
+  set ay0 [expr {min($y0, $y1)}]
+  set ay1 [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$ax1 > $mx0 && $ax0 < $mx1 && $ay1 > $my0 && $ay0 < $my1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# true when both L-shaped paths from (dx dy) to (x y) run through a macro
+proc across {boxes dx dy x y} {
+  set first [expr {[through $boxes $dx $dy $x $dy] || [through $boxes $x $dy $x $y]}]
+  set second [expr {[through $boxes $dx $dy $dx $y] || [through $boxes $dx $y $x $y]}]
+  return [expr {$first && $second}]
+}
+
+# Clock nets with flip-flop sinks across a macro from their driver's output pin, as a list of the number of clock
+# nets with flip-flop sinks and one {net driver far near} for each such net (far: the flip-flops' clock terminals
+# across a macro; near: how many are not). Clock gates and buffers are not counted as sinks.
+proc registers_across_macros {block} {
+  set macros {}
+  foreach inst [macros $block] {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set leaves 0
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set far {}
+    set near 0
+    lassign [term_centre $driver] dx dy
+    foreach term [$net getITerms] {
+      if {$term eq $driver || ![regexp {^(DFF|SDF|ASYNC_DFF)} [master_of [$term getInst]]]} {
+        continue
+      }
+      incr leaves [expr {$near == 0 && ![llength $far]}]
+      lassign [term_centre $term] x y
+      if {[across $macros $dx $dy $x $y]} {
+        lappend far $term
+      } else {
+        incr near
+      }
+    }
+    if {[llength $far]} {
+      lappend found [list $net $driver $far $near]
+    }
+  }
+  return [list $leaves $found]
+}
+
+# the stage stops where a clock net still has flip-flops across a macro from its driver
+proc check_leaves_at_macros {stage report} {
+  set block [ord::get_db_block]
+  lassign [registers_across_macros $block] leaf_count crossing
+  report_to $report {
+    puts "after $stage: [llength $crossing] of $leaf_count clock nets with flip-flop sinks have flip-flops across a macro"
+    foreach item $crossing {
+      lassign $item net driver far near
+      puts "[$net getName]: [llength $far] across from [[$driver getInst] getName]"
+    }
+  }
+  if {[llength $crossing]} {
+    error "after $stage, [llength $crossing] clock nets have flip-flops across a macro (see $report)"
+  }
+}

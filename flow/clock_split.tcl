@@ -39,12 +39,6 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
-# the centre of an instance terminal's box, in dbu
-proc term_centre {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # measure: extraction of SPLIT_DB and the clock slew at TT of every register, macro and clock-gate clock pin (as
 # sign-off counts clock pins). Output: one line {over net pin slew} for each pin over slew_floor, and for each net
 # in SPLIT_NETS one line {sink|buffer net pin slew} for each of its sinks, clock-buffer inputs included.
@@ -105,28 +99,6 @@ proc step_measure {} {
   puts [format "%d of %d clock pins over %.1f ps of slew at TT" $count $pins $slew_floor]
 }
 
-# true when an axis-parallel segment from (x0 y0) to (x1 y1) runs through the inside of one of the boxes
-proc through {boxes x0 y0 x1 y1} {
-  set ax0 [expr {min($x0, $x1)}]
-  set ax1 [expr {max($x0, $x1)}]
-  set ay0 [expr {min($y0, $y1)}]
-  set ay1 [expr {max($y0, $y1)}]
-  foreach box $boxes {
-    lassign $box mx0 my0 mx1 my1
-    if {$ax1 > $mx0 && $ax0 < $mx1 && $ay1 > $my0 && $ay0 < $my1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# true when both L-shaped paths from (dx dy) to (x y) run through a macro
-proc across {boxes dx dy x y} {
-  set first [expr {[through $boxes $dx $dy $x $dy] || [through $boxes $x $dy $x $y]}]
-  set second [expr {[through $boxes $dx $dy $dx $y] || [through $boxes $dx $y $x $y]}]
-  return [expr {$first && $second}]
-}
-
 # insert: for each leaf net whose buffer has registers across a macro, those registers get a new buffer
 # among them, fed by the net that feeds the leaf buffer; it is legalized with every other cell fixed, the feeding
 # net takes the leaf's guides and a guide over the new buffer's gcells, both nets lose their wire, and the router's
@@ -143,53 +115,14 @@ proc step_insert {} {
   if {$master eq "NULL"} {
     error "no master $split_buffer"
   }
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
   remove_fillers
   set notes {}
   set splits {}
   set index 0
-  set leaves 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-      continue
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    set far {}
-    set near 0
+  lassign [registers_across_macros $block] leaves found
+  foreach item $found {
+    lassign $item net driver far near
     lassign [term_centre $driver] dx dy
-    foreach term [$net getITerms] {
-      if {$term eq $driver} {
-        continue
-      }
-      set sink [$term getInst]
-      if {![regexp {^(DFF|SDF|ASYNC_DFF)} [master_of $sink]]} {
-        continue
-      }
-      incr leaves [expr {$near == 0 && ![llength $far]}]
-      lassign [term_centre $term] x y
-      if {[across $macros $dx $dy $x $y]} {
-        lappend far $term
-      } else {
-        incr near
-      }
-    }
-    if {![llength $far]} {
-      continue
-    }
     set name [$net getName]
     set leaf_buffer [$driver getInst]
     set feed_term [$leaf_buffer findITerm A]

@@ -160,6 +160,81 @@ foreach inst $gated_buffers {
 puts [format "tree buffers moved to their sinks: %d, %.0f um from them on average" $moved \
   [expr {$moved ? $moved_distance / $moved : 0}]]
 repair_clock_nets
+
+# Leaves split at the macros. The tree builder clusters by place, and where the flip-flops of one gated clock lie on
+# both sides of a macro it gives some leaf buffers a few flip-flops across the macro. Over a macro only M6 runs east
+# to west, full of buses and of the via stacks down to the macro's pins, so global routing takes such a leaf round
+# the macro and its far flip-flops miss the clock slew limit (61.2 ps at TT in run 030). Those flip-flops get a
+# leaf buffer of their own among them, driven by a second buffer beside the leaf buffer on the same input net, so
+# that the wire round the macro has one strong driver and one load and the leaf buffer's input net is unchanged.
+set split_driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set split_leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+lassign [registers_across_macros $block] leaf_count crossing
+set split_lines {}
+set index 0
+foreach item $crossing {
+  lassign $item net driver far near
+  set leaf_buffer [$driver getInst]
+  set input [$leaf_buffer findITerm A]
+  # a clock gate or a buffer without an input net drives the new branch from its own output, beside it
+  if {[string match BUF* [master_of $leaf_buffer]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+    set feed [$input getNet]
+  } else {
+    set feed $net
+  }
+  set split_driver [odb::dbInst_create $block $split_driver_master clock_split_driver_$index]
+  set split_leaf [odb::dbInst_create $block $split_leaf_master clock_split_leaf_$index]
+  set trunk [odb::dbNet_create $block clock_split_trunk_$index]
+  set leaf [odb::dbNet_create $block clock_split_leaf_$index]
+  $trunk setSigType CLOCK
+  $leaf setSigType CLOCK
+  [$split_driver findITerm A] connect $feed
+  [$split_driver findITerm Y] connect $trunk
+  [$split_leaf findITerm A] connect $trunk
+  [$split_leaf findITerm Y] connect $leaf
+
+  # the new leaf buffer on the far flip-flop nearest their centroid, the driver on the leaf buffer
+  set xs {}
+  set ys {}
+  foreach term $far {
+    lassign [term_centre $term] x y
+    lappend xs $x
+    lappend ys $y
+    $term disconnect
+    $term connect $leaf
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best {}
+  set best_cost 1e30
+  foreach term $far {
+    set location [[$term getInst] getLocation]
+    lassign $location x y
+    set cost [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $location
+    }
+  }
+  $split_leaf setLocation {*}$best
+  $split_leaf setPlacementStatus PLACED
+  $split_driver setLocation {*}[$leaf_buffer getLocation]
+  $split_driver setPlacementStatus PLACED
+  lassign [term_centre $driver] driver_x driver_y
+  lappend split_lines [format "%s: %d of %d flip-flops across a macro from %s at %.1f %.1f um, now on %s at %.1f %.1f um\
+    (%s)" [$net getName] [llength $far] [expr {[llength $far] + $near}] [$leaf_buffer getName] \
+    [expr {$driver_x / $microns}] [expr {$driver_y / $microns}] [$split_leaf getName] \
+    [expr {[lindex $best 0] / $microns}] [expr {[lindex $best 1] / $microns}] \
+    [join [lmap term $far {[$term getInst] getName}] {, }]]
+  incr index
+}
+report_to $report_dir/4_1_tree_leaf_split.rpt {
+  puts "[llength $crossing] of $leaf_count clock nets with flip-flop sinks had flip-flops across a macro"
+  foreach line $split_lines {
+    puts $line
+  }
+}
+puts "leaves split at the macros: [llength $crossing] of $leaf_count"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -315,5 +390,6 @@ report_to $report_dir/4_1_tree_port_branches.rpt {
 puts "port register branches moved: [llength $port_moves]"
 
 check_port_skew "the clock tree" $report_dir/4_1_tree_port_skew.rpt $port_skew_target
+check_leaves_at_macros "the clock tree" $report_dir/4_1_tree_leaves.rpt
 
 write_stage $build_dir/4_1_tree.odb

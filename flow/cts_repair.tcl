@@ -34,4 +34,5 @@ foreach net {VDD VSS} {
 check_constraints $report_dir/4_cts_check_setup.txt
 clock_reports 4_cts
 check_port_skew "the tree's repair" $report_dir/4_cts_port_skew.rpt $port_skew_target
+check_leaves_at_macros "the tree's repair" $report_dir/4_cts_leaves.rpt
 write_stage $build_dir/4_cts.odb

@@ -10,8 +10,9 @@ source [file join [file dirname [info script]] clock.tcl]
 set_thread_count 4
 set setup_margin 5
 
+set swap_from [expr {[info exists ::env(SWAP_FROM)] ? $::env(SWAP_FROM) : "5_2_repair"}]
 read_views slow fast
-read_db $build_dir/5_2_split.odb
+read_db $build_dir/$swap_from.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_enable

@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] swap_report.tcl]
 # extraction, since the extractor rewrites every wire: written after it in run 014, the database gave 87,635 via
 # stacks back to back in its DEF and 27,580 V1 enclosure errors at sign-off's DRC.
 set step $::env(SWAP_STEP)
-set from [dict get {setup 5_2_split hold 5_3_swap_setup} $step]
+set swap_from [expr {[info exists ::env(SWAP_FROM)] ? $::env(SWAP_FROM) : "5_2_repair"}]
+set from [dict get [list setup $swap_from hold 5_3_swap_setup] $step]
 set list [dict get {setup 5_3_swap.txt hold 5_3_swap_hold.txt} $step]
 set to [dict get {setup 5_3_swap_setup hold 5_3_swap} $step]
 set_thread_count 4
