@@ -435,6 +435,27 @@ centroid, with the dummy loads of its net, and long wires above it are
 buffered again. The ungated tree above the gates is left as built, since
 moving its buffers as well delayed every flop by 40 ps.
 
+Where the flip-flops of one gated clock lie on both sides of a macro, the
+tree builder gives some leaf buffers a few flip-flops across the macro.
+Over a macro only M6 runs east to west for the clock, full of buses and of
+the via stacks down to the macro's pins, so global routing takes such a
+leaf round the macro, and its far flip-flops see the slew of the whole
+detour (61.2 ps at TT in run 030, against the 60 ps limit). A flip-flop
+counts as across a macro when both L-shaped paths from its clock driver's
+output to its clock pin run through a macro's box. After the buffer moves,
+the far flip-flops of each such leaf get a ``BUFx4`` SLVT leaf buffer of
+their own, placed on the far flip-flop nearest their centroid and driven by
+a ``BUFx12f`` SLVT beside the old leaf buffer, on that buffer's input net
+(a clock gate that drives flip-flops itself feeds the new driver from its
+output). The wire round the macro then has one strong driver and one load,
+the old leaf buffer's input net gains only a pin beside it, and the far
+flip-flops sit one level deeper, which the tree's timing repair sees. The
+tree stage and its repair stop if a flip-flop is left across a macro from
+its clock driver (``4_1_tree_leaves.rpt``, ``4_cts_leaves.rpt``); the
+splits are listed in ``4_1_tree_leaf_split.rpt``. On the current netlist
+the tree splits 5 of its 2,156 leaves with flip-flops, two flip-flops each,
+all in ingress 1's gated trees round macro X(1,0) (run 035).
+
 Port registers are held near the mean arrival by the flow, since the tree
 builder balances its clusters and not them: in run 021 ingress 2's 128 flit
 registers lay 23 to 40 ps after the mean at SS behind their clock gate,
@@ -838,46 +859,11 @@ other paths, so the figures are measured again after each round, for at
 most three rounds, and the repair is taken back whole if it leaves the
 port skew over the target and worse than before (``5_2_repair_skew.rpt``).
 
-The tree builder clusters a gated tree's registers by place, and where a
-cell slot's registers lie on both sides of a macro it gives some leaf
-buffers a few registers on the far side. Such a leaf must cross the macro
-or go round it. Over a macro only M6 runs east to west for the clock, full
-of buses and of the via stacks down to the macro's pins, so global routing
-takes the leaf round the macro, its far registers see the slew of the whole
-detour (over the 60 ps limit at TT), and the repair stage's windows cannot
-take it across without a short at the macro's edge.
-A stage between the repair stage and the threshold swaps therefore splits
-every such leaf (``flow/clock_split.tcl``, ``make split``, listed in
-``5_2_split.rpt``). A leaf's flip-flop counts as across a macro when both
-L-shaped paths from the leaf buffer's output to its clock pin run through a
-macro's box; clock gates and buffers are left as they are. Those flip-flops
-get a new ``BUFx4`` SLVT buffer at their centroid, legalized with every
-other cell fixed, whose input hangs on the net that feeds the leaf buffer,
-so they keep the tree's depth, and the leaf keeps only the registers on its
-own side. The feeding net takes the leaf's global-route guides (the way
-round the macro) and a guide over the new buffer's gcells; it and the leaf
-lose their wires and are routed again on their guides, and each new net
-over the whole window, in one window session of the repair stage's over
-every split, at a pad of 3 um and then 8 um, with four router iterations.
-The window stands when its rule check shows no new marker, and the splits
-stand when no flip-flop clock pin of a split net is then over 57 ps at TT
-on the stage's own extraction; otherwise the repair stage's database goes
-on unchanged and the report says so. The swap stage then measures and
-repairs setup and hold on the result.
-
-On the current layout (run 034) 5 of the 2,156 clock nets with flip-flop
-sinks have flip-flops across macro X(1,0), two each, all in ingress 1's
-gated trees (slot 4's and slot 5's first-half clocks, slot 1's second-half
-clock and two leaves of the flit clock). The window (45.0, 118.0 to 132.8,
-172.7 um) routed at the 3 um pad with 50 markers in it before and 50 after,
-none new, and the stage took 56 minutes. Flip-flop clock pins over 57 ps
-at TT went from 2 (61.2 ps at slot 4's ``first_half[115]_reg``) to none;
-the split flip-flops read 9.4 to 15.0 ps. The way round the macro is now
-on the feeding nets, which drive one buffer input there: the new buffers'
-inputs read up to 102.8 ps at TT (``clkbuf_split_0``, slot 4). Clock-buffer
-inputs are not in sign-off's clock-pin count and the SDC sets no
-clock-path transition; they are held only to the cells' Liberty limit by
-sign-off's electrical check.
+The split of such leaves on the routed database (``flow/clock_split.tcl``,
+``make split`` and then ``make swap SWAP_FROM=5_2_split``) is outside the
+sign-off chain, since the tree now splits them before routing. Its one run on
+a full layout (run 034) routed the new buffers' feeding nets round the
+macro and left hold at -4.14 ps at FF.
 
 Each macro is taken at 3 mW. Its Liberty model gives 3.00 mW in the
 workload run (2.86 mW internal, 0.13 mW leakage and 0.01 mW switching, from

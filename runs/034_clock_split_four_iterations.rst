@@ -45,7 +45,9 @@ input on the leaf of slot 5's first-half clock that the split changed
 below zero (``5_3_swap.rpt``). The final stage (to 03:28), GDS (to 03:31)
 and the views then ran, and sign-off started after them. Its verdict is
 not in this record: it had not finished when the record was written, and
-the hold figure above means it cannot pass.
+the hold figure above means it cannot pass. The session ended while sign-off ran,
+and the build folder did not outlast the machine, so the run has no
+verdict.
 
 Cause read, not repaired (timing of ``6_final.odb`` with ``6_final.spef``
 at FF, read after the record's first form): the path is launched by

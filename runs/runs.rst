@@ -331,10 +331,18 @@ are beside this table.
      - not measured
      - not measured
    * - Clock-split stage with four router iterations on run 032's build (run 034)
-     - split stood (5 splits, no new marker, no clock pin over 57 ps at TT); swaps, final, GDS, views; sign-off not finished at the time of the record
+     - split stood (5 splits, no new marker, no clock pin over 57 ps at TT); swaps, final, GDS, views; sign-off stopped by the end of the session, no verdict
      - 0 endpoints below zero at SS (flow's own extraction)
      - 0
      - -4.14 at FF (flow's own extraction), 1 endpoint
      - not applicable
+     - not measured
+     - not measured
+   * - Leaves split at the macros in the tree stage, clean clone of 4e5b7f5 (run 035)
+     - global route; detailed route running at the time of the record
+     - +10.14 (global route, flow's estimate)
+     - 0
+     - +5.01 (global route)
+     - 0
      - not measured
      - not measured

@@ -40,36 +40,36 @@ ended SIGNOFF FAIL with 26 checks passed and two failed:
 Hold and setup (+1.4 ps at FF, +24.4 ps at SS), port skew, LVS, DRC, IR
 drop and every other check passed, and the project's own scripts all pass.
 
-Run 028 stopped on the flow's port-skew check after the route (70.8 ps):
-global routing had sent clock nets of gated trees that cross macro X(1,0)
-north round it, since over a macro only M6 runs east to west for the
-clock and it is full of buses and of the via stacks down to the macro's
-pins. The repair stage now routes such a detoured clock net again, alone
-in the window of its pins, when the port skew, hold at FF or the clock
-slew at TT needs it, and measures again after each round
-(`flow/route_repair.tcl`; specification, Routing and repair). In run 030
-it took the port skew to 24.7 ps and, with the threshold swaps after it,
-hold at FF to +1.4 ps at sign-off (run 029: -7.0 ps). The leaf net that
-breaks the clock slew limit could not be routed across the macro without
-an M6 short at the macro's west edge, and both its windows were refused;
-two of its seven registers sit west of the macro while every leaf of
-their clock lies east of it.
+The cause of the clock-slew miss is a leaf of the tree with flip-flops on
+both sides of a macro: over a macro only M6 runs east to west for the
+clock, full of buses and of the via stacks down to the macro's pins, so
+global routing takes such a leaf round the macro and its far flip-flops
+see the slew of the detour. The tree stage now splits every such leaf
+before routing (specification, Clock tree): the far flip-flops get a leaf
+buffer of their own among them, driven by a second buffer beside the old
+leaf buffer on its input net, and the tree stage and its repair stop if a
+flip-flop is left across a macro from its clock driver. In run 035
+(`make signoff` of 4e5b7f5 from a clean clone) the tree split 5 of its
+2,156 leaves, all round macro X(1,0), left none across a macro, and the
+global route had no overflow with setup at +10.1 ps and hold at +5.0 ps on
+the flow's estimate. Its detailed route was running when this was written,
+so no routed layout with the split has been measured or signed off, the
+clock-slew rows of run 030 stay in `signoff/pending`, and the figures below
+are still run 030's.
 
-The flow has a clock-split stage between the repair stage and the
-threshold swaps (`flow/clock_split.tcl`, `make split`; specification,
-Routing and repair): every leaf of the clock tree with flip-flops across a
-macro from its leaf buffer gets a new buffer beside those flip-flops, fed
-by the leaf buffer's own feeding net, and the nets are routed again in a
-window. On the current layout (run 034, `make signoff` of c3d5687 on run
-032's build from the split stage on) it split 5 leaves round macro X(1,0)
-with no new marker in its window and took the flip-flop clock pins over
-57 ps at TT from 2 (61.2 ps) to none. The threshold swaps after it left
-hold at -4.14 ps at FF on the flow's own extraction, at
-`gen_input[1].u_ingress.gen_slot[5].first_half[103]_reg/SI`, a scan input
-on the leaf of slot 5 that the split changed, so that layout does not meet
-hold. Its sign-off had not finished when this was written, so the
-clock-slew miss of run 030 still stands in `signoff/pending` and the
-figures below are still run 030's.
+The repair stage routes again, alone in the window of its pins, a clock
+net that global routing took round a macro where the port skew, hold at FF
+or the clock slew at TT needs it (`flow/route_repair.tcl`; specification,
+Routing and repair). In run 030 it took the port skew from 70.8 ps after
+the route to 24.7 ps and, with the threshold swaps after it, hold at FF to
++1.4 ps at sign-off.
+
+The split of such leaves on the routed database (`flow/clock_split.tcl`,
+`make split`, then `make swap SWAP_FROM=5_2_split`) stays in the tree
+outside `make signoff`. It last ran in run 034 at c3d5687, where it was
+part of the chain: it split the same 5 leaves, but it fed each new buffer
+from the old leaf buffer's input net, extended round the macro, and hold
+missed by 4.14 ps at FF after the swaps.
 
 A hold stage with new buffers after the swaps (`flow/hold_eco.tcl`,
 `make hold`) is in the tree but outside `make signoff`: its only run on
@@ -84,10 +84,9 @@ The figures below are run 030's (sign-off of 3dde5fa, whose flow is that
 of cd76522, on run 028's routed database; `runs/signoff.csv` holds its
 record) where a row names run 030, run 029's or run 026's (commit ac4603e)
 otherwise. CI runs the RTL checks, the terminator runs, the throughput
-script and the flow through placement: a clean-clone CI of c3d5687 (the
-split stage's last change) passed 7 of 7 with the throughput check open,
-in 28.0 minutes beside run 034, over the aim of 20 minutes. Later commits
-change documents, run records and the pending list only.
+script and the flow through placement: a clean-clone CI of 4e5b7f5 (the
+tree-stage split) passed 7 of 7 with the throughput check open, in 33.0
+minutes beside run 035, over the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -119,33 +118,27 @@ change documents, run records and the pending list only.
 | Cells | about 50,000 planned, about 100,000 measured | 100,827 at synthesis, 114,205 after repair | run 026 |
 
 Open items and weaknesses (the throughput and clock-slew misses stand in `signoff/pending`):
-- Clock slew at TT is missed in run 030 (61.2 ps, 2 pins). Its leaf net has
-  two of its seven registers west of macro X(1,0) and its driver east of
-  it, every leaf of that clock lies east of the macro, and the repair
-  stage's windows could not route the net across the macro without an M6
-  short at the macro's west edge, where the via stacks down to the macro's
-  pins take the tracks. The placement of those registers or the tree's
-  clustering across the macro would have to change. The tree builder still
-  crosses macros with gated trees whose registers lie on both sides, and
-  global routing then sends their nets round the macro; the flow checks
-  the port skew only after the tree and after the route, not after the
+- Clock slew at TT is missed in run 030 (61.2 ps, 2 pins), on a leaf with
+  flip-flops on both sides of macro X(1,0) that global routing took round
+  the macro. The tree stage now splits such leaves (run 035), but the
+  split's trunk nets still run round the macro, each to one buffer input
+  (26 to 51 ps at SS on the global-route estimate of run 035), and no
+  routed layout with the split has been extracted or signed off. The flow
+  checks the port skew after the tree and after the route, not after the
   global route.
-- The clock-split stage moves the clock arrival at the split flip-flops
-  and at what stays on their leaves, and nothing after it but the
-  threshold swaps repairs hold: in run 034 they left -4.14 ps at FF at a
-  scan input on slot 5's split leaf, whose capture clock came late because
-  the feeding net, extended round the macro to the new buffer, gave the
-  leaf buffer an input slew of 86.6 ps at TT. The stage judges only
-  markers and the flip-flops' clock slew, not hold or the other leaf
-  buffers' inputs.
-- The database grows with every router session of the repair and split
-  stages (0.33 GB after the route, 2.6 GB after the repair stage, 4.9 GB
-  after the split stage in run 034; cause not traced), and the global
-  router's incremental start in the swap stage, which the resizer needs,
-  ran most of the swap session's 3 hours 6 minutes in one thread on the
-  split database in run 034 (sampled stacks: placing pins on the grid);
-  the whole session took 47 minutes on the repair stage's database in run
-  033.
+- A full `make signoff` from a clean clone takes longer than one working
+  session of this machine: about 1 hour 45 minutes to the global route,
+  4 hours 40 minutes of detailed route at 6 threads in run 032, and the
+  repair stage, swaps, views and sign-off after it (runs 030 to 034). The
+  build folder has to outlast the session for the run to finish.
+- The database grows with every router session of the repair stage and
+  of the post-route split (0.33 GB after the route, 2.6 GB after the repair
+  stage, 4.9 GB after the split in run 034; cause not traced), and the
+  global router's incremental start in the swap stage, which the resizer
+  needs, ran most of the swap session's 3 hours 6 minutes in one thread on
+  the split database in run 034 (sampled stacks: placing pins on the
+  grid); the whole session took 47 minutes on the repair stage's database
+  in run 033.
 - The build folder cannot be moved to another checkout path: the KLayout
   technology file that the platform stage writes names the reduced-stack
   LEF by its absolute path (run 033's GDS stage stopped on it).
@@ -264,7 +257,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 | `make check_terminator check_terminator_bad` | A packet cut short while the slots are held, and two packets of one priority cut back to back, the second in the cycle in which the first one's marked cell is granted, at `CLASSES` 6 and 8 (`scripts/terminator_sim`, RTL assertions on), and the same runs on a copy of the RTL whose terminator waits for a slot and on one whose mark assertion reads the entry after the shift, which must fail |
 | `make check_throughput` | The egress rate under loaded even-length traffic, 200 runs (`scripts/throughput_sim`, about two minutes) |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
-| `make cts global_route route repair split swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `repair` routes the router's last markers again, each in a window of its own, and then the detoured clock nets that the port skew, hold or clock slew need (`flow/route_repair.tcl`); `split` gives flip-flops across a macro from their leaf buffer a buffer of their own (`flow/clock_split.tcl`) |
+| `make cts global_route route repair swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `cts` gives flip-flops across a macro from their leaf buffer a leaf buffer of their own; `repair` routes the router's last markers again, each in a window of its own, and then the detoured clock nets that the port skew, hold or clock slew need (`flow/route_repair.tcl`) |
+| `make split`, then `make swap SWAP_FROM=5_2_split` | The split of such leaves on the routed database (`flow/clock_split.tcl`), outside `make signoff`; last run in run 034 at c3d5687 |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
 | `make check_views_bad check_liberty_bad check_port_skew_bad` | The bad-input tests of the two view checks and of the flow's port-skew stage check |
 | `make layout_digest` | Digests of the placed, tree and global-route databases (`scripts/layout_digest`), to compare two builds of one commit |
