@@ -72,6 +72,7 @@ $(STAMPS)/cts.sha: STAGE_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/cts_repair.sha: STAGE_INPUTS = $(CTS_REPAIR_INPUTS)
 $(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(STAMPS)/route.sha: STAGE_SETTINGS = ROUTE_THREADS=$(ROUTE_THREADS)
 $(STAMPS)/repair.sha: STAGE_INPUTS = $(REPAIR_INPUTS)
 $(STAMPS)/split.sha: STAGE_INPUTS = $(SPLIT_INPUTS)
 $(STAMPS)/swap.sha: STAGE_INPUTS = $(SWAP_INPUTS)
@@ -108,6 +109,8 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts_repair.sha $(BUILD)/4_1_tree.odb
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha $(BUILD)/4_cts.odb
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
+# the router's thread count; flow/detail_route.tcl says why and checks memory and swap for it
+export ROUTE_THREADS ?= 12
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha $(BUILD)/5_1_grt.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 

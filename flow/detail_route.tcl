@@ -1,10 +1,37 @@
 source [file join [file dirname [info script]] library.tcl]
 
-# The router runs alone on the machine with a fixed thread count, so that its result repeats. Six threads: its
-# stubborn-tile iteration, which follows a guide-tile iteration that changed nothing, took the process from
-# 17.0 GB to 36.7 GB at 6 threads in run 019 (about 3.3 GB per thread) and grew past 40 GB at 8 and 12 threads
-# in runs 006 to 010, on a 48 GB machine. The route takes about 110 minutes at 6 threads against 57 at 12.
-set_thread_count 6
+# The router runs alone on the machine with a fixed thread count (ROUTE_THREADS, 12 unless set; part of the
+# stage's stamp), so that its result repeats. The route takes about 110 minutes at 6 threads against 57 at 12 on
+# earlier layouts, and 4 hours 40 minutes at 6 threads on the current one (run 032), which with the stages after
+# it does not fit in a working session. Memory: the stubborn-tile iteration, which starts once the markers fall
+# below the router's threshold, took the process from 17.0 GB to 36.7 GB at 6 threads in run 019 (about 3.3 GB a
+# thread) and grew past 40 GB at 8 and 12 threads in runs 006 to 010, where a 48 GB machine without swap ended
+# the process. So the stage stops at once unless memory and swap together hold 20 GB plus 3.5 GB a thread.
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
+if {![string is integer -strict $route_threads] || $route_threads < 1} {
+  error "ROUTE_THREADS must be a positive integer, not '$route_threads'"
+}
+set meminfo_kib [dict create]
+set meminfo [open /proc/meminfo]
+foreach line [split [read $meminfo] "\n"] {
+  if {[regexp {^(\w+):\s+(\d+) kB} $line -> key value]} {
+    dict set meminfo_kib $key $value
+  }
+}
+close $meminfo
+foreach key {MemTotal SwapTotal} {
+  if {![dict exists $meminfo_kib $key]} {
+    error "/proc/meminfo has no $key line"
+  }
+}
+set have_gib [expr {([dict get $meminfo_kib MemTotal] + [dict get $meminfo_kib SwapTotal]) / 1048576.0}]
+set need_gib [expr {20.0 + 3.5 * $route_threads}]
+if {$have_gib < $need_gib} {
+  error [format "the route at %d threads needs %.1f GiB of memory and swap, and this machine has %.1f GiB:\
+    add swap or run with ROUTE_THREADS set lower (6 threads need 41 GiB)" $route_threads $need_gib $have_gib]
+}
+puts [format "route: %d threads, %.1f GiB of memory and swap (%.1f GiB needed)" $route_threads $have_gib $need_gib]
+set_thread_count $route_threads
 read_views slow
 read_db $build_dir/5_1_grt.odb
 set_parasitics
