@@ -4,9 +4,11 @@ source [file join [file dirname [info script]] library.tcl]
 # stage's stamp), so that its result repeats. The route takes about 110 minutes at 6 threads against 57 at 12 on
 # earlier layouts, and 4 hours 40 minutes at 6 threads on the current one (run 032), which with the stages after
 # it does not fit in a working session. Memory: the stubborn-tile iteration, which starts once the markers fall
-# below the router's threshold, took the process from 17.0 GB to 36.7 GB at 6 threads in run 019 (about 3.3 GB a
-# thread) and grew past 40 GB at 8 and 12 threads in runs 006 to 010, where a 48 GB machine without swap ended
-# the process. So the stage stops at once unless memory and swap together hold 20 GB plus 3.5 GB a thread.
+# below the router's threshold, took the process from 17.0 GB to 36.7 GB at 6 threads in run 019 and to 46.0 GB
+# in run 021; it holds workers for every box of markers of a batch at once, so its peak follows the markers left
+# (run 023) as well as the thread count, and the command has no bound on it. At 8 and 12 threads it grew past
+# 40 GB in runs 006 to 010, where a 48 GB machine without swap ended the process. So the stage stops at once
+# unless memory and swap together hold 20 GB plus 3.5 GB a thread (62 GB at 12 threads).
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 if {![string is integer -strict $route_threads] || $route_threads < 1} {
   error "ROUTE_THREADS must be a positive integer, not '$route_threads'"
