@@ -69,18 +69,24 @@ check_liberty_bad: $(HANDOFF_VIEWS) $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	@mkdir -p $(LOGS)
 	scripts/tests/check_liberty_bad $(BUILD) 2>&1 | tee $(LOGS)/check_liberty_bad.log
 
-# The whole sign-off: the command on the final layout, then the project's own scripts and the bad-input test
-# of the flow's port-skew stage check. Each runs even when an earlier one fails, and the target fails when any
-# of them does.
+# The whole sign-off: the command on the final layout and, beside it, the project's own scripts and the
+# bad-input test of the flow's port-skew stage check, which read only the build folder. Each runs even when
+# another fails, each log is printed when all have ended, and the target fails when any of them does.
+OWN_SIGNOFF_LOGS := scan_shift_sim xstate_final check_targets check_views check_liberty check_port_skew_bad
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds views
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/xpb_slice.toml -j 12 --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	scripts/scan_shift_sim $(BUILD)/6_final.v 2>&1 | tee $(LOGS)/scan_shift_sim.log || status=1; \
-	scripts/xstate_sim --netlist $(BUILD)/6_final.v --out build/checks/xstate_final 2>&1 | tee $(LOGS)/xstate_final.log || status=1; \
-	scripts/check_targets 2>&1 | tee $(LOGS)/check_targets.log || status=1; \
-	scripts/check_views --build $(BUILD) 2>&1 | tee $(LOGS)/check_views.log || status=1; \
-	scripts/check_liberty --build $(BUILD) 2>&1 | tee $(LOGS)/check_liberty.log || status=1; \
-	scripts/tests/check_port_skew_bad $(BUILD) 2>&1 | tee $(LOGS)/check_port_skew_bad.log || status=1; \
+	signoff run signoff/xpb_slice.toml -j 12 --record > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
+	{ own=0; \
+	scripts/scan_shift_sim $(BUILD)/6_final.v > $(LOGS)/scan_shift_sim.log 2>&1 || own=1; \
+	scripts/xstate_sim --netlist $(BUILD)/6_final.v --out build/checks/xstate_final > $(LOGS)/xstate_final.log 2>&1 || own=1; \
+	scripts/check_targets > $(LOGS)/check_targets.log 2>&1 || own=1; \
+	scripts/check_views --build $(BUILD) > $(LOGS)/check_views.log 2>&1 || own=1; \
+	scripts/check_liberty --build $(BUILD) > $(LOGS)/check_liberty.log 2>&1 || own=1; \
+	scripts/tests/check_port_skew_bad $(BUILD) > $(LOGS)/check_port_skew_bad.log 2>&1 || own=1; \
+	exit $$own; } & own_pid=$$!; \
+	wait $$own_pid || status=1; \
+	wait $$signoff_pid || status=1; \
+	for log in $(OWN_SIGNOFF_LOGS) signoff; do echo "== $$log"; cat $(LOGS)/$$log.log; done; \
 	exit $$status
