@@ -11,8 +11,11 @@ extension gave a leaf buffer 86.6 ps of input slew at TT and left hold at
 -4.14 ps at FF after the swaps.
 
 The record covers the run up to the start of the detailed route. The route
-started at 06:27; the stages after it had not run when the record was
-written, so no figure below comes from an extracted or routed layout.
+started at 06:27 at 6 threads (72,600 markers after iteration 0, 21,041
+after iteration 1, iteration 2 running at 09:18, 18.7 GB); the session
+ended during the route, and the build folder did not outlast the machine,
+so no figure below comes from an extracted or routed layout. Run 036 took
+the same commit's layout code from a clean clone again.
 
 .. list-table::
    :header-rows: 1

@@ -339,10 +339,18 @@ are beside this table.
      - not measured
      - not measured
    * - Leaves split at the macros in the tree stage, clean clone of 4e5b7f5 (run 035)
-     - global route; detailed route running at the time of the record
+     - global route; detailed route stopped by the end of the session
      - +10.14 (global route, flow's estimate)
      - 0
      - +5.01 (global route)
      - 0
      - not measured
+     - not measured
+   * - Clean clone of the current RTL, route at 12 threads (run 036)
+     - detailed route (3 hours 0 minutes, 8 markers, stacks out); repair stage and later stages running at the time of the record
+     - +10.14 (global route, flow's estimate)
+     - 0
+     - +5.01 (global route)
+     - 0
+     - 8 router markers, all on M3 against VSS, stacks out
      - not measured

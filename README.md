@@ -48,14 +48,16 @@ see the slew of the detour. The tree stage now splits every such leaf
 before routing (specification, Clock tree): the far flip-flops get a leaf
 buffer of their own among them, driven by a second buffer beside the old
 leaf buffer on its input net, and the tree stage and its repair stop if a
-flip-flop is left across a macro from its clock driver. In run 035
-(`make signoff` of 4e5b7f5 from a clean clone) the tree split 5 of its
-2,156 leaves, all round macro X(1,0), left none across a macro, and the
-global route had no overflow with setup at +10.1 ps and hold at +5.0 ps on
-the flow's estimate. Its detailed route was running when this was written,
-so no routed layout with the split has been measured or signed off, the
-clock-slew rows of run 030 stay in `signoff/pending`, and the figures below
-are still run 030's.
+flip-flop is left across a macro from its clock driver. In run 036
+(`make signoff` of the current flow from a clean clone, with the route at
+12 threads) the tree split the same 5 of its 2,156 leaves as run 035, all
+round macro X(1,0), and left none across a macro; the global route had no
+overflow (setup +10.1 ps, hold +5.0 ps on the flow's estimate), and the
+detailed route ended in 3 hours 0 minutes with 8 markers against VSS,
+whose rail stacks it took out. Its repair stage, swaps, final stage and
+sign-off were running when this was written, so no routed layout with the
+split has been extracted or signed off yet, the clock-slew rows of run 030
+stay in `signoff/pending`, and the figures below are still run 030's.
 
 The repair stage routes again, alone in the window of its pins, a clock
 net that global routing took round a macro where the port skew, hold at FF
@@ -84,9 +86,9 @@ The figures below are run 030's (sign-off of 3dde5fa, whose flow is that
 of cd76522, on run 028's routed database; `runs/signoff.csv` holds its
 record) where a row names run 030, run 029's or run 026's (commit ac4603e)
 otherwise. CI runs the RTL checks, the terminator runs, the throughput
-script and the flow through placement: a clean-clone CI of 4e5b7f5 (the
-tree-stage split) passed 7 of 7 with the throughput check open, in 33.0
-minutes beside run 035, over the aim of 20 minutes.
+script and the flow through placement: a clean-clone CI of 5120000 (the
+route at `ROUTE_THREADS`) passed 7 of 7 with the throughput check open, in
+35.7 minutes beside run 036, over the aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -126,11 +128,14 @@ Open items and weaknesses (the throughput and clock-slew misses stand in `signof
   routed layout with the split has been extracted or signed off. The flow
   checks the port skew after the tree and after the route, not after the
   global route.
-- A full `make signoff` from a clean clone takes longer than one working
-  session of this machine: about 1 hour 45 minutes to the global route,
-  4 hours 40 minutes of detailed route at 6 threads in run 032, and the
-  repair stage, swaps, views and sign-off after it (runs 030 to 034). The
-  build folder has to outlast the session for the run to finish.
+- A full `make signoff` from a clean clone takes about as long as one
+  working session of this machine: in run 036, 1 hour 46 minutes to the
+  global route and 3 hours 0 minutes of detailed route at 12 threads (4
+  hours 40 minutes at 6 threads in run 032), before the repair stage,
+  swaps, views and sign-off (runs 029 to 034: 1 hour 40 minutes to over 4
+  hours). The route at 12 threads needs swap on a 48 GB machine: its
+  stubborn-tile iteration peaked at 43.5 GB in run 036, and the stage stops
+  at once unless memory and swap hold 62 GB (`ROUTE_THREADS=6` needs 41 GB).
 - The database grows with every router session of the repair stage and
   of the post-route split (0.33 GB after the route, 2.6 GB after the repair
   stage, 4.9 GB after the split in run 034; cause not traced), and the
@@ -187,7 +192,10 @@ Open items and weaknesses (the throughput and clock-slew misses stand in `signof
   not run and the peak was 19.2 and 19.6 GB. In run 028 it ran (44
   markers at the 8th iteration), and the router grew from 18 to 39.6 GB,
   7 GB short of the machine's 48 GB; a swap file was added by hand during
-  that iteration and not used. The flow does nothing to bound it.
+  that iteration and not used. In run 036, at 12 threads, it ran at the
+  9th iteration (45 markers) and peaked at 43.5 GB, with swap files on the
+  machine that were not used. The flow does nothing to bound it beyond the
+  route stage's check of memory and swap at its start.
 - Repeatability: two clean clones of b51ef66 gave the same placed, tree,
   repaired-tree and global-route layout, by DEF and guides (run 024). The
   routed layouts were not compared, and the CI does not place the design
@@ -257,9 +265,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, SymbiYosys for the formal checks, and
 | `make check_terminator check_terminator_bad` | A packet cut short while the slots are held, and two packets of one priority cut back to back, the second in the cycle in which the first one's marked cell is granted, at `CLASSES` 6 and 8 (`scripts/terminator_sim`, RTL assertions on), and the same runs on a copy of the RTL whose terminator waits for a slot and on one whose mark assertion reads the entry after the shift, which must fail |
 | `make check_throughput` | The egress rate under loaded even-length traffic, 200 runs (`scripts/throughput_sim`, about two minutes) |
 | `make place` | Synthesis, floorplan and placement into `build/xpb_slice/` |
-| `make cts global_route route repair swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `cts` gives flip-flops across a macro from their leaf buffer a leaf buffer of their own; `repair` routes the router's last markers again, each in a window of its own, and then the detoured clock nets that the port skew, hold or clock slew need (`flow/route_repair.tcl`) |
+| `make cts global_route route repair swap final gds views` | The later stages, each restarting from the stage whose inputs changed; `route` runs the router at `ROUTE_THREADS` threads (12 unless set; part of the stage's stamp) and stops at once unless memory and swap hold 20 GB plus 3.5 GB a thread; `cts` gives flip-flops across a macro from their leaf buffer a leaf buffer of their own; `repair` routes the router's last markers again, each in a window of its own, and then the detoured clock nets that the port skew, hold or clock slew need (`flow/route_repair.tcl`) |
 | `make split`, then `make swap SWAP_FROM=5_2_split` | The split of such leaves on the routed database (`flow/clock_split.tcl`), outside `make signoff`; last run in run 034 at c3d5687 |
-| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` and the project's own scripts (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
+| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/xpb_slice.toml --record` with the project's own scripts beside it (scan shift, four-state simulation of the final netlist, targets, views, timing models, the bad-input test of the port-skew stage check) |
 | `make check_views_bad check_liberty_bad check_port_skew_bad` | The bad-input tests of the two view checks and of the flow's port-skew stage check |
 | `make layout_digest` | Digests of the placed, tree and global-route databases (`scripts/layout_digest`), to compare two builds of one commit |
 | `make hold`, then `make final FINAL_FROM=5_4_hold` | The hold stage with new buffers after the swaps, outside `make signoff`: its one full run (run 031) was killed for want of memory in its second window session |
