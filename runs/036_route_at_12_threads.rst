@@ -35,3 +35,49 @@ for the route at 12 threads.
        iteration (9th), 8 after the 10th, all on M3 against VSS, and their
        8 rail stacks taken out; peak 43.5 GB in the stubborn-tile
        iteration (19 to 21 GB before it); swap not used
+   * - Repair stage (from 20:25)
+     - none of the router's 8 markers left after the rail stacks; before
+       its clock-net windows, on its own extraction: port skew 61.4 ps at
+       SS at ``gen_input[1].u_ingress.flit_data[96]_reg/CLK`` (arrival
+       398.3 ps, mean 337.0 ps, target 30 ps, sign-off limit 47.05 ps),
+       53 endpoints below 3 ps of hold at FF, 3 clock pins of registers,
+       macros and clock gates over 57 ps of slew at TT, 35 detoured clock
+       nets, 12 of them to be routed again
+
+Clock slew and port skew on the routed database
+-----------------------------------------------
+
+The repair stage's first measurement (``repair/timing_typ_0.txt`` and
+``repair/skew_0.txt`` in the build folder) is the first reading of a routed
+layout with the tree-stage split:
+
+- No flip-flop clock pin is over 60 ps at TT. The two pins over 57 ps are
+  the ``CLK`` pin of the clock gate
+  ``gen_input[0].u_ingress.gen_slot[10].u_first_gate.u_cell`` (60.6 ps)
+  and ``gen_input[2].u_ingress.gen_slot[7].first_half[50]_reg/CLK``
+  (58.4 ps). The split flip-flops of ingress 1 are not among them.
+- The clock gate's net ``clknet_leaf_19_clk`` is a leaf of the register
+  tree: its ``BUFx8`` driver stands at (110.8, 147.4) um, east of macro
+  X(1,0), with a delay buffer and another clock gate beside it, and the
+  gate of ingress 0's slot 10 stands at (51.2, 166.9) um, north-west of the
+  macro; the net has 19.0 fF of wire. The tree stage splits leaves with
+  flip-flops across a macro, not those whose only far sink is a clock gate,
+  and the repair stage does not take this net, whose wire leaves its pins'
+  box by less than 5 um.
+- The port skew is 61.4 ps at ``flit_data[96]_reg``, one of the two
+  flip-flops that the split moved to ``clock_split_leaf_2``: its trunk net
+  ``clock_split_trunk_2`` runs round the macro with 19.8 um of wire outside
+  its pins' box, and the clock reaches the flip-flop 61.4 ps after the mean
+  of the 928 port registers. The repair stage lists the trunks of splits 2
+  and 3 among the nets on port registers' clock paths that it routes again.
+
+A probe session (``openroad`` at 2 threads beside the run) read the same
+database with the repair stage's extraction at TT and every input pin of
+the clock nets, buffer inputs included: 81 of 28,516 are over 60 ps, the
+worst 136.5 ps at the inputs of the register file's leaf buffers
+(``clkbuf_leaf_157_clk_regs/A`` and its siblings on
+``clknet_6_63__leaf_clk_regs``), 113.1 ps at the root buffer's input, and
+96.2 ps at the input of ``clock_split_driver_1``. The constraints set no
+limit on clock-path slew, and sign-off's clocks check counted 24,217
+clock pins in run 030, the number of flip-flops, so these are not sign-off
+items; they are listed as a weakness.

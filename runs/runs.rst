@@ -347,10 +347,10 @@ are beside this table.
      - not measured
      - not measured
    * - Clean clone of the current RTL, route at 12 threads (run 036)
-     - detailed route (3 hours 0 minutes, 8 markers, stacks out); repair stage and later stages running at the time of the record
+     - detailed route (3 hours 0 minutes, 8 markers, stacks out); repair stage running at the time of the record; before its windows no flip-flop clock pin over 60 ps at TT, one clock gate's at 60.6 ps, port skew 61.4 ps
      - +10.14 (global route, flow's estimate)
      - 0
-     - +5.01 (global route)
+     - 53 endpoints below 3 ps at FF before the repair stage's windows
      - 0
      - 8 router markers, all on M3 against VSS, stacks out
      - not measured

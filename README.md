@@ -54,10 +54,16 @@ flip-flop is left across a macro from its clock driver. In run 036
 round macro X(1,0), and left none across a macro; the global route had no
 overflow (setup +10.1 ps, hold +5.0 ps on the flow's estimate), and the
 detailed route ended in 3 hours 0 minutes with 8 markers against VSS,
-whose rail stacks it took out. Its repair stage, swaps, final stage and
-sign-off were running when this was written, so no routed layout with the
-split has been extracted or signed off yet, the clock-slew rows of run 030
-stay in `signoff/pending`, and the figures below are still run 030's.
+whose rail stacks it took out. On the routed database, before the repair
+stage's windows, no flip-flop clock pin was over 60 ps at TT (the worst
+58.4 ps), but the clock pin of one clock gate read 60.6 ps (a leaf of the
+register tree with that gate across macro X(1,0), which the split does not
+take), and the port skew read 61.4 ps at SS at a flip-flop behind a split
+trunk that runs round the macro (`runs/036_route_at_12_threads.rst`). The
+repair stage, swaps, final stage and sign-off were running when this was
+written, so no final layout with the split has been signed off, the
+clock-slew rows of run 030 stay in `signoff/pending`, and the figures
+below are still run 030's.
 
 The repair stage routes again, alone in the window of its pins, a clock
 net that global routing took round a macro where the port skew, hold at FF
@@ -122,10 +128,17 @@ route at `ROUTE_THREADS`) passed 7 of 7 with the throughput check open, in
 Open items and weaknesses (the throughput and clock-slew misses stand in `signoff/pending`):
 - Clock slew at TT is missed in run 030 (61.2 ps, 2 pins), on a leaf with
   flip-flops on both sides of macro X(1,0) that global routing took round
-  the macro. The tree stage now splits such leaves (run 035), but the
-  split's trunk nets still run round the macro, each to one buffer input
-  (26 to 51 ps at SS on the global-route estimate of run 035), and no
-  routed layout with the split has been extracted or signed off. The flow
+  the macro. The tree stage now splits such leaves, but the split's trunk
+  nets still run round the macro: in run 036 the clock of a split
+  flip-flop came 61.4 ps after the port registers' mean before the repair
+  stage, and a leaf whose far sink is a clock gate is not split (60.6 ps
+  at that gate's clock pin at TT). No final layout with the split has been
+  signed off.
+- Slew at the inputs of clock buffers is not held to 60 ps, and the
+  constraints set no clock-path limit that would ask for it: in run 036's
+  routed database (before the repair stage, at TT) 81 of 28,516 input pins
+  of clock nets were over 60 ps, the worst 136.5 ps at the register file's
+  leaf buffers and 113.1 ps at the root buffer's input. The flow
   checks the port skew after the tree and after the route, not after the
   global route.
 - A full `make signoff` from a clean clone takes about as long as one
