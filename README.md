@@ -92,9 +92,10 @@ The figures below are run 030's (sign-off of 3dde5fa, whose flow is that
 of cd76522, on run 028's routed database; `runs/signoff.csv` holds its
 record) where a row names run 030, run 029's or run 026's (commit ac4603e)
 otherwise. CI runs the RTL checks, the terminator runs, the throughput
-script and the flow through placement: a clean-clone CI of 5120000 (the
-route at `ROUTE_THREADS`) passed 7 of 7 with the throughput check open, in
-35.7 minutes beside run 036, over the aim of 20 minutes.
+script and the flow through placement: a clean-clone CI of 00b8456 (the
+route at `ROUTE_THREADS`, the own scripts beside `signoff run`) passed 7 of
+7 with the throughput check open, in 35.7 minutes beside run 036, over the
+aim of 20 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
