@@ -35,14 +35,21 @@ for the route at 12 threads.
        iteration (9th), 8 after the 10th, all on M3 against VSS, and their
        8 rail stacks taken out; peak 43.5 GB in the stubborn-tile
        iteration (19 to 21 GB before it); swap not used
-   * - Repair stage (from 20:25)
+   * - Repair stage (from 20:25; stopped by the end of the session)
      - none of the router's 8 markers left after the rail stacks; before
        its clock-net windows, on its own extraction: port skew 61.4 ps at
        SS at ``gen_input[1].u_ingress.flit_data[96]_reg/CLK`` (arrival
        398.3 ps, mean 337.0 ps, target 30 ps, sign-off limit 47.05 ps),
        53 endpoints below 3 ps of hold at FF, 3 clock pins of registers,
        macros and clock gates over 57 ps of slew at TT, 35 detoured clock
-       nets, 12 of them to be routed again
+       nets, 12 of them to be routed again; round 1 (to 22:45) reported
+       windows for 10 nets, kept those of 6 (among them
+       ``clock_split_trunk_2``) and refused the other 4 for new markers
+       (``clock_split_trunk_3`` and ``_4`` among them); after round 1:
+       port skew 45.7 ps at ``flit_data[96]_reg`` (arrival 382.6 ps, mean
+       336.9 ps), 55 endpoints below 3 ps of hold at FF, 1 clock pin over
+       57 ps at TT, 7 of 29 detoured nets to be routed again; round 2 was
+       running at 22:49, when this record was last written
 
 Clock slew and port skew on the routed database
 -----------------------------------------------

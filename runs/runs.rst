@@ -347,7 +347,7 @@ are beside this table.
      - not measured
      - not measured
    * - Clean clone of the current RTL, route at 12 threads (run 036)
-     - detailed route (3 hours 0 minutes, 8 markers, stacks out); repair stage running at the time of the record; before its windows no flip-flop clock pin over 60 ps at TT, one clock gate's at 60.6 ps, port skew 61.4 ps
+     - detailed route (3 hours 0 minutes, 8 markers, stacks out); repair stage stopped by the end of the session in its second round; before its windows no flip-flop clock pin over 60 ps at TT, one clock gate's at 60.6 ps, port skew 61.4 ps; after round 1 port skew 45.7 ps; no sign-off
      - +10.14 (global route, flow's estimate)
      - 0
      - 53 endpoints below 3 ps at FF before the repair stage's windows
