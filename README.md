@@ -57,14 +57,14 @@ detailed route ended in 3 hours 0 minutes with 8 markers against VSS,
 whose rail stacks it took out. On the routed database, before the repair
 stage's windows, no flip-flop clock pin was over 60 ps at TT (the worst
 58.4 ps), but the clock pin of one clock gate read 60.6 ps (a leaf of the
-register tree with that gate across macro X(1,0), which the split does not
-take), and the port skew read 61.4 ps at SS at a flip-flop behind a split
+register tree whose driver stands east of macro X(1,0) and that gate 60 um
+away north-west of it; the split takes flip-flops only), and the port skew read 61.4 ps at SS at a flip-flop behind a split
 trunk that runs round the macro. The repair stage's first round routed
 that trunk again across the macro and took the port skew to 45.7 ps
 (sign-off's limit 47.05 ps, the flow's target 30 ps), with 55 endpoints
 below 3 ps of hold at FF before the swaps (`runs/036_route_at_12_threads.rst`).
-The session ended in its second round, before the swaps, the final stage
-and sign-off, so no final layout with the split has been signed off, the
+Run 036 ended with the session in the repair stage's second round,
+before the swaps, the final stage and sign-off, so no final layout with the split has been signed off, the
 clock-slew rows of run 030 stay in `signoff/pending`, and the figures
 below are still run 030's.
 
