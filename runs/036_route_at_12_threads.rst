@@ -68,9 +68,10 @@ layout with the tree-stage split:
   X(1,0), with a delay buffer and another clock gate beside it, and the
   gate of ingress 0's slot 10 stands at (51.2, 166.9) um, north-west of the
   macro; the net has 19.0 fF of wire. The tree stage splits leaves with
-  flip-flops across a macro, not those whose only far sink is a clock gate,
-  and the repair stage does not take this net, whose wire leaves its pins'
-  box by less than 5 um.
+  flip-flops across a macro, and its test would not take this net either:
+  its far sink is a clock gate, and one of the two L-shaped paths to it
+  passes north of the macro. The repair stage does not take it, since its
+  wire leaves its pins' box by less than 5 um.
 - The port skew is 61.4 ps at ``flit_data[96]_reg``, one of the two
   flip-flops that the split moved to ``clock_split_leaf_2``: its trunk net
   ``clock_split_trunk_2`` runs round the macro with 19.8 um of wire outside
