@@ -549,11 +549,15 @@ estimate endpoint by endpoint.
        instead until one keeps its routes. Threshold swaps after routing
        repair the rest.
 
-The detailed router runs at 6 threads and stops after ten iterations. Its
+The detailed router runs at a fixed thread count, 12 unless
+``ROUTE_THREADS`` sets another, and stops after ten iterations. Its
 stubborn-tile iteration, which follows a guide-tile iteration that changed
-nothing, grew past 40 GB at 8 and 12 threads in runs 006 to 010, and took
-the router from 16.6 to 46.0 GB at 6 threads in run 021, on a 48 GB
-machine. On the routed design, setup, hold and slew are
+nothing, grew past 40 GB at 8 and 12 threads in runs 006 to 010, took the
+router from 16.6 to 46.0 GB at 6 threads in run 021, and peaked at 43.5 GB
+at 12 threads in run 036, on a 48 GB machine; so the stage stops at once
+unless memory and swap together hold 20 GB plus 3.5 GB a thread. At 12
+threads the route of the current layout took 3 hours 0 minutes (run 036),
+at 6 threads 4 hours 40 minutes (run 032). On the routed design, setup, hold and slew are
 repaired once more on extracted parasitics by threshold swaps alone. A swap
 keeps the cell's footprint and pins, so no net is routed again. Setup swaps
 are chosen by the resizer in one session and made on a fresh copy of the
